@@ -1,0 +1,129 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and got only the requirements and the plan. Each finding below is a failing
+case they worked through, with the fix now in the specification and the test
+or run that covers it. The status column says whether that test or run has
+been run and passed at the commit named in the README.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - One interferer between beams 0 and 1 with the exponent taken from the
+       largest element: the first rotation drives a diagonal entry to 1.85
+       times full scale, which saturates and breaks the trace.
+     - serious
+     - The exponent is set so that the trace is below 2^19, so no entry can
+       overflow during the sweeps.
+     - Model cases ``rank1_equal`` and ``duplicate_beams`` (saturated 0),
+       bit-exact in the tile and top benches.
+   * - R2
+     - An odd raw exponent makes W wrong by sqrt(2) on about half the RBs.
+     - serious
+     - The exponent is the smallest even shift.
+     - ``model/check_model.py`` compares W R W^H with the identity for even
+       and odd raw exponents.
+   * - R3
+     - A core reset alone silently returns the beams, threshold and cap to
+       their defaults.
+     - serious
+     - Shadows live in the APB domain and survive a core reset, the live
+       ENABLE resets to 0, and STATUS.CORE_RESET tells software to apply
+       again.
+     - Top bench run ``reset_core``.
+   * - R4
+     - A counter behind a clock gate enabled by its increment holds its value
+       through a core reset with no traffic.
+     - serious
+     - A gate whose group has a reset is open while that reset is asserted.
+     - Top bench run ``reset_core`` (counters read 0) and the four-state run
+       in ``tests/xprop``.
+   * - R5
+     - A beam-table rewrite that straddles an RB's first beat gives a table
+       nobody wrote.
+     - serious
+     - Shadows plus CTRL.APPLY, applied only between RBs.
+     - Top bench run ``config``.
+   * - R6
+     - A one-cycle rst_n is taken by the top and the tiles at different
+       edges, which leaves the dispatcher with five credits.
+     - serious
+     - ``nce_reset_sync`` stretches every reset to at least 16 cycles, and the
+       pin needs two cycles.
+     - Top bench runs ``reset_core`` and ``reset_pulses``.
+   * - R7
+     - 5,000 scan flip-flops do not fit with the logic in the planned tile
+       core at 58%.
+     - serious
+     - The core is sized from the first synthesis with scan and growth.
+     - Tile placement run, utilization in ``runs/``.
+   * - R8
+     - A rotation that starts during the previous one reads update pairs
+       that the previous one writes later.
+     - minor
+     - A rotation starts after the previous rotation's last write.
+     - Bit-exact bench runs at cap 5, and the register-file assertion on
+       reads of entries with a pending write.
+   * - R9
+     - ceil(25/2) = 13 data words, so a bench expecting 14 data words expects
+       tlast one word late.
+     - minor
+     - 14 words in all at B = 5.
+     - Both benches check the tlast position of every record.
+   * - R10
+     - The kit's SRAM model ORs writes, so the ninth RB's covariance is wrong
+       only in long runs.
+     - minor
+     - The project's own SRAM model, and readers capture read data in the
+       cycle after the read.
+     - Top bench run ``workload`` wraps both rings at least twice.
+   * - R11
+     - With cap 1, an RB that converges during its only sweep is reported as
+       capped.
+     - minor
+     - The check runs once more after the last allowed sweep.
+     - Model case ``last_sweep`` and top bench run ``config``.
+   * - R12
+     - A read of ID at boot with rst_n low and clk stopped never gets an
+       acknowledge.
+     - minor
+     - ID, CTRL, STATUS.CORE_RESET and the shadows are in the APB domain, and
+       core accesses during core reset end at once with PSLVERR.
+     - Top bench runs ``reset_core`` and ``reset_apb``.
+   * - R13
+     - A registered scan_en at the tile boundary stops case analysis and
+       shifts tile segments by one edge.
+     - minor
+     - clk, scan_en and test_mode are not registered in the tile.
+     - ``signoff run --early`` on the tile in both modes.
+   * - R14
+     - A chain hop from a pclk flip-flop to a clk flip-flop misses hold by the
+       skew between the trees.
+     - minor
+     - No chain mixes clocks, and chain 16 holds the pclk flip-flops.
+     - Scan shift simulation through every chain (after scan stitching).
+   * - R15
+     - Saturation of a 32-bit counter needs about 3e12 cycles.
+     - minor
+     - Counters can be written.
+     - Top bench run ``errors`` loads 0xFFFFFFFE.
+   * - R16
+     - The array with its spine is 0.96:1, not 1.3:1, so the columns are
+       about 140 um wide and the bus about 560 um long.
+     - minor
+     - Figures corrected, with repeaters in both columns and the spine.
+     - Top placement run reports the bus path slack at SS.
+   * - R17
+     - One source per 50 um bump gives about 2.5% drop at the top, above a 2%
+       share.
+     - minor
+     - 0.5% for the tile and 2.5% for the top, with bumps at 50 um or less.
+     - ``signoff`` ir at both levels (not run yet).
