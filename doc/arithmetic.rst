@@ -47,18 +47,21 @@ have Q = 0 exactly.
 Block exponent
 --------------
 
-T = sum of R[p][p].I over p (an exact non-negative integer below 2^36).
+T = sum of R[p][p].I over p, an exact non-negative integer of at most
+24 B 2^31. It needs 38 bits unsigned at B = 5 and 39 bits at B = 6.
 
 * If T = 0 the RB is degenerate: the record carries an all-zero W, exponent 0,
   sweeps 0, converged 0, degenerate 1, saturated 0, and the steps below are
   skipped.
 * Otherwise let b be the bit length of T (2^(b-1) <= T < 2^b). The exponent e
   is b - 19 if that is even, else b - 18. Then 2^17 <= T 2^-e < 2^19 and e is
-  even, in -18..18.
+  even, in -18..20. A full-scale RB has b = 38 or 39 and so e = 20.
 
 Each element, I and Q, becomes ``a = sat20(rhe(R / 2^e))`` for e > 0, or
 ``sat20(R * 2^-e)`` for e <= 0 (exact). The register file holds these 20-bit
-values.
+values. Rounding can still carry a diagonal element up to 2^19 when one beam
+holds nearly all of T, and that clamp sets the saturated flag. For example, a
+single beam with T = 2^21 - 1 gives e = 2 and R / 2^e = 524287.75.
 
 Shrinkage
 ---------
@@ -231,7 +234,7 @@ c over the rows with lambda > 0. For those rows, with P = y_k * conj(V[j][k])
     W[k][j].Q = sat16(rhe(P.Q / 2^(16 + cmax - c_k)))
 
 The output exponent is ``E = cmax - 23 - e/2`` (an integer, since e is even,
-in -32..-5), and the true whitening matrix of the accumulated covariance R is
+in -33..-5), and the true whitening matrix of the accumulated covariance R is
 W * 2^E. If no row has lambda > 0, W is zero and E is 0.
 
 Record
@@ -259,8 +262,8 @@ sc16. The upper half of the last word is zero when B^2 is odd.
 Dispatch words
 --------------
 
-A tile receives one header word and then the RB's 12B samples, packed
-continuously two per word: sample n = re B + b in word n/2, bits 31:0 when n is
+A tile receives one header word and then the RB's 24B samples in 12B words,
+packed continuously two per word: sample n = re B + b in word n/2, bits 31:0 when n is
 even and 63:32 when n is odd.
 
 =========  ==========================================
