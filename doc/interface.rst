@@ -139,7 +139,8 @@ except while the core is in reset, when it answers at once with those fields
 
 An access ends with PSLVERR = 1 (and read data 0) when:
 
-* the address is not in the map below, or is a BEAM index of B or more;
+* the address is not in the map below, is not a multiple of 4, or is a BEAM
+  index of B or more;
 * it writes ID;
 * it writes a shadow register while CTRL.APPLY reads 1;
 * it reads or writes a counter while the core is in reset. STATUS is read
@@ -173,13 +174,17 @@ bits    field            access  default  meaning
 CTRL 0  ENABLE           RW      0        shadow of the stream enable
 CTRL 1  APPLY            W1S     0        request to apply the shadows
 CTRL 2  CLEAR_COUNTERS   RW      0        clear the counters at the next apply
-ST 0    CORE_RESET       W1C     0        set while the core reset is seen
+ST 0    CORE_RESET       W1C     0        core reset seen (below)
 ST 1    CORE_IN_RESET    RO      -        the core is in reset now
 ST 2    IDLE             RO      -        no RB in the block (core field)
 ST 15:8 TILES_BUSY       RO      -        one bit per tile (core field)
 ST 20:16 IN_SLOTS        RO      -        input slots in use (core field)
 ST 28:24 OUT_RECORDS     RO      -        records in the output ring (core field)
 ======  ===============  ======  =======  ===================================
+
+STATUS.CORE_RESET is set in every pclk cycle in which the APB domain is out
+of reset and the core is in reset. After both resets together it therefore
+reads 1 only if the core reset lasted beyond the APB domain's own.
 
 The shadow defaults after presetn are ENABLE 0, THRESHOLD 0x0100, SWEEP_CAP
 5 and BEAM[i] = i. The live set after rst_n is the same with ENABLE 0.

@@ -1,0 +1,110 @@
+// Residual stream slave. The framing counter runs on the port signals, so that
+// s_axis_tready can come straight from a flop and still never fall inside an
+// RB. Each beat leaves one cycle after the port with its index and the framing
+// outcome. The RB configuration follows the live set while no RB is open and
+// is frozen by the first beat.
+module nce_axis_in #(
+  parameter B = 5
+) (
+  input  wire           clk,
+  input  wire           rst_n,
+  input  wire           scan_en,
+  input  wire [63:0]    s_axis_tdata,
+  input  wire           s_axis_tvalid,
+  input  wire           s_axis_tlast,
+  output wire           s_axis_tready,
+  input  wire           live_enable,
+  input  wire [15:0]    live_threshold,
+  input  wire [2:0]     live_cap,
+  input  wire [6*B-1:0] live_beam,
+  input  wire           apply_pending,
+  input  wire           apply_fire,
+  input  wire           hold_enable,
+  input  wire           slot_available,
+  output reg            beat_valid,
+  output reg  [63:0]    beat_data,
+  output reg  [9:0]     beat_index,
+  output reg            rb_start,
+  output reg            rb_complete,
+  output reg            rb_abort,
+  output wire           rb_open,
+  output reg  [6*B-1:0] cfg_beam,
+  output reg  [15:0]    cfg_threshold,
+  output reg  [2:0]     cfg_cap
+);
+
+  localparam [9:0] FINAL_BEAT = 10'd767;
+
+  reg       ready;
+  reg       open;
+  reg       dropping;
+  reg [9:0] count;
+  wire      cfg_clk;
+
+  wire transfer = ready & s_axis_tvalid;
+  wire final_beat = count == FINAL_BEAT;
+  wire accepted = transfer & !dropping;
+
+  // The port beat decides whether an RB stays open after this edge.
+  wire open_next = transfer ? !s_axis_tlast : open;
+
+  // An apply holds tready low for the one cycle in which it fires.
+  wire enable_next = apply_fire ? hold_enable : live_enable;
+  wire waiting_apply = apply_pending & !apply_fire;
+  wire take_next = enable_next & slot_available & !waiting_apply;
+
+  assign s_axis_tready = ready;
+  assign rb_open = open;
+
+  // port flops
+  always @(posedge clk) begin
+    beat_data <= s_axis_tdata;
+    beat_index <= count;
+  end
+
+  // framing
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      ready <= 1'b0;
+      open <= 1'b0;
+      dropping <= 1'b0;
+      count <= 10'd0;
+      beat_valid <= 1'b0;
+      rb_start <= 1'b0;
+      rb_complete <= 1'b0;
+      rb_abort <= 1'b0;
+    end else begin
+      ready <= open_next | take_next;
+      open <= open_next;
+      beat_valid <= accepted;
+      rb_start <= accepted & (count == 10'd0);
+      rb_complete <= accepted & final_beat & s_axis_tlast;
+      rb_abort <= accepted & (final_beat ^ s_axis_tlast);
+      if (transfer) begin
+        if (dropping) begin
+          dropping <= !s_axis_tlast;
+        end else if (final_beat | s_axis_tlast) begin
+          count <= 10'd0;
+          dropping <= final_beat & !s_axis_tlast;
+        end else begin
+          count <= count + 10'd1;
+        end
+      end
+    end
+  end
+
+  // RB configuration
+  nce_clkgate u_cfg_gate (
+    .clk         (clk),
+    .enable      (!open),
+    .test_enable (scan_en),
+    .gated_clk   (cfg_clk)
+  );
+
+  always @(posedge cfg_clk) begin
+    cfg_beam <= live_beam;
+    cfg_threshold <= live_threshold;
+    cfg_cap <= live_cap;
+  end
+
+endmodule
