@@ -69,12 +69,13 @@
   "seconds": 40,
   "plusargs": [
    "+test=workload",
-   "+test=cases",
    "+test=config",
    "+test=framing",
    "+test=pressure",
    "+test=core_reset",
-   "+test=apb_reset"
+   "+test=apb_reset",
+   "+test=cases",
+   "+test=cases +seed=2"
   ]
  },
  "spec": "doc/specification.rst",

@@ -42,7 +42,13 @@
   "seconds": 40,
   "plusargs": [
    "+test=cases",
-   "+test=cap",
+   "+test=cases +seed=2",
+   "+test=cap +cap=1",
+   "+test=cap +cap=2",
+   "+test=cap +cap=3",
+   "+test=cap +cap=4",
+   "+test=cap +cap=5",
+   "+test=bench",
    "+test=back_to_back",
    "+test=reset"
   ]

@@ -131,7 +131,7 @@ module nce_axis_out #(
       event_output <= out_valid & out_last & m_axis_tready;
       if (load) begin
         out_valid <= count != 3'd0;
-        out_last <= head[64];
+        out_last <= (count != 3'd0) & head[64];
       end
     end
   end
