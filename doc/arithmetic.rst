@@ -4,7 +4,7 @@ Tile arithmetic
 Every step of the tile is defined here exactly, and the reference model
 (``model/nce_model.py``) does the same steps on Python integers. The RTL matches
 the model bit for bit. B is the number of kept beams, N = 24 is the number of
-resource elements (REs) in a resource block (RB), and figures are for B = 5
+resource elements (REs) in a resource block (RB), and figures are for B = 4
 unless stated.
 
 Notation
@@ -33,7 +33,7 @@ beam may appear more than once in the table.
 Accumulation
 ------------
 
-For every pair p <= q of the upper triangle (B(B+1)/2 = 15 entries):
+For every pair p <= q of the upper triangle (B(B+1)/2 = 10 entries):
 
 ::
 
@@ -240,8 +240,8 @@ W * 2^E. If no row has lambda > 0, W is zero and E is 0.
 Record
 ------
 
-A record is one header word and ceil(B^2/2) data words (14 words in all at
-B = 5, 9 at B = 4, 19 at B = 6).
+A record is one header word and ceil(B^2/2) data words (9 words in all at
+B = 4, 14 at B = 5, 19 at B = 6).
 
 =========  ==========================================
 bits       header field

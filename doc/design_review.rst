@@ -76,7 +76,7 @@ been run and passed at the commit named in the README.
      - ceil(25/2) = 13 data words, so a bench expecting 14 data words expects
        tlast one word late.
      - minor
-     - 14 words in all at B = 5.
+     - 14 words in all at B = 5, and 9 at B = 4, the chosen value.
      - Both benches check the tlast position of every record.
    * - R10
      - The kit's SRAM model ORs writes, so the ninth RB's covariance is wrong

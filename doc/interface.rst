@@ -2,7 +2,7 @@ Interface
 =========
 
 The block takes DMRS residuals of one 64-antenna sector on an AXI4-Stream,
-keeps B beams (B = 5) of every resource block (RB), estimates the B x B noise
+keeps B beams (B = 4) of every resource block (RB), estimates the B x B noise
 covariance and returns one whitening record per RB on a second AXI4-Stream, in
 RB order. A 512-bit bus of the equalizer passes through with exactly two cycles
 of delay. Software sets the beam table, threshold and sweep cap over APB and
@@ -54,7 +54,7 @@ An RB is 24 resource elements (REs) of 64 beams, RE-major, so 768 beats. Beat
 32 re + k carries beam 2k in bits 31:0 and beam 2k + 1 in bits 63:32, and
 s_axis_tlast marks beat 767. The feeder keeps the beams BEAM[0] to BEAM[B-1]
 of the live configuration, in table order, and stores the RB in the input ring
-(eight RB slots at B = 5).
+(ten RB slots at B = 4).
 
 s_axis_tready is 0 while the core is in reset. Between RBs (before the first
 beat of an RB is accepted) it is 0 while the live ENABLE is 0, while no input
@@ -81,7 +81,7 @@ in the middle of an RB gives one framing error.
 Whitening output
 ----------------
 
-Every complete RB gives one record of 1 + ceil(B^2/2) words (14 at B = 5),
+Every complete RB gives one record of 1 + ceil(B^2/2) words (9 at B = 4),
 header first, with m_axis_tlast on the last word. Records leave in sequence
 number order, whatever order the tiles finish in. m_axis_tready may be held
 low for any time; the block then keeps m_axis_tvalid and m_axis_tdata

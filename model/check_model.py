@@ -248,7 +248,7 @@ def check_files(directory, B):
 
 def main():
     parser = argparse.ArgumentParser(description="Run the self-checks of the reference model.")
-    parser.add_argument("--beams", type=int, default=5, choices=(4, 5, 6))
+    parser.add_argument("--beams", type=int, default=4, choices=(4, 5, 6))
     parser.add_argument("--kinv", type=int, help="replace the model's KINV, to see the checks fail")
     parser.add_argument("--dir", default=os.path.join(ROOT, "tests", "cases"))
     args = parser.parse_args()

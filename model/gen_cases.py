@@ -220,7 +220,7 @@ def write_hex(path, banner, words):
 def main():
     root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
     parser = argparse.ArgumentParser(description="Write the test cases.")
-    parser.add_argument("--beams", type=int, default=5, choices=(4, 5, 6))
+    parser.add_argument("--beams", type=int, default=4, choices=(4, 5, 6))
     parser.add_argument("--out", default=os.path.join(root, "tests", "cases"))
     args = parser.parse_args()
     B = args.beams

@@ -619,7 +619,7 @@ def main():
     root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
     parser = argparse.ArgumentParser(description="Print the trace of one case from tests/cases.")
     parser.add_argument("--case", required=True, help="case number or name in index.txt")
-    parser.add_argument("--beams", type=int, default=5)
+    parser.add_argument("--beams", type=int, default=4)
     parser.add_argument("--dir", default=os.path.join(root, "tests", "cases"))
     args = parser.parse_args()
 

@@ -4,7 +4,7 @@
 // advances with every product, so the head is always the entry the arriving
 // product belongs to. Normalization later reads the ring through the same head.
 module nce_acc #(
-  parameter B = 5
+  parameter B = 4
 ) (
   input  wire               clk,
   input  wire               rst_n,

@@ -4,7 +4,7 @@
 // PREADY low until the acknowledge is back. CTRL.APPLY copies the shadows into
 // a holding set for the core and blocks shadow writes until it is acknowledged.
 module nce_apb_regs #(
-  parameter B = 5
+  parameter B = 4
 ) (
   input  wire           pclk,
   input  wire           rst_n,

@@ -4,7 +4,7 @@
 // outcome. The RB configuration follows the live set while no RB is open and
 // is frozen by the first beat.
 module nce_axis_in #(
-  parameter B = 5
+  parameter B = 4
 ) (
   input  wire           clk,
   input  wire           rst_n,

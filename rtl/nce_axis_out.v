@@ -3,7 +3,7 @@
 // register is reloaded only when it is empty or its word is taken, so
 // m_axis_tdata and m_axis_tvalid hold still under back-pressure.
 module nce_axis_out #(
-  parameter B = 5
+  parameter B = 4
 ) (
   input  wire        clk,
   input  wire        rst_n,

@@ -4,7 +4,7 @@
 // words of two samples, packed continuously across REs. An aborted RB cancels
 // its own drain but never the last drain of the complete RB before it.
 module nce_beam_select #(
-  parameter B = 5
+  parameter B = 4
 ) (
   input  wire           clk,
   input  wire           rst_n,

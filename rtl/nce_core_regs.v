@@ -3,7 +3,7 @@
 // from the holding set and may clear the counters. A counter saturates at all
 // ones, and a write from APB wins over its event in the same cycle.
 module nce_core_regs #(
-  parameter B = 5
+  parameter B = 4
 ) (
   input  wire           clk,
   input  wire           rst_n,

@@ -4,7 +4,7 @@
 // four credits, and the slot is freed as soon as its last word has been read.
 // Words leave through a registered broadcast bus with one valid per tile.
 module nce_dispatch #(
-  parameter B = 5
+  parameter B = 4
 ) (
   input  wire         clk,
   input  wire         rst_n,

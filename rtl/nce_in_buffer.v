@@ -4,7 +4,7 @@
 // slot is reserved at the first beat of an RB, committed with its descriptor
 // when its last word is written, and freed in order by the dispatcher.
 module nce_in_buffer #(
-  parameter B = 5
+  parameter B = 4
 ) (
   input  wire        clk,
   input  wire        rst_n,

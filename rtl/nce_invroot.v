@@ -4,7 +4,7 @@
 // four positions on, where it is rounded and stored back. Six rounds run the two
 // Newton steps for all rows, and at B = 4 the ring has an idle fifth slot.
 module nce_invroot #(
-  parameter B = 5
+  parameter B = 4
 ) (
   input  wire           clk,
   input  wire           rst_n,

@@ -5,7 +5,7 @@
 // imaginary parts, and both of its entries are written back together. Ready comes one cycle
 // before the last write, so the next rotation reads in the cycle of that write.
 module nce_lane #(
-  parameter B = 5
+  parameter B = 4
 ) (
   input  wire        clk,
   input  wire        rst_n,

@@ -4,7 +4,7 @@
 // turn through one rounding path that gives sat20(rhe(R / 2^e)), or R * 2^-e when
 // e <= 0. V is set to the identity separately, while accumulation runs.
 module nce_norm #(
-  parameter B = 5
+  parameter B = 4
 ) (
   input  wire        clk,
   input  wire        rst_n,

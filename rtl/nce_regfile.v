@@ -2,7 +2,7 @@
 // Read addresses are registered, so a read also returns a write made in the cycle its
 // address was presented.
 module nce_regfile #(
-  parameter B = 5
+  parameter B = 4
 ) (
   input  wire        clk,
   input  wire        scan_en,

@@ -5,7 +5,7 @@
 // pass rewrites every element as rhe((w a [+ rho mu]) / 2^16). The threshold
 // magnitude tauT is formed from the new trace at the end.
 module nce_shrink #(
-  parameter B = 5
+  parameter B = 4
 ) (
   input  wire        clk,
   input  wire        rst_n,

@@ -4,7 +4,7 @@
 // or cap sweeps have run, and otherwise starts the rotations of one sweep in cyclic row order
 // on the lane, each as soon as the lane is ready.
 module nce_sweep_ctl #(
-  parameter B = 5
+  parameter B = 4
 ) (
   input  wire        clk,
   input  wire        rst_n,

@@ -3,7 +3,7 @@
 // Every data and handshake port is registered at the boundary, and nce_tile_ctrl
 // hands the register file and the complex multiplier to one phase at a time.
 module nce_tile #(
-  parameter B = 5
+  parameter B = 4
 ) (
   input  wire        clk,
   input  wire        rst_n,

@@ -3,7 +3,7 @@
 // register file after the grant. The state also selects which unit owns the
 // register file and the complex multiplier.
 module nce_tile_ctrl #(
-  parameter B = 5
+  parameter B = 4
 ) (
   input  wire        clk,
   input  wire        rst_n,

@@ -3,7 +3,7 @@
 // RBs are dispatched in order to eight tiles over a registered spine, and the
 // records come back through the output ring and leave in sequence order.
 module nce_top #(
-  parameter B = 5
+  parameter B = 4
 ) (
   input  wire         clk,
   input  wire         rst_n,

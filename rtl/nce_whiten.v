@@ -3,7 +3,7 @@
 // two V entries of a pair is read before either result is written back. The
 // products come from the complex multiplier with a = (y_k, 0).
 module nce_whiten #(
-  parameter B = 5
+  parameter B = 4
 ) (
   input  wire             clk,
   input  wire             rst_n,

@@ -1,13 +1,5 @@
 #!/usr/bin/env python3
-"""Write the testbench vectors tests/cases/bench_*.hex from the reference model.
-
-bench_beats.hex holds RBs of 768 input beats, bench_expect.hex records with
-sequence number 0, and bench_dispatch.hex the dispatch words of every record
-(same order as bench_expect.hex). bench_jobs.hex starts with 16 section words
-(first job in bits 15:0, job count in bits 31:16) and then two words per job:
-the configuration (packed as in config.hex) and the references (RB in bits
-15:0, record in bits 31:16, alternative record in bits 47:32 or 0xffff).
-"""
+"""Write the testbench vectors tests/cases/bench_*.hex from the reference model."""
 
 import argparse
 import os
@@ -18,7 +10,6 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, os.path.join(ROOT, "model"))
 import nce_model as model
 
-B = 5
 RES = model.RES
 BEAMS_IN = model.BEAMS_IN
 SECTIONS = 16
@@ -35,12 +26,15 @@ CONVERGE = 6
 COMMON = 7
 SATURATE = 8
 TILE_CAP = 9            # 9 to 13 for caps 1 to 5
+IDENTITY = 14
 
 WORKLOAD_RBS = 48
-WORKLOAD_TABLE = [7, 20, 33, 46, 59]
-COMMON_TABLE = [3, 17, 40, 41, 62]
-SWITCH_OLD_TABLE = [12, 5, 60, 31, 44]
-SWITCH_NEW_TABLE = [50, 2, 2, 27, 9]
+# Only the first B entries of a table are used, so the sixth entries matter at
+# B = 6 alone and the vectors of B = 4 and 5 do not depend on them.
+WORKLOAD_TABLE = [7, 20, 33, 46, 59, 8]
+COMMON_TABLE = [3, 17, 40, 41, 62, 25]
+SWITCH_OLD_TABLE = [12, 5, 60, 31, 44, 57]
+SWITCH_NEW_TABLE = [50, 2, 2, 27, 9, 36]
 
 
 # sample helpers
@@ -71,12 +65,20 @@ def zero_rb():
     return [[(0, 0)] * BEAMS_IN for _ in range(RES)]
 
 
-def clamp_rb(rng, beam, sign):
-    # the normalization of this RB rounds a[0][0] up to 2^19, so it saturates
+def identity_rb(table):
+    # beam b carries one sample at RE b, so R is a multiple of the identity and den = 0
+    samples = zero_rb()
+    for b, beam in enumerate(table):
+        samples[b][beam] = (1000, 0)
+    return samples
+
+
+def clamp_rb(rng, table, beam, sign):
+    # the normalization of this RB rounds one diagonal element up to 2^19, so it saturates
     samples = [[(clip16(rng.gauss(0, 400)), clip16(rng.gauss(0, 400))) for _ in range(BEAMS_IN)]
                for _ in range(RES)]
     for n in range(RES):
-        for b in COMMON_TABLE:
+        for b in table:
             samples[n][b] = (0, 0)
     samples[0][beam] = (sign * 1448, 0)
     samples[1][beam] = (21, sign * 2)
@@ -92,7 +94,8 @@ def pack_config(table, threshold, cap):
 
 
 class Vectors:
-    def __init__(self):
+    def __init__(self, beams):
+        self.beams = beams
         self.rbs = []
         self.expect = []
         self.dispatch = []
@@ -107,9 +110,9 @@ class Vectors:
     def record(self, rb, table, threshold, cap):
         key = (rb, tuple(table), threshold, cap)
         if key not in self.records:
-            result = model.run_rb(self.rbs[rb], list(table), threshold, cap, 0, B)
+            result = model.run_rb(self.rbs[rb], list(table), threshold, cap, 0, self.beams)
             self.expect.append((result["record"], result))
-            self.dispatch.append(model.pack_dispatch(self.rbs[rb], list(table), threshold, cap, 0, B))
+            self.dispatch.append(model.pack_dispatch(self.rbs[rb], list(table), threshold, cap, 0, self.beams))
             self.records[key] = len(self.expect) - 1
         return self.records[key]
 
@@ -126,47 +129,52 @@ class Vectors:
         return self.expect[(job[1] >> 16) & 0xFFFF][1]
 
 
-def find_converging(vectors, rng):
+def find_converging(vectors, rng, table):
     """RB whose only sweep at cap 1 converges."""
     for _ in range(400):
         samples = noise_rb(rng)
         for threshold in (4096, 2048, 1024, 512):
-            result = model.run_rb(samples, COMMON_TABLE, threshold, 1, 0, B)
+            result = model.run_rb(samples, table, threshold, 1, 0, vectors.beams)
             if result["sweeps"] == 1 and result["converged"] == 1:
                 return vectors.add_rb(samples), threshold
     raise SystemExit("no RB converging in its only sweep found")
 
 
-def build():
-    vectors = Vectors()
+def build(B):
+    vectors = Vectors(B)
     rng = random.Random(7301)
+    workload_table = WORKLOAD_TABLE[:B]
+    common_table = COMMON_TABLE[:B]
+    switch_old_table = SWITCH_OLD_TABLE[:B]
+    switch_new_table = SWITCH_NEW_TABLE[:B]
 
     workload = []
     while len(workload) < WORKLOAD_RBS:
         samples = noise_rb(rng)
-        if model.run_rb(samples, WORKLOAD_TABLE, 0, 1, 0, B)["degenerate"]:
+        if model.run_rb(samples, workload_table, 0, 1, 0, B)["degenerate"]:
             continue
         workload.append(vectors.add_rb(samples))
     zero = vectors.add_rb(zero_rb())
-    clamped = [vectors.add_rb(clamp_rb(rng, COMMON_TABLE[0], 1)),
-               vectors.add_rb(clamp_rb(rng, COMMON_TABLE[2], -1))]
-    converging, converge_threshold = find_converging(vectors, rng)
+    clamped = [vectors.add_rb(clamp_rb(rng, common_table, common_table[0], 1)),
+               vectors.add_rb(clamp_rb(rng, common_table, common_table[2], -1))]
+    converging, converge_threshold = find_converging(vectors, rng, common_table)
+    identity = vectors.add_rb(identity_rb(common_table))
 
-    vectors.section(WORKLOAD, [vectors.job(rb, WORKLOAD_TABLE, 0, 5) for rb in workload])
-    vectors.section(ROTATION, [vectors.job(workload[0], WORKLOAD_TABLE, 0, 1),
-                               vectors.job(workload[0], WORKLOAD_TABLE, 0, 5)])
-    vectors.section(DEFAULTS, [vectors.job(rb, [0, 1, 2, 3, 4], 0x100, 5) for rb in workload[1:3]])
-    new_config = (SWITCH_NEW_TABLE, 300, 2)
-    vectors.section(SWITCH, [vectors.job(rb, SWITCH_OLD_TABLE, 40, 3, new_config)
+    vectors.section(WORKLOAD, [vectors.job(rb, workload_table, 0, 5) for rb in workload])
+    vectors.section(ROTATION, [vectors.job(workload[0], workload_table, 0, 1),
+                               vectors.job(workload[0], workload_table, 0, 5)])
+    vectors.section(DEFAULTS, [vectors.job(rb, list(range(B)), 0x100, 5) for rb in workload[1:3]])
+    new_config = (switch_new_table, 300, 2)
+    vectors.section(SWITCH, [vectors.job(rb, switch_old_table, 40, 3, new_config)
                              for rb in workload[3:9]])
     vectors.section(SWITCH_NEW, [vectors.job(workload[9], *new_config)])
-    vectors.section(THRESHOLD, [vectors.job(workload[10], SWITCH_OLD_TABLE, 0, 3),
-                                vectors.job(workload[11], SWITCH_OLD_TABLE, 0xFFFF, 5),
-                                vectors.job(workload[12], COMMON_TABLE, 0, 1),
-                                vectors.job(workload[13], COMMON_TABLE, 0xFFFF, 1)])
-    vectors.section(CONVERGE, [vectors.job(converging, COMMON_TABLE, converge_threshold, 1)])
-    vectors.section(COMMON, [vectors.job(rb, COMMON_TABLE, 0, 1) for rb in workload[14:22]])
-    vectors.section(SATURATE, [vectors.job(rb, COMMON_TABLE, 0, 1)
+    vectors.section(THRESHOLD, [vectors.job(workload[10], switch_old_table, 0, 3),
+                                vectors.job(workload[11], switch_old_table, 0xFFFF, 5),
+                                vectors.job(workload[12], common_table, 0, 1),
+                                vectors.job(workload[13], common_table, 0xFFFF, 1)])
+    vectors.section(CONVERGE, [vectors.job(converging, common_table, converge_threshold, 1)])
+    vectors.section(COMMON, [vectors.job(rb, common_table, 0, 1) for rb in workload[14:22]])
+    vectors.section(SATURATE, [vectors.job(rb, common_table, 0, 1)
                                for rb in (zero, zero, clamped[0], clamped[1])])
     for cap in range(1, 6):
         table = rng.sample(range(BEAMS_IN), B)
@@ -176,6 +184,10 @@ def build():
             vectors.job(workload[first + 1], table, 0xFFFF, cap),
             vectors.job(workload[first + 2], table[::-1], 16, cap),
             vectors.job(workload[first + 3], table[::-1], 0, cap)])
+
+    vectors.section(IDENTITY, [vectors.job(identity, common_table, 0, 1),
+                               vectors.job(identity, common_table, 0, 2),
+                               vectors.job(identity, common_table, 0x100, 5)])
 
     def flags(section, name):
         first, count = vectors.sections[section]
@@ -187,6 +199,9 @@ def build():
         "cap 1 converged": flags(CONVERGE, "sweeps") == [1] and flags(CONVERGE, "converged") == [1],
         "degenerate": flags(SATURATE, "degenerate") == [1, 1, 0, 0],
         "saturated": flags(SATURATE, "saturated") == [0, 0, 1, 1],
+        "identity den 0": all(vectors.result(job)["shrink"]["den"] == 0
+                              for job in vectors.jobs[vectors.sections[IDENTITY][0]:]),
+        "identity sweeps": flags(IDENTITY, "sweeps") == [1, 2, 0],
     }
     failed = [name for name, good in checks.items() if not good]
     if failed:
@@ -194,33 +209,37 @@ def build():
     return vectors
 
 
-def write_hex(path, words):
+def write_hex(path, banner, words):
     with open(path, "w") as handle:
-        handle.write("// generated by tb/gen_bench_vectors.py from model/nce_model.py, do not edit\n")
+        handle.write("// " + banner + "\n")
         for word in words:
             handle.write("%016x\n" % word)
 
 
 def main():
     parser = argparse.ArgumentParser(description="Write the testbench vectors.")
+    parser.add_argument("--beams", type=int, default=4, choices=(4, 5, 6))
     parser.add_argument("--out", default=os.path.join(ROOT, "tests", "cases"))
     args = parser.parse_args()
 
-    vectors = build()
+    vectors = build(args.beams)
     beats = [word for samples in vectors.rbs for word in model.pack_beats(samples)]
     expect = [word for record, _ in vectors.expect for word in record]
     dispatch = [word for words in vectors.dispatch for word in words]
+
+    # section words, then two words per job
     jobs = [first | (count << 16) for first, count in vectors.sections]
     for config, references in vectors.jobs:
         jobs += [config, references]
 
     os.makedirs(args.out, exist_ok=True)
-    write_hex(os.path.join(args.out, "bench_beats.hex"), beats)
-    write_hex(os.path.join(args.out, "bench_expect.hex"), expect)
-    write_hex(os.path.join(args.out, "bench_dispatch.hex"), dispatch)
-    write_hex(os.path.join(args.out, "bench_jobs.hex"), jobs)
-    print("%d RBs, %d records, %d jobs written to %s" % (
-        len(vectors.rbs), len(vectors.expect), len(vectors.jobs), args.out))
+    banner = "generated by tb/gen_bench_vectors.py --beams %d from model/nce_model.py, do not edit" % args.beams
+    write_hex(os.path.join(args.out, "bench_beats.hex"), banner, beats)
+    write_hex(os.path.join(args.out, "bench_expect.hex"), banner, expect)
+    write_hex(os.path.join(args.out, "bench_dispatch.hex"), banner, dispatch)
+    write_hex(os.path.join(args.out, "bench_jobs.hex"), banner, jobs)
+    print("B = %d, %d RBs, %d records, %d jobs written to %s" % (
+        args.beams, len(vectors.rbs), len(vectors.expect), len(vectors.jobs), args.out))
     return 0
 
 

@@ -3,7 +3,7 @@
 // Self-checking testbench of one nce_tile against the reference model vectors
 module nce_tile_tb;
 
-  localparam int B = 5;
+  localparam int B = 4;
   localparam int RECORD_WORDS = 1 + (B * B + 1) / 2;
   localparam int DISPATCH_WORDS = 1 + 12 * B;
   localparam int CREDITS = 4;
@@ -13,7 +13,6 @@ module nce_tile_tb;
   localparam int CASE_DISPATCH_BASE = 1 << 13;
   localparam int EXPECT_MEMORY = 4096;
   localparam int CASE_EXPECT_BASE = 2048;
-  localparam int MAX_CASES = 128;
   localparam int JOB_MEMORY = 16 + 2 * 256;
   localparam logic [63:0] EMPTY = 64'hdead_beef_dead_beef;
 
@@ -22,6 +21,7 @@ module nce_tile_tb;
   localparam int COMMON = 7;
   localparam int SATURATE = 8;
   localparam int TILE_CAP = 9;
+  localparam int IDENTITY = 14;
 
   // handshake slack of the registered tile boundary
   localparam int IDLE_SLACK = 4;
@@ -104,23 +104,47 @@ module nce_tile_tb;
   int case_count = 0;
 
   task automatic load_vectors();
+    int expect_words;
+    int dispatch_words;
     for (int i = 0; i < JOB_MEMORY; i++)
       job_memory[i] = EMPTY;
     for (int i = 0; i < EXPECT_MEMORY; i++)
       expect_memory[i] = EMPTY;
     for (int i = 0; i < DISPATCH_MEMORY; i++)
       dispatch_memory[i] = EMPTY;
+
+    // bench vectors
     $readmemh("tests/cases/bench_dispatch.hex", dispatch_memory);
     $readmemh("tests/cases/bench_expect.hex", expect_memory);
     $readmemh("tests/cases/bench_jobs.hex", job_memory);
+    expect_words = 0;
+    while (expect_words < CASE_EXPECT_BASE && expect_memory[expect_words] !== EMPTY)
+      expect_words++;
+    dispatch_words = 0;
+    while (dispatch_words < CASE_DISPATCH_BASE && dispatch_memory[dispatch_words] !== EMPTY)
+      dispatch_words++;
+    if (job_memory[WORKLOAD] === EMPTY || expect_words == 0 || dispatch_words == 0)
+      fail("tests/cases/bench_*.hex are missing, run tb/gen_bench_vectors.py");
+    else if (expect_words == CASE_EXPECT_BASE || dispatch_words == CASE_DISPATCH_BASE)
+      fail("tests/cases/bench_*.hex do not fit below the official cases");
+    else if (expect_words % RECORD_WORDS != 0 || dispatch_words != expect_words / RECORD_WORDS * DISPATCH_WORDS)
+      fail($sformatf("tests/cases/bench_*.hex were not written for B = %0d", B));
+
+    // official cases
     $readmemh("tests/cases/dispatch.hex", dispatch_memory, CASE_DISPATCH_BASE);
     $readmemh("tests/cases/expect.hex", expect_memory, CASE_EXPECT_BASE);
-    if (job_memory[WORKLOAD] === EMPTY || expect_memory[0] === EMPTY || dispatch_memory[0] === EMPTY)
-      fail("tests/cases/bench_*.hex are missing, run tb/gen_bench_vectors.py");
-    while (case_count < MAX_CASES && expect_memory[CASE_EXPECT_BASE + case_count * RECORD_WORDS] !== EMPTY)
-      case_count++;
-    if (case_count == 0 || dispatch_memory[CASE_DISPATCH_BASE + case_count * DISPATCH_WORDS - 1] === EMPTY)
-      fail("tests/cases/expect.hex or dispatch.hex is missing or short");
+    expect_words = 0;
+    while (CASE_EXPECT_BASE + expect_words < EXPECT_MEMORY && expect_memory[CASE_EXPECT_BASE + expect_words] !== EMPTY)
+      expect_words++;
+    dispatch_words = 0;
+    while (CASE_DISPATCH_BASE + dispatch_words < DISPATCH_MEMORY
+           && dispatch_memory[CASE_DISPATCH_BASE + dispatch_words] !== EMPTY)
+      dispatch_words++;
+    case_count = expect_words / RECORD_WORDS;
+    if (case_count == 0 || dispatch_words == 0)
+      fail("tests/cases/expect.hex or dispatch.hex is missing");
+    else if (expect_words % RECORD_WORDS != 0 || dispatch_words != case_count * DISPATCH_WORDS)
+      fail($sformatf("tests/cases/expect.hex and dispatch.hex were not written for B = %0d", B));
   endtask
 
   function automatic int section_first(input int section);
@@ -441,6 +465,7 @@ module nce_tile_tb;
     for (int i = 0; i < section_size(COMMON); i++)
       push_job(section_first(COMMON) + i);
     push_section(SATURATE);
+    push_section(IDENTITY);
     for (int i = 0; i < 6; i++)
       push_job(section_first(WORKLOAD) + i);
     wait_idle(200000);
@@ -494,10 +519,10 @@ module nce_tile_tb;
       fail($sformatf("%0d records arrived, expected 5", rbs_done));
   endtask
 
-  // watchdog
+  // watchdog, scaled with the rotations of a sweep
   initial begin
     real limit_us;
-    limit_us = 400.0;
+    limit_us = 25.0 * B * B;
     void'($value$plusargs("watchdog_us=%f", limit_us));
     #(limit_us * 1000.0);
     fail("watchdog expired");

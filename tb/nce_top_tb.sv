@@ -3,10 +3,14 @@
 // Self-checking testbench of nce_top against the reference model vectors
 module nce_top_tb;
 
-  localparam int B = 5;
+  localparam int B = 4;
   localparam int TILES = 8;
   localparam int BEATS = 768;
   localparam int RECORD_WORDS = 1 + (B * B + 1) / 2;
+  localparam int IN_SLOTS = 512 / (12 * B);
+  localparam int OUT_RECORDS = 16;
+  localparam int SWEEP_ROTATIONS = B * (B - 1) / 2;
+  localparam int HELD_RBS = OUT_RECORDS + TILES + IN_SLOTS;
 
   // vector memories
   localparam int BEAT_MEMORY = 1 << 17;
@@ -16,7 +20,17 @@ module nce_top_tb;
   localparam int MAX_CASES = 128;
   localparam int JOB_MEMORY = 16 + 2 * 256;
   localparam logic [63:0] EMPTY = 64'hdead_beef_dead_beef;
-  localparam logic [63:0] DEFAULT_CONFIG = {10'd0, 6'd4, 6'd3, 6'd2, 6'd1, 6'd0, 5'd0, 3'd5, 16'h0100};
+
+  // THRESHOLD 0x0100, SWEEP_CAP 5 and BEAM[b] = b, packed as in config.hex
+  function automatic logic [63:0] default_config();
+    logic [63:0] word;
+    word = {45'd0, 3'd5, 16'h0100};
+    for (int b = 0; b < B; b++)
+      word[24 + 6 * b +: 6] = 6'(b);
+    return word;
+  endfunction
+
+  localparam logic [63:0] DEFAULT_CONFIG = default_config();
 
   // sections of tests/cases/bench_jobs.hex
   localparam int WORKLOAD = 0;
@@ -28,6 +42,7 @@ module nce_top_tb;
   localparam int CONVERGE = 6;
   localparam int COMMON = 7;
   localparam int SATURATE = 8;
+  localparam int IDENTITY = 14;
 
   // register map
   localparam logic [11:0] REG_ID = 12'h000;
@@ -47,7 +62,7 @@ module nce_top_tb;
   localparam logic [31:0] CTRL_ENABLE = 32'h1;
   localparam logic [31:0] CTRL_APPLY = 32'h2;
   localparam logic [31:0] CTRL_CLEAR = 32'h4;
-  localparam logic [31:0] ID_VALUE = {16'h4E43, 8'd8, 8'd5};
+  localparam logic [31:0] ID_VALUE = {16'h4E43, 8'(TILES), 8'(B)};
   localparam logic [31:0] STATUS_USED = 32'h1F1F_FF07;
   localparam logic [31:0] STATUS_CORE = 32'h1F1F_FF04;
 
@@ -162,6 +177,9 @@ module nce_top_tb;
   int case_count = 0;
 
   task automatic load_vectors();
+    int expect_words;
+    int records;
+    logic [63:0] references;
     for (int i = 0; i < JOB_MEMORY; i++)
       job_memory[i] = EMPTY;
     for (int i = 0; i < EXPECT_MEMORY; i++)
@@ -169,8 +187,29 @@ module nce_top_tb;
     $readmemh("tests/cases/bench_beats.hex", beat_memory);
     $readmemh("tests/cases/bench_expect.hex", expect_memory);
     $readmemh("tests/cases/bench_jobs.hex", job_memory);
-    if (job_memory[WORKLOAD] === EMPTY || section_size(WORKLOAD) == 0 || expect_memory[0] === EMPTY)
+    if (job_memory[WORKLOAD] === EMPTY || section_size(WORKLOAD) == 0 || expect_memory[0] === EMPTY) begin
       fail("tests/cases/bench_*.hex are missing, run tb/gen_bench_vectors.py");
+      return;
+    end
+
+    // The records must be exactly those that the jobs name, in words of this B.
+    records = 0;
+    for (int job = 0; 17 + 2 * job < JOB_MEMORY && job_memory[17 + 2 * job] !== EMPTY; job++) begin
+      references = job_memory[17 + 2 * job];
+      if (int'(references[31:16]) >= records)
+        records = int'(references[31:16]) + 1;
+      if (references[47:32] != 16'hFFFF && int'(references[47:32]) >= records)
+        records = int'(references[47:32]) + 1;
+      if (job_config(job) >> (24 + 6 * B) != 0)
+        fail($sformatf("job %0d has more than %0d beams in its configuration", job, B));
+    end
+    expect_words = 0;
+    while (expect_words < CASE_EXPECT_BASE && expect_memory[expect_words] !== EMPTY)
+      expect_words++;
+    if (expect_words == CASE_EXPECT_BASE)
+      fail("tests/cases/bench_expect.hex does not fit below the official cases");
+    else if (expect_words != records * RECORD_WORDS)
+      fail($sformatf("tests/cases/bench_*.hex were not written for B = %0d", B));
   endtask
 
   task automatic load_cases();
@@ -183,8 +222,10 @@ module nce_top_tb;
       case_count++;
     if (case_count == 0)
       fail("tests/cases/config.hex is missing or empty");
-    else if (expect_memory[CASE_EXPECT_BASE + case_count * RECORD_WORDS - 1] === EMPTY)
-      fail("tests/cases/expect.hex is shorter than config.hex");
+    else if (expect_memory[CASE_EXPECT_BASE + case_count * RECORD_WORDS - 1] === EMPTY
+             || expect_memory[CASE_EXPECT_BASE + case_count * RECORD_WORDS] !== EMPTY
+             || case_config[0] >> (24 + 6 * B) != 0)
+      fail($sformatf("tests/cases/config.hex and expect.hex were not written for B = %0d", B));
   endtask
 
   function automatic int section_first(input int section);
@@ -255,6 +296,7 @@ module nce_top_tb;
   int frames_done = 0;
   int valid_gap_percent = 0;
   int stall_cycles = 0;
+  int free_slot_stalls = 0;
 
   // framing model
   int rb_beats = 0;
@@ -355,6 +397,7 @@ module nce_top_tb;
 
   // residual stream driver
   bit beat_fire;
+  bit input_blocked = 1'b0;
 
   always begin
     @(negedge clk);
@@ -365,8 +408,13 @@ module nce_top_tb;
       fail("s_axis_tready is 1 during core reset");
     else if (checks_on && stream_disabled && s_axis_tready)
       fail("s_axis_tready is 1 before an APPLY with ENABLE");
-    if (checks_on && s_axis_tvalid && !s_axis_tready)
+    input_blocked = s_axis_tvalid && !s_axis_tready;
+    if (checks_on && input_blocked)
       stall_cycles++;
+
+    // Fewer RBs in the block than input slots leaves a slot free.
+    if (checks_on && input_blocked && rb_beats == 0 && !dropping && expected.size() < IN_SLOTS)
+      free_slot_stalls++;
     if (beat_fire)
       accept_beat();
 
@@ -400,6 +448,7 @@ module nce_top_tb;
   localparam int READY_ON = 0;
   localparam int READY_RANDOM = 1;
   localparam int READY_OFF = 2;
+  localparam int READY_BLOCKED = 3;
   int ready_mode = READY_ON;
   int ready_percent = 100;
 
@@ -409,6 +458,7 @@ module nce_top_tb;
     case (ready_mode)
       READY_ON: m_axis_tready = 1'b1;
       READY_RANDOM: m_axis_tready = $urandom_range(99) < ready_percent;
+      READY_BLOCKED: m_axis_tready = input_blocked && $urandom_range(99) < ready_percent;
       default: m_axis_tready = 1'b0;
     endcase
   end
@@ -851,18 +901,19 @@ module nce_top_tb;
     latency_max = 0;
     record_end.delete();
     stall_cycles = 0;
+    free_slot_stalls = 0;
     send_section(WORKLOAD);
     wait_records(count * 2 * BEATS);
     latency_worst = latency_max;
-    if (stall_cycles != 0)
-      fail($sformatf("the full-rate stream stalled for %0d cycles", stall_cycles));
+    if (free_slot_stalls != 0)
+      fail($sformatf("the full-rate stream stalled for %0d cycles with an input slot free", free_slot_stalls));
     interval = (record_end[count - 1] - record_end[TILES]) / (count - 1 - TILES);
     apb_align();
     check_counters("after the workload");
     check_idle_status("after the workload");
 
     // The rotation time is the latency difference of one RB at caps 5 and 1 over
-    // its 40 extra rotations at threshold 0, so it includes the sweep checks.
+    // its four extra sweeps at threshold 0, so it includes the sweep checks.
     send_job(section_job(ROTATION, 1));
     wait_records(20000);
     latency_cap5 = last_latency;
@@ -876,8 +927,9 @@ module nce_top_tb;
 
     $display("FIGURE rb_interval_cycles %0d", interval);
     $display("FIGURE rb_latency_cycles %0d", latency_worst);
-    $display("FIGURE rotation_cycles %0d", (latency_cap5 - latency_cap1 + 20) / 40);
-    $display("workload: %0d RBs, latency at cap 5 alone %0d, at cap 1 alone %0d", count, latency_cap5, latency_cap1);
+    $display("FIGURE rotation_cycles %0d", (latency_cap5 - latency_cap1 + 2 * SWEEP_ROTATIONS) / (4 * SWEEP_ROTATIONS));
+    $display("workload: %0d RBs, %0d stall cycles, latency at cap 5 alone %0d, at cap 1 alone %0d", count, stall_cycles,
+             latency_cap5, latency_cap1);
     if (interval > 1000)
       fail($sformatf("RB interval %0d cycles is above 1000", interval));
     if (latency_cap5 > 4800)
@@ -894,7 +946,10 @@ module nce_top_tb;
     void'($value$plusargs("count=%d", count));
     if (first + count > case_count)
       count = case_count - first;
-    ready_mode = READY_RANDOM;
+    // The output moves only while the input is blocked. The block then stays
+    // full and the cases rotate through all eight tiles, where a free-running
+    // output would leave nearly all of them to the first three.
+    ready_mode = READY_BLOCKED;
     ready_percent = 70;
     valid_gap_percent = 3;
     for (int c = first; c < first + count; c++) begin
@@ -904,6 +959,8 @@ module nce_top_tb;
         configure(case_config[c]);
       send_case(c);
     end
+    wait_stream(10 * BEATS);
+    ready_mode = READY_RANDOM;
     wait_records(40000);
     apb_align();
     check_counters("after the cases");
@@ -979,14 +1036,19 @@ module nce_top_tb;
     wait_records(30000);
     apb_align();
 
-    // threshold ends and cap 1
-    for (int i = 0; i < section_size(THRESHOLD_ENDS); i++) begin
-      job = section_job(THRESHOLD_ENDS, i);
+    // threshold ends, then a scaled identity, which has den = 0
+    for (int i = 0; i < section_size(THRESHOLD_ENDS) + section_size(IDENTITY); i++) begin
+      if (i < section_size(THRESHOLD_ENDS))
+        job = section_job(THRESHOLD_ENDS, i);
+      else
+        job = section_job(IDENTITY, i - section_size(THRESHOLD_ENDS));
       configure(job_config(job));
       send_job(job);
       wait_records(30000);
       apb_align();
     end
+
+    // cap 1
     job = section_job(CONVERGE, 0);
     configure(job_config(job));
     expect_reg(counter_register(RB_CAPPED), mirror[RB_CAPPED], "RB_CAPPED before the converging RB");
@@ -1096,31 +1158,32 @@ module nce_top_tb;
     expect_error(1'b0, 12'hFFC, '0, "unmapped read");
     expect_error(1'b0, 12'h041, '0, "unaligned counter read");
 
-    // The block holds 16 records in the output ring, 8 in the tiles and 8 RBs in
-    // the input ring, so with the output stalled the 33rd RB must not start.
+    // With the output stalled the block fills the output ring, every tile and
+    // every input slot, and then must not start the next RB.
     configure(job_config(section_job(COMMON, 0)));
     ready_mode = READY_OFF;
     mark = frames_done;
     records_mark = records_done;
-    for (int i = 0; i < 34; i++)
+    for (int i = 0; i < HELD_RBS + 2; i++)
       send_job(section_job(COMMON, i % section_size(COMMON)));
-    for (waited = 0; frames_done < mark + 32 && waited < 40 * BEATS; waited++)
+    for (waited = 0; frames_done < mark + HELD_RBS && waited < (HELD_RBS + 8) * BEATS; waited++)
       @(posedge clk);
     wait_cycles(4000);
     apb_align();
     seen = 1'b0;
     for (waited = 0; waited < 100 && !seen; waited++) begin
       read_reg(REG_STATUS, data);
-      seen = data[28:24] == 16 && data[15:8] == 8'hFF && data[20:16] == 8 && !data[2];
+      seen = data[28:24] == OUT_RECORDS && data[15:8] == 8'hFF && data[20:16] == IN_SLOTS && !data[2];
     end
     if (!seen)
-      fail($sformatf("STATUS reads %h with the output stalled, expected 16 records, 8 busy tiles and 8 slots", data));
-    if (frames_done != mark + 32 || beat_index != 0 || s_axis_tready)
-      fail($sformatf("%0d RBs and %0d beats accepted with the output stalled, expected 32 RBs",
-                     frames_done - mark, beat_index));
+      fail($sformatf("STATUS reads %h with the output stalled, expected %0d records, %0d busy tiles and %0d slots",
+                     data, OUT_RECORDS, TILES, IN_SLOTS));
+    if (frames_done != mark + HELD_RBS || beat_index != 0 || s_axis_tready)
+      fail($sformatf("%0d RBs and %0d beats accepted with the output stalled, expected %0d RBs",
+                     frames_done - mark, beat_index, HELD_RBS));
     expect_reg(counter_register(RB_ACCEPTED), mirror[RB_ACCEPTED], "RB_ACCEPTED with the output stalled");
     expect_reg(counter_register(RB_OUTPUT), mirror[RB_OUTPUT], "RB_OUTPUT with the output stalled");
-    expect_reg(counter_register(RB_CAPPED), mirror[RB_CAPPED] + 16, "RB_CAPPED with 16 records in the ring");
+    expect_reg(counter_register(RB_CAPPED), mirror[RB_CAPPED] + OUT_RECORDS, "RB_CAPPED with the output ring full");
     wait_cycles(3000);
     if (records_done != records_mark || !m_axis_tvalid)
       fail("the output did not wait for m_axis_tready");
