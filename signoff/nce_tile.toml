@@ -14,6 +14,27 @@ sdc = ["constraints/nce_tile_func.sdc"]
 name = "shift"
 sdc = ["constraints/nce_tile_shift.sdc"]
 
+# port budgets of the spine links (doc/tile_flow.rst, "Port budgets")
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.3]
+output_ns = [0.0, 0.6]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+against = "mean"
+
+[[timing.port]]
+name = "disp_*"
+input_ns = [0.0, 0.6]
+
+[[timing.port]]
+name = "res_grant"
+input_ns = [0.0, 0.6]
+
+[[timing.port]]
+name = "scan_in*"
+input_ns = [0.0, 0.6]
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -1,0 +1,256 @@
+Tile physical design
+====================
+
+The tile (``nce_tile``) is hardened once and placed eight times at the top:
+four tiles in R0 in the south row and four mirrored (MX) in the north row, each
+with its pins on the edge that faces the central spine. We synthesize it in
+ORFS and run floorplan, power grid, scan and placement in our own OpenROAD
+scripts under ``flow/nce_tile/``. Every figure below names the run that made
+it, by the first eight hex digits of the synthesis stamp
+(``build/nce_tile/stamps/synth.stamp``, a digest of the RTL and the ORFS
+settings).
+
+Running the flow
+----------------
+
+The project's Makefile includes ``flow/nce_tile/tile.mk``. A target reruns
+only when the content of its inputs changed, because the checkout is laid anew
+each session while ``build/`` is kept.
+
+==================  ===============================  ==================================================
+target              script                           result in ``build/nce_tile/``
+==================  ===============================  ==================================================
+``tile-synth``      ORFS, ``config.mk``              ``synth.v``
+``tile-floorplan``  ``floorplan.tcl``                ``2_floorplan.odb``
+``tile-pdn``        ``pdn.tcl``                      ``3_pdn.odb``
+``tile-scan``       ``scan.tcl``                     ``3_scan.odb``
+``tile-gpl``        ``place.tcl``                    ``4_gpl.odb``, ``scan_chains.txt``
+``tile-place``      ``repair.tcl``                   ``4_place.odb``, ``4_place.v``
+``tile-abstract``   ``abstract.tcl``, ``model.tcl``  ``nce_tile.lef``, ``nce_tile_{slow,typ,fast}.lib``
+``tile-report``     ``report.tcl``                   ``reports/4_place_{func,shift}_*``
+``tile-check``      ``check.tcl``, ``vt_share.py``   exit status, on ``4_place.odb``
+``tile-check-gpl``  ``check.tcl``, ``vt_share.py``   exit status, on ``4_gpl.odb``
+==================  ===============================  ==================================================
+
+Every stage stops with an error on an unconstrained endpoint (``check_setup``),
+on an SDC name that matches nothing (any warning while the SDC is read), on a
+macro that is not fixed on the site grid inside the core, and on a supply pin
+or grid that is not connected (a count of open supply pins and
+``check_power_grid``). The scan stage leaves out the endpoint check, because
+every SI pin is open until stitching. Cells touch the rails only once they are
+legalized, so the stages before that check the grid alone. The placed stage
+also runs ``check_placement``.
+
+Core size
+---------
+
+The core is sized from the synthesized area with every plain flop already
+counted as its scan twin (``DFFHQNx1`` is 0.292 um2, ``SDFHx1`` 0.365 um2). We
+allow 16% of growth from the scan netlist to routing (timing repair, port
+buffers, the clock tree and hold buffers, in the middle of the 8 to 24% seen on
+ASAP7) and aim at 58% utilization after routing::
+
+    core area = scan area x 1.16 / 0.58
+
+The width is rounded to 0.432 um (sites and the M3 to M5 tracks) and the height
+to pairs of rows, at a height of twice the width. Once the top's floorplan
+fixes the tile, ``TILE_CORE_SIZE="W H"`` (in um) overrides the computed size.
+
+For the tile of run fe073728 the numbers are:
+
+=======================================  ==================
+synthesized cells                        57,595
+flops (all become SDFH)                  7,651
+synthesized area                         7,390.6 um2
+area with scan flops                     7,948.4 um2
+core area wanted (x 1.16 / 0.58)         15,897 um2
+core, rounded (width x height)           88.992 x 178.200 um (15,858 um2)
+die, with a margin of 1.08 um            91.152 x 180.360 um
+=======================================  ==================
+
+This is about twice the size planned for the tile (28,000 cells and
+59 x 118 um). The largest modules are the CORDIC pipeline (``nce_cordic``,
+15,972 cells), the complex multiplier (``nce_cmul``, 9,035), the register file
+(7,134) and the accumulators (5,580).
+
+Port budgets
+------------
+
+Every data and handshake port has a flop right at the pin, so a spine link runs
+from a register in the top to the tile's boundary flop, or back. Its delay at
+SS, taken from the Liberty tables with the OCV derate, is mostly the top's:
+
+========================================================  ========
+part of the link                                          ps
+========================================================  ========
+top register, clock to output into 14 fF                  108
+four BUFx4 repeaters over 300 um of M4 (75 um apart)      230
+wire RC of the four segments                              40
+OR tree of the result bus, three OR2 levels               95
+top flop setup                                            7
+**top's share**                                           **480**
+tile's share, between pin and boundary flop               100
+========================================================  ========
+
+Against 877 ps (904 ps less the 27 ps of setup uncertainty) we give the top
+600 ps and keep 277 ps in the tile, so that both sides keep a similar margin.
+An even half-period split would have left the top only about 20 ps on the
+result bus. Reset and scan enable reach thousands of flops in the tile, so
+there the tile keeps the larger share. Minimum delays are 0 ps, which assumes
+no delay at all outside the tile and so covers hold at any top.
+
+==================================================================  =========  ========  ========
+ports                                                               direction  max (ps)  min (ps)
+==================================================================  =========  ========  ========
+disp_valid, disp_data, disp_last, res_grant                         input      600       0
+disp_credit, res_req, res_valid, res_data, res_last, st_idle        output     600       0
+rst_n, scan_en, test_mode                                           input      300       0
+scan_in                                                             input      600       0
+scan_out                                                            output     600       0
+==================================================================  =========  ========  ========
+
+The delays count from the mean clock arrival at the tile's registers
+(``at_mean_arrival clk``), so the top balances its tree to that mean and the
+tile's own skew stays inside the tile. Inputs are driven by a BUFx4_ASAP7_75t_L
+and outputs see 4 fF. The timing views for the top are written without the
+drivers, because ``write_timing_model`` would count the clock driver into
+every arc.
+
+Constraints
+-----------
+
+``constraints/nce_tile.sdc`` holds the clock (904 ps, 27 ps setup and 10 ps
+hold uncertainty), the 5% derates on cells and nets, drivers, loads and the
+budgets. The mode files set ``tile_mode`` and source it:
+
+======================  ======  ========  ==========================
+file                    period  scan_en   use
+======================  ======  ========  ==========================
+nce_tile.sdc            904     free      the flow
+nce_tile_func.sdc       904     0         sign-off, function
+nce_tile_shift.sdc      10000   1         sign-off, scan shift
+======================  ======  ========  ==========================
+
+The flow leaves scan_en and test_mode free, so shift paths are timed at the
+function period and get their hold repair. Sign-off holds both by case
+analysis (test_mode drives nothing in the RTL today). There are no timing
+exceptions.
+
+Floorplan
+---------
+
+The die is the core plus a margin of 1.08 um on every side. The row count is
+even, so both core edges carry VSS and a mirrored copy abuts in the same way.
+Signals and supplies use M1 to M6 only, and the clock tree M4 to M6.
+
+All signal pins are on the north edge, on M5, at least two tracks apart and
+2 um clear of the corners, so that the pins of abutting tiles stay apart. clk is
+fixed in the middle of that edge and the other pins follow the placement.
+Tap cells (TAPCELL_ASAP7_75t_L) stand every 25 um and at the row ends.
+
+In run fe073728 the placer, without any region or guide, put the multiplier
+(``u_cmul``), the input FIFO and part of the accumulators next to the pins,
+the register file in the middle and the CORDIC (``u_sweep/u_lane/u_cordic``)
+at the south end, next to the rest of the rotation lane. That follows the data
+flow, so no guides are set. A map of the placement, one colour for each
+top-level instance, is drawn by
+``flow/scripts/placement_map.py build/nce_tile/4_place.odb map.png``.
+
+Power grid
+----------
+
+==========  ==========  =======  ========  ==================================
+layer       direction   width    pitch     use
+==========  ==========  =======  ========  ==================================
+M1, M2      across      0.018    0.54      rails under every row
+M5          upright     0.12     5.4       straps, VDD and VSS 0.192 apart
+M6          across      0.288    5.4       straps and the supply pins
+==========  ==========  =======  ========  ==================================
+
+The M6 straps are the tile's VDD and VSS pins. The top reaches them with vias
+from its own M7 straps wherever these cross the tile, so the tile needs no
+ring.
+
+Scan
+----
+
+Every ``DFFHQNx<n>`` is swapped for ``SDFHx<n>`` of the same Vt after the power
+grid (``scan_swap`` in ``flow/scripts/scan.tcl``), with SE on scan_en. The
+clock gates already take scan_en on SE in the RTL, so every gated flop is
+clocked during shift. Yosys maps to ``DFFHQx4``, which has no scan twin, so it
+is excluded in synthesis. No flop of the tile has an asynchronous reset.
+
+After global placement ``scan_stitch`` cuts the flops into four stripes of
+equal count across the north edge. Each chain runs as a U in its stripe, away
+from the pins on one half and back on the other, so that both of its ends lie
+next to scan_in[i] and scan_out[i], and the pins are placed after stitching.
+``SDFH`` has only QN, so every cell inverts and a chain of n cells inverts
+n times. A chain never ends on the first stage of a synchronizer (the tile has
+none) and never mixes clocks.
+
+The chain list ``build/nce_tile/scan_chains.txt`` is meant for a shift
+simulation. A line ``chain 0 scan_in[0] scan_out[0] 1913 1913`` gives the
+ports, the cell count and the inversions, and each following line gives the
+chain, the position from scan_in, the instance (as in the netlist, without
+escapes), its input and output pins and its inversions. The same procedures
+serve the top, which passes a chain through a tile's scan pins with
+``-segments`` and keeps the pclk flops on a chain of their own with
+``-domains {pclk 3}``.
+
+Checks
+------
+
+``flow/nce_tile/check.tcl`` reads the placed database (or the one that
+``TILE_CHECK_DB`` names) and fails on any of: utilization outside 45 to 58%
+(the tree and hold buffers still come), a cell centred outside the core, an odd row count, a signal pin off the north edge or within
+2 um of a corner, clk more than 0.5 um from the middle of the edge, a supply
+pin off M6, a routing layer above M6, a chain count other than four, a chain
+that does not run from scan_in[i] to scan_out[i] or differs from the chain
+list, and a scan flop off the chains. ``flow/scripts/vt_share.py`` fails when
+SLVT cells exceed 35% of the logic cells of a netlist or database.
+
+Results at placement
+--------------------
+
+Figures are from run fe073728 at SS in mode func (``nce_tile_func.sdc``), with
+the scan flops, clock gates, 5% OCV and 27 ps of setup uncertainty, after
+``repair_timing`` and legalization, with ideal clocks. The flow SDC gives the
+same slack, and mode shift has none negative.
+
+==================================  ===================
+WNS                                 -82.4 ps
+TNS                                 -596 ps
+failing endpoints                   14
+utilization                         51.2%
+SLVT cells                          14.3% (8,319 of 58,316)
+global route overflow (M2 to M6)    0 (M2 41%, M3 38%)
+scan chains                         4 of 1,912 or 1,913 flops
+==================================  ===================
+
+Every failing path starts at a control register and runs through an operand
+mux into an adder in another module without a register between them. ABC maps
+each kept module alone, with its inputs arriving at time 0, so it relaxes such
+an adder into a ripple carry chain (20 MAJx2 cells of about 28 ps each) as
+long as the module's own deepest path is longer. Everything on these paths is
+already SLVT, so repair can't recover them. The fix is a register stage in the
+RTL.
+
+====================================================  ========================================  ========
+endpoint                                              start and logic                           slack
+====================================================  ========================================  ========
+u_sweep/u_lane/u_cordic/g_step[0].{x,y}_step[23:26]   u_sweep/u_lane/step[2], 9 levels of       -82 ps
+                                                      feed select in nce_lane, then the
+                                                      28-bit add or subtract of CORDIC
+                                                      iteration 0 on x_in and y_in
+u_cmul/a_sum[19:21]                                   u_shrink/state[6], operand select in      -45 ps
+                                                      nce_shrink and nce_tile, then the
+                                                      22-bit pre-add a_i + a_q
+u_sweep/u_lane/u_cordic/angle[20], angle[22]          u_sweep/u_lane/step[2], z_in select,      -16 ps
+                                                      then the 24-bit angle add or subtract
+====================================================  ========================================  ========
+
+We also ran the same RTL with flat synthesis (run b7d9cba3 in
+``build/nce_tile_flat``, with ``SYNTH_HIERARCHICAL=0`` on make's command line). It
+has 15% fewer cells (49,150) and a WNS of -49 ps, but more than 500 failing
+endpoints and a TNS of -23 ns, because ABC then relaxes every path to the
+deepest one in the whole tile. Hierarchical synthesis stays.

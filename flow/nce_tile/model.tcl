@@ -1,0 +1,16 @@
+# nce_tile timing view at one corner (TILE_CORNER SS, TT or FF, named TILE_VIEW)
+source $::env(TILE_ROOT)/flow/nce_tile/setup.tcl
+
+# One corner a session: with several loaded, every view gets the slow
+# clock-to-output. The view is written without drivers on the inputs,
+# because write_timing_model would count the clock driver into every arc.
+set corner $::env(TILE_CORNER)
+read_db $build/4_place.odb
+tile_read_libraries $corner
+set tile_drivers 0
+tile_read_sdc $sdc_file
+tile_parasitics
+estimate_parasitics -placement
+
+set view $::env(TILE_VIEW)
+write_timing_model -library_name nce_tile_$view -cell_name nce_tile $build/nce_tile_$view.lib
