@@ -12,7 +12,7 @@ The top level keeps B of the 64 beams of each RB, buffers the RB in two input
 SRAMs and hands it to one of eight identical tiles. A tile accumulates the
 B x B Hermitian covariance, shrinks it toward a scaled identity, diagonalizes
 it by cyclic complex Jacobi sweeps and emits W = L^-1/2 V^H. Two output SRAMs
-put the records back in RB order. B is 5. Ports and registers are in
+put the records back in RB order. B is 4 (see below). Ports and registers are in
 :doc:`interface` and every arithmetic step in :doc:`arithmetic`.
 
 Levels
@@ -68,7 +68,7 @@ An RB arrives as 768 beats of 64 bits, one RE of 64 beams every 32 beats.
 per word, 12B words per RB. The input ring holds 512 words in two single-port
 SRAMs, with word w in SRAM (w mod 2) at address w/2, so that a writer and a
 reader walking consecutive words alternate between the SRAMs. A slot is 12B
-words, which gives 8 slots at B = 5 (10 at B = 4, 7 at B = 6).
+words, which gives 10 slots at B = 4 (8 at B = 5, 7 at B = 6).
 
 ``nce_dispatch`` hands each complete RB to the lowest-numbered idle tile over a
 64-bit broadcast bus along the spine, one header word and 12B data words,
@@ -81,20 +81,20 @@ Tile
 ----
 
 =========  ================================  ==============================
-phase      units                             cycles at B = 5
+phase      units                             cycles at B = 4
 =========  ================================  ==============================
-receive    ``nce_acc``, ``nce_cmul``         24 x 15 = 360
+receive    ``nce_acc``, ``nce_cmul``         24 x 10 = 240
 normalize  ``nce_norm``                      about 20
 shrink     ``nce_shrink``, ``nce_divider``   about 70
-sweeps     ``nce_sweep_ctl``, ``nce_lane``   at most 50 rotations of R
+sweeps     ``nce_sweep_ctl``, ``nce_lane``   at most 30 rotations of R
 inverse    ``nce_invroot``                   about 60
 whiten     ``nce_whiten``                    about 40
 =========  ================================  ==============================
 
 The working upper triangle (20-bit I/Q) and the eigenvectors (16-bit I/Q)
 share ``nce_regfile``, a flip-flop register file with three read ports and two
-write ports beside the rotation lane. It holds 15 x 40 + 25 x 32 = 1,400 bits
-at B = 5 (912 at B = 4, 1,992 at B = 6). The read address is registered and
+write ports beside the rotation lane. It holds 10 x 40 + 16 x 32 = 912 bits
+at B = 4 (1,400 at B = 5, 1,992 at B = 6). The read address is registered and
 read data comes in the next cycle, already showing a write made in the cycle
 the address was presented.
 
@@ -122,18 +122,40 @@ register-file bits                      912      1,400    1,992
 ======================================  =======  =======  =======
 
 Latency. From the last input beat, store-and-forward dispatch and
-accumulation take about 380 cycles, normalize and shrink about 90, inverse
-root and whitening about 100, and collection and output about 40. At B = 5
-that leaves 4,800 - 610 = 4,190 cycles for 50 rotations, so R must be at most
-83 cycles. At B = 6 the fixed part is about 830 cycles and there are 75
-rotations, so R would have to be 52 or less.
+accumulation take about 260 cycles at B = 4, normalize and shrink about 160,
+inverse root and whitening about 70, and collection and output about 30. That
+leaves about 4,800 - 520 = 4,280 cycles for 30 rotations, so R may be up to
+about 140 cycles. At B = 5 the fixed part is about 610 cycles and there are 50
+rotations, so R must be at most 83. At B = 6 the fixed part is about 830
+cycles and there are 75 rotations, so R would have to be 52 or less.
 
-Rate. A tile is busy for about 610 + 50R cycles per RB at cap 5 and threshold
-0. With eight tiles and R = 70 that is one RB per (610 + 3,500) / 8 = 514
-cycles, about twice the needed rate.
+Rate. A tile is busy for about 520 + 30R cycles per RB at B = 4, cap 5 and
+threshold 0. With eight tiles and R = 80 that is one RB per
+(520 + 2,400) / 8 = 365 cycles, so the input stream (768 beats per RB) sets
+the rate.
 
-The measured R and the measured rate and latency come from the testbench's
-workload run and are listed in the README with the run that produced them.
+The measured R, rate and latency come from the testbench's workload run and
+are listed in the README with the run that produced them.
+
+Choice of B
+~~~~~~~~~~~
+
+B is set after the first synthesis to the value in 4 to 6 whose tile comes
+nearest 28,000 cells while rate and latency hold. The trial synthesis
+(Yosys 0.69 mapped to the LVT cells at SS, at the commit that added the tile
+RTL, with a rotation lane of one CORDIC rotator) gave:
+
+=====  ============  ====================  ==========================
+B      tile cells    worst latency         verdict
+=====  ============  ====================  ==========================
+4      37,043        2,787 cycles          nearest, chosen
+5      40,115        4,662 cycles          meets 4,800 by 138 cycles
+6      43,839        7,156 cycles          misses 4,800
+=====  ============  ====================  ==========================
+
+Every B is well above the estimate, because the rotation lane and the
+scan flip-flops dominate a tile, so B = 4 is the nearest. The latencies come
+from the top testbench's workload run at each B.
 
 Floorplan and clocking
 ----------------------
