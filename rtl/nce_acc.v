@@ -145,26 +145,26 @@ module nce_acc #(
   assign mul_b_q = sample_q[31:16];
 
   // pair tags
-  reg [2:0] valid_pipe;
-  reg [2:0] first_pipe;
-  reg [2:0] diag_pipe;
-  reg [2:0] last_pipe;
+  reg [3:0] valid_pipe;
+  reg [3:0] first_pipe;
+  reg [3:0] diag_pipe;
+  reg [3:0] last_pipe;
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      valid_pipe <= 3'd0;
+      valid_pipe <= 4'd0;
     end else begin
-      valid_pipe <= {valid_pipe[1:0], current_valid};
+      valid_pipe <= {valid_pipe[2:0], current_valid};
     end
   end
 
   always @(posedge clk) begin
-    first_pipe <= {first_pipe[1:0], re_index == 5'd0};
-    diag_pipe <= {diag_pipe[1:0], p == q};
-    last_pipe <= {last_pipe[1:0], last_pair && re_index == 5'd23};
+    first_pipe <= {first_pipe[2:0], re_index == 5'd0};
+    diag_pipe <= {diag_pipe[2:0], p == q};
+    last_pipe <= {last_pipe[2:0], last_pair && re_index == 5'd23};
   end
 
-  wire product_valid = valid_pipe[2];
+  wire product_valid = valid_pipe[3];
 
   // accumulator ring
   reg  [2*ACC*NT-1:0] ring;
@@ -173,7 +173,7 @@ module nce_acc #(
   assign head_i = ring[ACC-1:0];
   assign head_q = ring[2*ACC-1:ACC];
 
-  wire            restart = product_valid && first_pipe[2];
+  wire            restart = product_valid && first_pipe[3];
   wire [ACC-1:0]  base_i = restart ? {ACC{1'b0}} : head_i;
   wire [ACC-1:0]  base_q = restart ? {ACC{1'b0}} : head_q;
   wire [ACC-1:0]  add_i = product_valid ? mul_re : {ACC{1'b0}};
@@ -196,7 +196,7 @@ module nce_acc #(
   always @(posedge clk) begin
     if (start) begin
       trace <= 39'd0;
-    end else if (product_valid && diag_pipe[2]) begin
+    end else if (product_valid && diag_pipe[3]) begin
       trace <= trace + {7'd0, mul_re[31:0]};
     end
   end
@@ -205,7 +205,7 @@ module nce_acc #(
     if (!rst_n) begin
       done <= 1'b0;
     end else begin
-      done <= product_valid && last_pipe[2];
+      done <= product_valid && last_pipe[3];
     end
   end
 

@@ -1,7 +1,7 @@
 // Complex multiplier a * conj(b) with three real products (Gauss), pipelined over
-// operand, partial-product and sum stages. With k1 = bi (ai + aq), k2 = aq (bq - bi)
-// and k3 = ai (bi + bq), re = k1 + k2 and im = k1 - k3. The pre-additions sit in
-// front of the operand registers.
+// input, pre-add, partial-product and sum stages, so a product leaves four cycles
+// after its operands. With k1 = bi (ai + aq), k2 = aq (bq - bi) and k3 = ai (bi + bq),
+// re = k1 + k2 and im = k1 - k3.
 module nce_cmul #(
   parameter WIDTH_A = 18,
   parameter WIDTH_B = 16
@@ -18,7 +18,22 @@ module nce_cmul #(
   localparam LOW = WIDTH_B / 2;
   localparam HIGH = WIDTH_B + 1 - LOW;
 
-  // operands
+  // input registers
+  // The raw operands are registered ahead of the pre-adders because every caller
+  // reaches these inputs through several levels of operand muxing.
+  reg signed [WIDTH_A-1:0] a_i_in;
+  reg signed [WIDTH_A-1:0] a_q_in;
+  reg signed [WIDTH_B-1:0] b_i_in;
+  reg signed [WIDTH_B-1:0] b_q_in;
+
+  always @(posedge clk) begin
+    a_i_in <= a_i;
+    a_q_in <= a_q;
+    b_i_in <= b_i;
+    b_q_in <= b_q;
+  end
+
+  // pre-add
   reg signed [WIDTH_A:0]   a_sum;
   reg signed [WIDTH_A-1:0] ai;
   reg signed [WIDTH_A-1:0] aq;
@@ -27,12 +42,12 @@ module nce_cmul #(
   reg signed [WIDTH_B:0]   b_diff;
 
   always @(posedge clk) begin
-    a_sum <= a_i + a_q;
-    ai <= a_i;
-    aq <= a_q;
-    bi <= b_i;
-    b_sum <= b_i + b_q;
-    b_diff <= b_q - b_i;
+    a_sum <= a_i_in + a_q_in;
+    ai <= a_i_in;
+    aq <= a_q_in;
+    bi <= b_i_in;
+    b_sum <= b_i_in + b_q_in;
+    b_diff <= b_q_in - b_i_in;
   end
 
   // partial products

@@ -1,8 +1,9 @@
 // Inverse square roots of the B eigenvalues. Each diagonal entry becomes a slot
 // (mant, c, y, work) on a ring that advances every cycle. The slot at position 0
 // issues its next Newton multiplication, and the product meets the slot again
-// four positions on, where it is rounded and stored back. Six rounds run the two
-// Newton steps for all rows, and at B = 4 the ring has an idle fifth slot.
+// five positions on, where it is rounded and stored back. Six rounds run the two
+// Newton steps for all rows. The ring needs at least six slots to cover the
+// five-cycle product latency, so at B = 4 and 5 some of them are idle.
 module nce_invroot #(
   parameter B = 4
 ) (
@@ -25,7 +26,7 @@ module nce_invroot #(
 );
 
   localparam SLOT = 60;
-  localparam RING = (B < 5) ? 5 : B;
+  localparam RING = (B < 6) ? 6 : B;
 
   // slot fields
   localparam Y_LSB = 0;
@@ -215,7 +216,7 @@ module nce_invroot #(
         end
       end else if (running) begin
         tail <= tail + 3'd1;
-        if (tail == 3'd3) begin
+        if (tail == 3'd4) begin
           running <= 1'b0;
           done <= 1'b1;
         end
@@ -224,28 +225,29 @@ module nce_invroot #(
   end
 
   // op tags
-  reg [1:0] op_pipe [1:4];
-  reg [4:1] op_valid;
+  reg [1:0] op_pipe [1:5];
+  reg [5:1] op_valid;
 
   always @(posedge clk) begin
     op_pipe[1] <= issue_op;
     op_pipe[2] <= op_pipe[1];
     op_pipe[3] <= op_pipe[2];
     op_pipe[4] <= op_pipe[3];
+    op_pipe[5] <= op_pipe[4];
   end
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      op_valid <= 4'd0;
+      op_valid <= 5'd0;
     end else begin
-      op_valid <= {op_valid[3:1], issuing};
+      op_valid <= {op_valid[4:1], issuing};
     end
   end
 
   // ring
   reg  [SLOT*RING-1:0] ring;
   wire [SLOT-1:0]      first = ring[SLOT-1:0];
-  wire [SLOT-1:0]      fourth = ring[4*SLOT +: SLOT];
+  wire [SLOT-1:0]      fifth = ring[5*SLOT +: SLOT];
   wire                 ring_clk;
 
   wire [16:0] first_y = first[Y_LSB +: 17];
@@ -266,24 +268,24 @@ module nce_invroot #(
   reg [SLOT-1:0] updated;
 
   always @* begin
-    updated = fourth;
-    if (op_valid[4] && op_pipe[4] == 2'd0) begin
+    updated = fifth;
+    if (op_valid[5] && op_pipe[5] == 2'd0) begin
       updated[WORK_LSB +: 18] = t_sum[33:16];
-    end else if (op_valid[4] && op_pipe[4] == 2'd1) begin
+    end else if (op_valid[5] && op_pipe[5] == 2'd1) begin
       updated[WORK_LSB +: 18] = f;
-    end else if (op_valid[4]) begin
+    end else if (op_valid[5]) begin
       updated[Y_LSB +: 17] = y_sum[33:17];
     end
   end
 
   wire [SLOT-1:0]      last = ring[(RING-1)*SLOT +: SLOT];
-  wire [SLOT-1:0]      enter = loading ? new_slot : ((RING == 5) ? updated : last);
+  wire [SLOT-1:0]      enter = loading ? new_slot : ((RING == 6) ? updated : last);
   wire [SLOT*RING-1:0] advanced;
 
   genvar k;
   generate
     for (k = 1; k < RING; k = k + 1) begin : shift
-      if (k == 5) begin : after_update
+      if (k == 6) begin : after_update
         assign advanced[k*SLOT +: SLOT] = updated;
       end else begin : plain
         assign advanced[k*SLOT +: SLOT] = ring[(k-1)*SLOT +: SLOT];
@@ -305,10 +307,10 @@ module nce_invroot #(
   end
 
   // rows in index order
-  // Row k rests at position (4 - k) mod RING once the ring stops.
+  // Row k rests at position (5 - k) mod RING once the ring stops.
   generate
     for (k = 0; k < B; k = k + 1) begin : rows
-      localparam POSITION = (4 + RING - k) % RING;
+      localparam POSITION = (5 + RING - k) % RING;
       assign row_y[17*k +: 17] = ring[POSITION*SLOT + Y_LSB +: 17];
       assign row_c[4*k +: 4] = ring[POSITION*SLOT + C_LSB +: 4];
       assign row_valid[k] = ring[POSITION*SLOT + VALID_BIT];

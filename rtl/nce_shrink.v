@@ -97,30 +97,31 @@ module nce_shrink #(
   assign rd_addr = {1'b0, gen_addr};
 
   // slot tags
-  reg [6:1] slot_valid;
-  reg [6:1] slot_part;
-  reg [6:1] slot_diag;
-  reg [6:1] slot_last;
-  reg [4:0] slot_addr [1:6];
+  reg [7:1] slot_valid;
+  reg [7:1] slot_part;
+  reg [7:1] slot_diag;
+  reg [7:1] slot_last;
+  reg [4:0] slot_addr [1:7];
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      slot_valid <= 6'd0;
+      slot_valid <= 7'd0;
     end else begin
-      slot_valid <= {slot_valid[5:1], gen_active};
+      slot_valid <= {slot_valid[6:1], gen_active};
     end
   end
 
   always @(posedge clk) begin
-    slot_part <= {slot_part[5:1], gen_part};
-    slot_diag <= {slot_diag[5:1], gen_diag};
-    slot_last <= {slot_last[5:1], gen_active && gen_last};
+    slot_part <= {slot_part[6:1], gen_part};
+    slot_diag <= {slot_diag[6:1], gen_diag};
+    slot_last <= {slot_last[6:1], gen_active && gen_last};
     slot_addr[1] <= gen_addr;
     slot_addr[2] <= slot_addr[1];
     slot_addr[3] <= slot_addr[2];
     slot_addr[4] <= slot_addr[3];
     slot_addr[5] <= slot_addr[4];
     slot_addr[6] <= slot_addr[5];
+    slot_addr[7] <= slot_addr[6];
   end
 
   // single products T^2, rho mu and THRESHOLD T'
@@ -129,7 +130,7 @@ module nce_shrink #(
   localparam OP_TAU      = 2'd3;
 
   reg  [1:0] op_issue;
-  reg  [1:0] op_pipe [1:4];
+  reg  [1:0] op_pipe [1:5];
   reg        op_sent;
 
   always @(posedge clk) begin
@@ -138,11 +139,13 @@ module nce_shrink #(
       op_pipe[2] <= 2'd0;
       op_pipe[3] <= 2'd0;
       op_pipe[4] <= 2'd0;
+      op_pipe[5] <= 2'd0;
     end else begin
       op_pipe[1] <= op_issue;
       op_pipe[2] <= op_pipe[1];
       op_pipe[3] <= op_pipe[2];
       op_pipe[4] <= op_pipe[3];
+      op_pipe[5] <= op_pipe[4];
     end
   end
 
@@ -229,18 +232,18 @@ module nce_shrink #(
   reg  [4:0]  write_addr;
 
   always @(posedge clk) begin
-    biased <= {product[37], product[37:0]} + (slot_diag[6] ? {2'd0, offset} : 39'd0);
-    write_part <= slot_part[6];
-    write_diag <= slot_diag[6];
-    write_last <= slot_last[6];
-    write_addr <= slot_addr[6];
+    biased <= {product[37], product[37:0]} + (slot_diag[7] ? {2'd0, offset} : 39'd0);
+    write_part <= slot_part[7];
+    write_diag <= slot_diag[7];
+    write_last <= slot_last[7];
+    write_addr <= slot_addr[7];
   end
 
   always @(posedge clk) begin
     if (!rst_n) begin
       write_valid <= 1'b0;
     end else begin
-      write_valid <= slot_valid[6] && state == WRITE;
+      write_valid <= slot_valid[7] && state == WRITE;
     end
   end
 
@@ -272,7 +275,7 @@ module nce_shrink #(
   wire [22:0] tau_full = tau_sum[38:16];
 
   // sequence
-  assign gen_start = (state == IDLE && start) || (state == OFFSET && op_pipe[4] == OP_OFFSET);
+  assign gen_start = (state == IDLE && start) || (state == OFFSET && op_pipe[5] == OP_OFFSET);
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -310,7 +313,7 @@ module nce_shrink #(
           end
         end
         SQUARE: begin
-          if (slot_valid[6] && slot_last[6]) begin
+          if (slot_valid[7] && slot_last[7]) begin
             state <= DEN;
             horner_bit <= 4'd9;
             horner_phase <= 1'b0;
@@ -348,7 +351,7 @@ module nce_shrink #(
           end
         end
         OFFSET: begin
-          if (op_pipe[4] == OP_OFFSET) begin
+          if (op_pipe[5] == OP_OFFSET) begin
             state <= WRITE;
           end
         end
@@ -359,7 +362,7 @@ module nce_shrink #(
           end
         end
         TAU: begin
-          if (op_pipe[4] == OP_TAU) begin
+          if (op_pipe[5] == OP_TAU) begin
             state <= IDLE;
             done <= 1'b1;
           end
@@ -375,15 +378,15 @@ module nce_shrink #(
   always @(posedge clk) begin
     if (state == IDLE && start) begin
       f_sum <= 40'd0;
-    end else if (state == SQUARE && slot_valid[6]) begin
-      f_sum <= f_sum + (slot_diag[6] ? {1'd0, product[38:0]} : {product[38:0], 1'b0});
+    end else if (state == SQUARE && slot_valid[7]) begin
+      f_sum <= f_sum + (slot_diag[7] ? {1'd0, product[38:0]} : {product[38:0], 1'b0});
     end
 
-    if (op_pipe[4] == OP_SQUARE_T) begin
+    if (op_pipe[5] == OP_SQUARE_T) begin
       t_square <= product[39:0];
     end
 
-    if ((state == SQUARE && slot_valid[6] && slot_last[6]) || (state == DEN_WAIT && mu_ready)) begin
+    if ((state == SQUARE && slot_valid[7] && slot_last[7]) || (state == DEN_WAIT && mu_ready)) begin
       horner <= 52'd0;
     end else if (state == DEN || state == NUM) begin
       horner <= horner_next;
@@ -399,7 +402,7 @@ module nce_shrink #(
       rho <= (div_quotient[23:16] != 8'd0) ? 17'd65536 : div_quotient[16:0];
     end
 
-    if (op_pipe[4] == OP_OFFSET) begin
+    if (op_pipe[5] == OP_OFFSET) begin
       offset <= product[36:0];
     end
 
@@ -409,7 +412,7 @@ module nce_shrink #(
       trace_new <= trace_new + {{2{clamped[19]}}, clamped};
     end
 
-    if (op_pipe[4] == OP_TAU) begin
+    if (op_pipe[5] == OP_TAU) begin
       if (tau_full[22]) begin
         tau_t <= 20'd0;
       end else if (tau_full[21:20] != 2'd0) begin

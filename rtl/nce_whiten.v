@@ -72,33 +72,35 @@ module nce_whiten #(
   wire [5:0] destination = 6'd24 + row * B + col;
 
   // element tags
-  reg [4:1] valid_pipe;
-  reg [4:1] last_pipe;
-  reg [5:0] addr_pipe [1:4];
-  reg [3:0] shift_pipe [1:4];
-  reg [4:1] row_ok_pipe;
+  reg [5:1] valid_pipe;
+  reg [5:1] last_pipe;
+  reg [5:0] addr_pipe [1:5];
+  reg [3:0] shift_pipe [1:5];
+  reg [5:1] row_ok_pipe;
   reg [2:0] row_tag;
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      valid_pipe <= 4'd0;
+      valid_pipe <= 5'd0;
     end else begin
-      valid_pipe <= {valid_pipe[3:1], active};
+      valid_pipe <= {valid_pipe[4:1], active};
     end
   end
 
   always @(posedge clk) begin
-    last_pipe <= {last_pipe[3:1], active && last};
+    last_pipe <= {last_pipe[4:1], active && last};
     row_tag <= row;
     addr_pipe[1] <= destination;
     addr_pipe[2] <= addr_pipe[1];
     addr_pipe[3] <= addr_pipe[2];
     addr_pipe[4] <= addr_pipe[3];
+    addr_pipe[5] <= addr_pipe[4];
     shift_pipe[1] <= cmax - row_c[4*row +: 4];
     shift_pipe[2] <= shift_pipe[1];
     shift_pipe[3] <= shift_pipe[2];
     shift_pipe[4] <= shift_pipe[3];
-    row_ok_pipe <= {row_ok_pipe[3:1], row_valid[row]};
+    shift_pipe[5] <= shift_pipe[4];
+    row_ok_pipe <= {row_ok_pipe[4:1], row_valid[row]};
   end
 
   // operands (y, 0) and V
@@ -109,7 +111,7 @@ module nce_whiten #(
 
   // round and clamp
   // The value fits in 16 bits when sum[35:15+shift] all equal the sign bit.
-  wire [4:0]  shift = 5'd16 + {1'b0, shift_pipe[4]};
+  wire [4:0]  shift = 5'd16 + {1'b0, shift_pipe[5]};
   wire [34:0] bias;
   wire [35:0] high_bits;
 
@@ -133,12 +135,12 @@ module nce_whiten #(
   wire               over_q = ((sum_q ^ {36{sum_q[35]}}) & high_bits) != 36'd0;
   wire [15:0]        value_i = over_i ? (sum_i[35] ? 16'h8000 : 16'h7fff) : scaled_i[15:0];
   wire [15:0]        value_q = over_q ? (sum_q[35] ? 16'h8000 : 16'h7fff) : scaled_q[15:0];
-  wire               row_ok = row_ok_pipe[4];
+  wire               row_ok = row_ok_pipe[5];
   wire [15:0]        out_i = row_ok ? value_i : 16'd0;
   wire [15:0]        out_q = row_ok ? value_q : 16'd0;
 
   always @(posedge clk) begin
-    wr_addr <= addr_pipe[4];
+    wr_addr <= addr_pipe[5];
     wr_data <= {{4{out_q[15]}}, out_q, {4{out_i[15]}}, out_i};
   end
 
@@ -148,11 +150,11 @@ module nce_whiten #(
       done <= 1'b0;
       saturated <= 1'b0;
     end else begin
-      wr_en <= valid_pipe[4];
-      done <= valid_pipe[4] && last_pipe[4];
+      wr_en <= valid_pipe[5];
+      done <= valid_pipe[5] && last_pipe[5];
       if (start) begin
         saturated <= 1'b0;
-      end else if (valid_pipe[4] && row_ok && (over_i || over_q)) begin
+      end else if (valid_pipe[5] && row_ok && (over_i || over_q)) begin
         saturated <= 1'b1;
       end
     end
