@@ -22,7 +22,7 @@ model = ["sim/fakeram_256x64.v"]
 name = "nce_tile"
 lef = "build/nce_tile/nce_tile.lef"
 gds = "build/nce_tile/final.gds"
-lib = { slow = "build/nce_tile/nce_tile_ss.lib", typical = "build/nce_tile/nce_tile_tt.lib", fast = "build/nce_tile/nce_tile_ff.lib" }
+lib = { slow = "build/nce_tile/nce_tile_slow.lib", typical = "build/nce_tile/nce_tile_typ.lib", fast = "build/nce_tile/nce_tile_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
