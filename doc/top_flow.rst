@@ -1,0 +1,219 @@
+Top-level physical design
+=========================
+
+The top (``nce_top``) holds about 12,000 cells of its own, the eight hardened
+tiles and four ``fakeram_256x64`` SRAMs. The tiles stand in two rows of four
+around a west-to-east spine, and the top's own logic lives in the spine and in
+a column at each end of the array. We synthesize the top in ORFS with the tile
+and the SRAM as black boxes, and run floorplan, power grid and placement in our
+own OpenROAD scripts under ``flow/nce_top/``. Every size below is derived from
+the tile's abstract LEF (``build/nce_tile/nce_tile.lef``), so the floorplan
+follows the tile when it changes.
+
+Running the flow
+----------------
+
+``flow/nce_top/top.mk`` has one target a stage. A stage depends on content
+stamps of its inputs (``build/nce_top/stamps/``), and a stamp is rewritten
+only when the hash of its file changes, so a checkout laid anew reruns
+nothing. Settings given on make's command line are kept in
+``build/nce_top/settings.txt`` in the same way. Runs use four pinned cores
+(``TOP_CPUS``, default 0-3).
+
+=================  =====================  ==========================================
+target             script                 result in ``build/nce_top/``
+=================  =====================  ==========================================
+``top-synth``      ORFS, ``config.mk``    ``1_synth.odb``, ``synth.v``
+``top-floorplan``  ``floorplan.tcl``      ``2_floorplan.odb``
+``top-pdn``        ``pdn.tcl``            ``3_pdn.odb``, ``power_sources.toml``
+``top-place``      ``place.tcl``          ``4_place.odb``, ``scan_chains.txt``
+``top-check``      ``check_floorplan.tcl``  exit status
+``top-grid``       ``check_grid.tcl``     ``logs/check_grid.log``, exit status
+``top-image``      ``render.tcl``,        ``4_place.png``
+                   ``render.py``
+=================  =====================  ==========================================
+
+For example, ``make -f flow/nce_top/top.mk top-place`` from the project's
+root. ``TILE_VIEWS`` names the folder with ``nce_tile.lef``,
+``nce_tile_slow.lib``, ``nce_tile_fast.lib`` and the tile's
+``scan_chains.txt`` (default ``build/nce_tile``), and ``TOP_BUILD`` the
+output folder. ``flow/nce_top/report_place.tcl`` prints the figures of the
+placed top (size, cells, channels, slack, the bus path, congestion).
+
+Synthesis keeps DFFHQx4 out on make's command line, because the platform's
+``config.mk`` overwrites ``DONT_USE_CELLS``. The kit's adder map is left out
+(``ADDER_MAP_FILE`` empty), because its ripple chains of HAxp5 cells made the
+16-bit sequence counters 200 ps too slow.
+
+Floorplan
+---------
+
+The die is built around the tile array. With a tile of width w and height h,
+channels of c = 9 um between the tiles of a row, a spine of s = 40 um and a
+strip of e = 4.32 um (16 rows) above and below the array:
+
+* die height H = 2h + s + 2e, rounded up to whole rows of 0.27 um;
+* die width W = 2H, rounded to sites of 0.054 um;
+* column width = (W - 4w - 3c) / 2 at each end of the array.
+
+For the planned 59 x 118 um tile this gives 570 x 285 um with columns of
+153 um. The current abstract (91.152 x 180.36 um) gives 822.4 x 409.6 um with
+columns of 213 um, and a die of 0.34 mm2. The channel is set to 9 um rather
+than the limit of 10 um, because ``place_macro`` moves each tile by up to a
+track to put its pins on the top's tracks. The core stands 4 rows and 20
+sites inside the die, so that the outer rails keep their vias.
+
+The south row (``u_tile0`` to ``u_tile3``, west to east) is placed in R0 and
+the north row (``u_tile4`` to ``u_tile7``) in MX, so that every tile has its
+pins on the edge that faces the spine. The spine holds the dispatch and
+result registers and the repeaters of the channel-estimate bus. Nothing but
+M7 crosses a tile, because the tile blocks M1 to M6, so every west-to-east
+signal of the top runs through the spine on M2, M4 and M6.
+
+The SRAMs are found by master and hierarchy, not by name. Each column holds
+a pair (the input pair under ``u_in_buffer`` in the west, the output pair
+under ``u_out_buffer`` in the east) with their pin edges facing each other
+across a gap of 20 um, which leaves room for the address and data logic and
+for about five hold buffers on each SRAM input. The pair is centred at 60%
+of the column's width from the outer edge and stands 20 um below the spine.
+Rows keep 2 um from every macro. Soft blockages keep logic out of the
+channels and out of the strips above and below the tile rows, which are
+left to the clock tree and to repeaters.
+
+Pins
+----
+
+=======  =====================================================  ======  ====================
+edge     ports                                                  layers  where
+=======  =====================================================  ======  ====================
+west     ``chest_in[511:0]``                                    M4, M6  spine's height
+west     ``s_axis_tdata``, ``tvalid``, ``tlast``, ``tready``     M4      level with the SRAMs
+east     ``chest_out[511:0]``                                   M4, M6  spine's height
+east     ``m_axis_tdata``, ``tvalid``, ``tlast``, ``tready``     M4      level with the SRAMs
+north    ``pclk``, ``presetn``, ``apb_*``, ``rst_n``            M5      west column
+north    ``scan_en``, ``test_mode``, chain 16                   M5      west column
+north    chains 2t, 2t+1, 2t+8, 2t+9                            M5      over tile column t
+north    ``clk``                                                M7      die's centre
+=======  =====================================================  ======  ====================
+
+The bus pins alternate between M4 and M6 at 0.064 um a bit, two tracks of
+each layer, so that all 512 bits fit in 33 um and the bus runs straight from
+edge to edge inside the spine's height. Bit i of ``chest_in`` and of
+``chest_out`` stand at the same height. No pin is on the south edge.
+
+Channel-estimate bus
+--------------------
+
+Stage A (``u_chest_a``) and stage B (``u_chest_b``) are placed by the
+floorplan script and kept there: each flop sits in the row of its pin,
+2.16 um inside the core, about four flops (SDFHx1, 1.35 um wide) to a row.
+Left to itself, the placer put both stages in the spine, since a flop on a
+two-pin line adds the same wire wherever it sits, and the port paths then
+failed.
+
+The budgets leave 904 - 495 - 27 = 382 ps from ``chest_in`` to stage A and
+904 - 450 - 27 = 427 ps from stage B to ``chest_out``, both a port buffer and
+a few microns of wire. Stage A to stage B is one full cycle across the die
+(about 800 um with the current tile), repeated in the columns and the spine.
+
+Power grid
+----------
+
+The grid runs up to M9 over the whole die and is fed from bumps on M9.
+
+=====  ==========  =========  =========  ========================================
+layer  direction   width um   pitch um   use
+=====  ==========  =========  =========  ========================================
+M1     horizontal  0.018      0.54       rails of the rows
+M2     horizontal  0.018      0.54       rails of the rows, doubled
+M5     vertical    0.12       5.4        straps over the rows
+M5     vertical    0.12       2.7        straps over the SRAMs, onto their M4 pins
+M6     horizontal  0.288      5.4        straps over the rows
+M7     vertical    0.544      10.8       over everything, onto the tiles' M6 pins
+M8     horizontal  1.6        8          over everything
+M9     vertical    1.6        8          over everything, under the bumps
+=====  ==========  =========  =========  ========================================
+
+A pitch is that of one net's straps, and VSS runs between the VDD straps. The
+vias from M6 to M7 use a cut pitch of 0.078 um and those from M8 to M9 of
+0.114 um, because pdngen's default arrays break the kit's V6 and V8 spacing.
+M8 and M9 have no resistance in the platform, so an IR analysis in OpenROAD
+needs ``set_layer_rc`` for them first (8.4e-3 and 8.9e-3 ohm/um).
+
+The bumps form a checkerboard of 16 um pads at a pitch of 40 um in both
+directions, VDD where column and row add up to an even number. Each pad is
+centred 2 um east of a VDD strap on M9, so that it covers two straps of
+either net whatever pdngen's offsets are. The feed points for sign-off are
+the centres of the pad's own straps at the pad's centre line and 6 um either
+side of it. ``pdn.tcl`` writes them to ``build/nce_top/power_sources.toml``
+as a ``[power]`` table with ``sources.VDD`` and ``sources.VSS``, ready to be
+included in the sign-off configuration. The top's share of the static drop
+is 2.5%, and each SRAM counts 5 mW.
+
+Scan chains
+-----------
+
+The floorplan swaps every plain flop for its scan twin (``scan_swap`` of
+``flow/scripts/scan.tcl``), and the placement stitches the chains after a
+first global placement (``scan_stitch``). There are 17 chains:
+
+==========  =======  ===============================================
+chains      clock    contents
+==========  =======  ===============================================
+0 to 15     clk      a share of the top's own flops, then two chains
+                     of one tile
+16          pclk     every pclk flop
+==========  =======  ===============================================
+
+The RTL joins each tile's four chains in two pairs: chain 2t enters tile t at
+``scan_in[0]`` and leaves at ``scan_out[1]``, and chain 2t+1 runs from
+``scan_in[2]`` to ``scan_out[3]``. The top's clk flops are shared out in
+equal numbers, west to east over the four tile columns and, within a column,
+south to north over the four chains of its two tiles. ``scan_stitch`` orders
+each share from the north edge and back and moves a synchronizer's first
+stage away from a chain's end. It takes only one segment for each instance,
+so ``place.tcl`` splices the tile pairs in behind the top's flops and adds
+them, with their inversions from the tile's own chain list, to
+``build/nce_top/scan_chains.txt``.
+
+Constraints
+-----------
+
+``constraints/nce_top.sdc`` holds both clocks, the derates, drivers, loads,
+port budgets and exceptions, in ps and fF. The mode files set ``top_mode``
+and source it.
+
+======================  =========  ==========  ========  ====================
+file                    clk (ps)   pclk (ps)   scan_en   use
+======================  =========  ==========  ========  ====================
+``nce_top.sdc``         904        10000       free      synthesis and layout
+``nce_top_func.sdc``    904        10000       0         sign-off, function
+``nce_top_shift.sdc``   10000      10000       1         sign-off, shift
+======================  =========  ==========  ========  ====================
+
+Port budgets count from the mean clock arrival at the registers
+(``at_mean_arrival``), with minimum delays of 0, a BUFx4_ASAP7_75t_L driver
+and a 4 fF load. The SRAM has only a typical view, so its cell delays are
+derated by 10% each way instead of 5%. The exceptions are these, each with
+its reason in the file:
+
+* ``rst_n`` and ``presetn`` are bounded to 904 ps by ``set_max_delay
+  -ignore_clock_latency``, with no hold check;
+* paths between clk and pclk are bounded in the same way in both directions;
+* in the flow only, paths from ``scan_en``, ``test_mode`` and ``scan_in`` and
+  into ``scan_out`` take ten core cycles, as they do at the 10 ns shift
+  clock. Without this the flow built the scan enable tree for 904 ps, and
+  timing-driven placement spent its net weights on those paths.
+
+Checks
+------
+
+``check_floorplan.tcl`` reads a database and exits with status 1 on any miss
+of these targets: an aspect ratio of 1.9 to 2.1, eight tiles in two rows of
+four, channels above 0 and at most 10 um, the south row in R0 and the north
+row in MX with pins facing the spine, a spine of 30 to 50 um, the SRAM pairs
+in their columns with pin edges facing each other, every pin on its edge and
+none above M7, the clk pin within 10 um of the die's centre, no
+``set_routing_layers`` in the flow above M7, no signal wire above M7 and a
+supply grid up to M9. ``check_grid.tcl`` runs ``check_power_grid`` on both
+nets (it takes about ten minutes, so it is a target of its own).

@@ -1,0 +1,125 @@
+# nce_top placement: global placement, repair, legalization
+
+source [file join [file dirname [info script]] setup.tcl]
+source $root/flow/scripts/scan.tcl
+read_db $build/3_pdn.odb
+read_timing $root/constraints/nce_top.sdc
+
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+
+# ties
+repair_tie_fanout -separation 0 [get_lib_pins -of_objects [get_lib_cells TIELOx1_ASAP7_75t_L] -filter "direction == output"]
+repair_tie_fanout -separation 0 [get_lib_pins -of_objects [get_lib_cells TIEHIx1_ASAP7_75t_L] -filter "direction == output"]
+
+# global placement, first without the chains
+global_placement -density 0.6
+
+# scan chains
+# The top's own clk flops are shared out in equal numbers, west to east over
+# the four tile columns and, within a column, south to north over the four
+# chains of its two tiles. The pclk flops make chain 16.
+set flops {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match SDF* [[$inst getMaster] getName]] || [scan::clock_root $inst] ne "clk"} continue
+  set box [$inst getBBox]
+  lappend flops [list [$inst getName] [expr {[$box xMin] + [$box xMax]}] [expr {[$box yMin] + [$box yMax]}]]
+}
+set flops [lsort -integer -index 1 $flops]
+set assign {}
+for {set tile_column 0} {$tile_column < 4} {incr tile_column} {
+  set first [expr {[llength $flops] * $tile_column / 4}]
+  set last [expr {[llength $flops] * ($tile_column + 1) / 4 - 1}]
+  set group [lsort -integer -index 2 [lrange $flops $first $last]]
+  set chains [list [expr {2 * $tile_column}] [expr {2 * $tile_column + 1}] \
+    [expr {2 * $tile_column + 8}] [expr {2 * $tile_column + 9}]]
+  set index 0
+  foreach flop $group {
+    set chain [lindex $chains [expr {4 * $index / [llength $group]}]]
+    lappend assign [string map {\\ \\\\ [ \\[ ] \\] * \\* ? \\?} [lindex $flop 0]] $chain
+    incr index
+  }
+}
+scan_stitch -chains 17 -edge north -assign $assign -domains {pclk 16} \
+  -asynchronous {rst_n presetn} -file $build/scan_chains.txt
+
+# The RTL joins each tile's four chains in two pairs and ties them to the
+# ports: chain 2t enters tile t at scan_in[0] and leaves at scan_out[1], chain
+# 2t+1 runs from scan_in[2] to scan_out[3]. scan_stitch takes one segment an
+# instance, so the pairs are spliced in here, behind the top's own flops, and
+# added to the chain list.
+set tile_inversions [dict create]
+set chain_list [open $tile_views/scan_chains.txt]
+foreach line [split [read $chain_list] \n] {
+  if {[regexp {^chain (\d+) \S+ \S+ \d+ (\d+)} $line -> chain inversions]} {
+    dict set tile_inversions $chain $inversions
+  }
+}
+close $chain_list
+
+set block [ord::get_db_block]
+set spliced [dict create]
+for {set chain 0} {$chain < 16} {incr chain} {
+  set tile [$block findInst u_tile[expr {$chain / 2}]]
+  if {$chain % 2 == 0} {
+    lassign {scan_in[0] scan_out[1] 0 1} in out first second
+  } else {
+    lassign {scan_in[2] scan_out[3] 2 3} in out first second
+  }
+  set port [$block findBTerm "scan_out\[$chain\]"]
+  set chain_end [$port getNet]
+  set tile_in [$tile findITerm $in]
+  set tile_out [$tile findITerm $out]
+  $tile_in disconnect
+  $tile_in connect $chain_end
+  $port disconnect
+  $port connect [$tile_out getNet]
+  dict set spliced $chain [list [$tile getName] $in $out \
+    [expr {[dict get $tile_inversions $first] + [dict get $tile_inversions $second]}]]
+}
+
+set chain_list [open $build/scan_chains.txt]
+set lines [split [string trimright [read $chain_list] \n] \n]
+close $chain_list
+set chain_list [open $build/scan_chains.txt w]
+set pending ""
+foreach line [concat $lines {{}}] {
+  if {$pending ne "" && ![string match "$chain *" $line]} {
+    puts $chain_list $pending
+    set pending ""
+  }
+  if {[regexp {^chain (\d+) (\S+) (\S+) (\d+) (\d+)$} $line -> chain in out cells inversions]
+      && [dict exists $spliced $chain]} {
+    lassign [dict get $spliced $chain] tile tile_in tile_out tile_flips
+    set line "chain $chain $in $out [expr {$cells + 1}] [expr {$inversions + $tile_flips}]"
+    set pending "$chain $cells $tile $tile_in $tile_out $tile_flips"
+  }
+  if {$line ne ""} { puts $chain_list $line }
+}
+close $chain_list
+
+# port buffers
+buffer_ports -inputs -outputs
+
+# global placement with the chains
+# The weights are raised above the defaults (1.9, 10%), because the port
+# logic of the whitening output ended up in the spine with them.
+global_placement -timing_driven -density 0.6 -timing_driven_net_weight_max 5 \
+  -timing_driven_nets_percentage 20
+
+# repair
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin 5 -repair_tns 100
+
+# legalization
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
+
+write_db $build/4_place.odb

@@ -1,0 +1,84 @@
+# nce_top flow targets (make -f flow/nce_top/top.mk top-place)
+
+NCE_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+DESIGN_CONFIG := $(NCE_ROOT)/flow/nce_top/config.mk
+include $(DESIGN_CONFIG)
+
+FLOW_HOME ?= /opt/orfs/flow
+TOP_BUILD ?= $(NCE_ROOT)/build/nce_top
+TOP_CPUS ?= 0-3
+TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+export FLOW_HOME TILE_VIEWS
+export NCE_BUILD := $(TOP_BUILD)
+
+SCRIPTS := $(NCE_ROOT)/flow/nce_top
+OPENROAD := taskset -c $(TOP_CPUS) openroad -exit -no_init -threads 4
+STAMPS := $(TOP_BUILD)/stamps
+LOGS := $(TOP_BUILD)/logs
+
+stamp = $(addprefix $(STAMPS),$(addsuffix .sha256,$(abspath $(1))))
+
+.PHONY: top-synth top-floorplan top-pdn top-place top-check top-grid top-image top-clean FORCE
+top-synth: $(TOP_BUILD)/1_synth.odb
+top-floorplan: $(TOP_BUILD)/2_floorplan.odb
+top-pdn: $(TOP_BUILD)/3_pdn.odb
+top-place: $(TOP_BUILD)/4_place.odb
+
+# content stamps
+# A stage depends on stamps of its inputs rather than on the inputs. A stamp
+# is rewritten only when its file's hash changes, so a checkout laid anew or a
+# touched file reruns nothing.
+$(STAMPS)/%.sha256: /% FORCE
+	@mkdir -p $(@D)
+	@sha256sum $< | cut -d' ' -f1 | cmp -s - $@ || sha256sum $< | cut -d' ' -f1 > $@
+
+# Settings that come from make's command line are kept in a file of their own,
+# which is rewritten only when they change.
+$(TOP_BUILD)/settings.txt: FORCE
+	@mkdir -p $(@D)
+	@printf '%s\n' 'TOP_DONT_USE=$(TOP_DONT_USE)' 'TILE_VIEWS=$(TILE_VIEWS)' \
+	  'VERILOG_FILES=$(VERILOG_FILES)' | cmp -s - $@ || printf '%s\n' 'TOP_DONT_USE=$(TOP_DONT_USE)' \
+	  'TILE_VIEWS=$(TILE_VIEWS)' 'VERILOG_FILES=$(VERILOG_FILES)' > $@
+
+# synthesis, by ORFS with the tile and the SRAM as black boxes
+ORFS_RESULTS := $(WORK_HOME)/results/asap7/nce_top/base
+# The SDC is left out: synthesis takes its period from ABC_CLOCK_PERIOD_IN_PS.
+SYNTH_INPUTS := $(VERILOG_FILES) $(DESIGN_CONFIG) $(TILE_LEF) $(TILE_LIB)
+$(TOP_BUILD)/1_synth.odb: $(call stamp,$(SYNTH_INPUTS)) $(TOP_BUILD)/settings.txt
+	@mkdir -p $(LOGS)
+	taskset -c $(TOP_CPUS) $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(DESIGN_CONFIG) \
+	  TILE_VIEWS=$(TILE_VIEWS) WORK_HOME=$(WORK_HOME) NUM_CORES=4 \
+	  DONT_USE_CELLS='$(TOP_DONT_USE)' clean_synth synth > $(LOGS)/1_synth.log 2>&1
+	cp $(ORFS_RESULTS)/1_2_yosys.v $(TOP_BUILD)/synth.v
+	cp $(ORFS_RESULTS)/1_synth.odb $@
+
+# layout stages
+TIMING := $(NCE_ROOT)/constraints/nce_top.sdc $(TILE_VIEWS)/nce_tile_slow.lib $(TILE_VIEWS)/scan_chains.txt
+
+$(TOP_BUILD)/2_floorplan.odb: $(call stamp,$(SCRIPTS)/floorplan.tcl $(SCRIPTS)/setup.tcl \
+  $(NCE_ROOT)/flow/scripts/scan.tcl $(TOP_BUILD)/1_synth.odb)
+	@mkdir -p $(LOGS)
+	$(OPENROAD) $(SCRIPTS)/floorplan.tcl > $(LOGS)/2_floorplan.log 2>&1
+
+$(TOP_BUILD)/3_pdn.odb: $(call stamp,$(SCRIPTS)/pdn.tcl $(SCRIPTS)/setup.tcl $(TOP_BUILD)/2_floorplan.odb)
+	$(OPENROAD) $(SCRIPTS)/pdn.tcl > $(LOGS)/3_pdn.log 2>&1
+
+$(TOP_BUILD)/4_place.odb: $(call stamp,$(SCRIPTS)/place.tcl $(SCRIPTS)/setup.tcl \
+  $(NCE_ROOT)/flow/scripts/scan.tcl $(TIMING) $(TOP_BUILD)/3_pdn.odb)
+	$(OPENROAD) $(SCRIPTS)/place.tcl > $(LOGS)/4_place.log 2>&1
+
+# checks and pictures
+top-check: $(TOP_BUILD)/4_place.odb
+	CHECK_DB=$< $(OPENROAD) $(SCRIPTS)/check_floorplan.tcl
+
+top-grid: $(TOP_BUILD)/3_pdn.odb
+	CHECK_DB=$< $(OPENROAD) $(SCRIPTS)/check_grid.tcl > $(LOGS)/check_grid.log 2>&1
+
+top-image: $(TOP_BUILD)/4_place.png
+
+$(TOP_BUILD)/%.png: $(TOP_BUILD)/%.odb $(SCRIPTS)/render.tcl $(SCRIPTS)/render.py
+	RENDER_DB=$< RENDER_BOXES=$(TOP_BUILD)/$*.boxes openroad -exit -no_init $(SCRIPTS)/render.tcl > /dev/null
+	python3 $(SCRIPTS)/render.py $(TOP_BUILD)/$*.boxes $@
+
+top-clean:
+	rm -rf $(TOP_BUILD)
