@@ -4,8 +4,11 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it
 and got only the requirements and the plan. Each finding below is a failing
 case they worked through, with the fix now in the specification and the test
-or run that covers it. The status column says whether that test or run has
-been run and passed at the commit named in the README.
+or run that covers it. The benches and the model checks named here pass in
+``make ci``. The runs named for R7, R13, R14, R16 and R17 are not all done:
+R7 and R16 have a placement run each (``runs/``), R13 has ``signoff run
+--early`` on the placed tile in both modes, and the scan shift simulation
+(R14) and the IR-drop runs (R17) have not been made.
 
 .. list-table::
    :header-rows: 1
@@ -23,7 +26,7 @@ been run and passed at the commit named in the README.
      - serious
      - The exponent is set so that the trace is below 2^19, so no entry can
        overflow during the sweeps.
-     - Model cases ``rank1_equal`` and ``duplicate_beams`` (saturated 0),
+     - Model cases ``rank1_equal`` and ``beams_duplicated`` (saturated 0),
        bit-exact in the tile and top benches.
    * - R2
      - An odd raw exponent makes W wrong by sqrt(2) on about half the RBs.
@@ -38,13 +41,13 @@ been run and passed at the commit named in the README.
      - Shadows live in the APB domain and survive a core reset, the live
        ENABLE resets to 0, and STATUS.CORE_RESET tells software to apply
        again.
-     - Top bench run ``reset_core``.
+     - Top bench run ``core_reset``.
    * - R4
      - A counter behind a clock gate enabled by its increment holds its value
        through a core reset with no traffic.
      - serious
      - A gate whose group has a reset is open while that reset is asserted.
-     - Top bench run ``reset_core`` (counters read 0) and the four-state run
+     - Top bench run ``core_reset`` (counters read 0) and the four-state run
        in ``tests/xprop``.
    * - R5
      - A beam-table rewrite that straddles an RB's first beat gives a table
@@ -58,7 +61,8 @@ been run and passed at the commit named in the README.
      - serious
      - ``nce_reset_sync`` stretches every reset to at least 16 cycles, and the
        pin needs two cycles.
-     - Top bench runs ``reset_core`` and ``reset_pulses``.
+     - Top bench run ``core_reset`` (two-cycle pulses during dispatch and
+       before a record request).
    * - R7
      - 5,000 scan flip-flops do not fit with the logic in the planned tile
        core at 58%.
@@ -90,14 +94,15 @@ been run and passed at the commit named in the README.
        capped.
      - minor
      - The check runs once more after the last allowed sweep.
-     - Model case ``last_sweep`` and top bench run ``config``.
+     - Model cases ``converge_last_cap1`` to ``converge_last_cap5`` and top
+       bench run ``config``.
    * - R12
      - A read of ID at boot with rst_n low and clk stopped never gets an
        acknowledge.
      - minor
      - ID, CTRL, STATUS.CORE_RESET and the shadows are in the APB domain, and
        core accesses during core reset end at once with PSLVERR.
-     - Top bench runs ``reset_core`` and ``reset_apb``.
+     - Top bench runs ``core_reset`` and ``apb_reset``.
    * - R13
      - A registered scan_en at the tile boundary stops case analysis and
        shifts tile segments by one edge.
@@ -114,7 +119,7 @@ been run and passed at the commit named in the README.
      - Saturation of a 32-bit counter needs about 3e12 cycles.
      - minor
      - Counters can be written.
-     - Top bench run ``errors`` loads 0xFFFFFFFE.
+     - Top bench run ``pressure`` loads 0xFFFFFFFE.
    * - R16
      - The array with its spine is 0.96:1, not 1.3:1, so the columns are
        about 140 um wide and the bus about 560 um long.

@@ -69,7 +69,7 @@ Self-checks
 ``python3 model/check_model.py`` runs the following checks and exits with 1 if
 any of them fails.
 
-* The rounding helpers round ties to even for negative values too, and the
+* The rounding functions round ties to even for negative values too, and the
   ATAN, KINV and SEED of the model equal both the values typed in Tile
   arithmetic and a fresh floating-point build.
 * Over 20,000 random inputs, the rotation outputs are within 0.35 LSB RMS and

@@ -16,7 +16,7 @@ RANDOM_CASES = 48
 INDEX_FORMAT = "%3d  %-22s %5d %3d %6d %9d %10d %9d %4d %9d"
 
 
-# sample helpers
+# sample functions
 
 def clip16(value):
     return max(-32768, min(32767, int(round(value))))

@@ -37,7 +37,7 @@ SWITCH_OLD_TABLE = [12, 5, 60, 31, 44, 57]
 SWITCH_NEW_TABLE = [50, 2, 2, 27, 9, 36]
 
 
-# sample helpers
+# sample functions
 
 def clip16(value):
     return max(-32768, min(32767, int(round(value))))
