@@ -52,7 +52,7 @@ top-%:
 
 early: tile-gpl top-synth
 	signoff run signoff/nce_tile.toml --early build/nce_tile/4_gpl.odb -j $(SIGNOFF_CORES) --out build/so_early_tile
-	signoff run signoff/nce_top.toml --early build/nce_top/1_synth.v -j $(SIGNOFF_CORES) --out build/so_early_top
+	signoff run signoff/nce_top.toml --early build/nce_top/synth.v -j $(SIGNOFF_CORES) --out build/so_early_top
 
 # Landing checks, run by .ci/run
 ci:

@@ -56,7 +56,7 @@ tile_flow() {
 top_flow() {
   make tile-abstract &&
   make top-synth &&
-  signoff_job "$logs/early_top.out" signoff/nce_top.toml --early build/nce_top/1_synth.v -j 2 --out build/ci/so_early_top
+  signoff_job "$logs/early_top.out" signoff/nce_top.toml --early build/nce_top/synth.v -j 2 --out build/ci/so_early_top
 }
 
 tile_and_top_flow() {
