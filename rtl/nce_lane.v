@@ -1,9 +1,8 @@
-// One Jacobi rotation on the pair (p, q), run on a fixed schedule through a single CORDIC.
-// The CORDIC first vectors a[p][q] into (r, phi) and (|d|, +-2r) into (m, 2 theta), and the
-// 2x2 block is written as soon as m is known. Every update pair then passes three times, for
-// the phase removal of v and for the rotation of the real and, PAIRS cycles later, the
-// imaginary parts, and both of its entries are written back together. Ready comes one cycle
-// before the last write, so the next rotation reads in the cycle of that write.
+// One Jacobi rotation on the pair (p, q), run on a fixed schedule through three CORDICs. C1
+// vectors a[p][q] and then removes phi from the v side of every update pair, while C2 vectors
+// (|d|, +-2r) and then rotates the real parts of the pairs, beside C3 on the imaginary parts. The
+// 2x2 block is written as soon as m is known, and ready comes one cycle before the last write,
+// so the next rotation reads in the cycle of it.
 module nce_lane #(
   parameter B = 4
 ) (
@@ -34,21 +33,30 @@ module nce_lane #(
 
   localparam PAIRS = 2 * B - 2;
   localparam V_BASE = 24;
-  localparam LATENCY = 20;
+  localparam STEPS = 18;
+  localparam LATENCY = STEPS + 1;
+
+  // Rotator ring size, a divisor of STEPS. The pairs after the first RING of a burst wait until
+  // the first ones have left the ring. At B = 4 a ring of three costs 15 cycles of R (81 against
+  // 66 with a ring of six) and saves about 2,000 cells, and R still fits the tile's latency. At
+  // B = 5 and 6 R is short, so the ring has nine.
+  localparam RING = B <= 4 ? 3 : 9;
+  localparam WAIT = STEPS - RING;
+  localparam SPAN = PAIRS + WAIT * ((PAIRS - 1) / RING);
+
+  // C3 shares C1's gain stage when C1's last item leaves before C3's first.
+  localparam SHARE = SPAN <= LATENCY;
 
   // schedule in steps, step 0 being the cycle of the angle reads
   localparam VECTOR_IN = 2;
+  localparam PHASE_IN = VECTOR_IN + STEPS + 2;
   localparam MAGNITUDE_IN = VECTOR_IN + LATENCY;
-  localparam PHASE_IN = MAGNITUDE_IN + 1;
+  localparam ROTATE_IN = PHASE_IN + LATENCY;
   localparam MAGNITUDE_OUT = MAGNITUDE_IN + LATENCY;
-  localparam REAL_IN = PHASE_IN + LATENCY;
-  localparam IMAG_IN = REAL_IN + PAIRS;
-  localparam REAL_OUT = REAL_IN + LATENCY;
-  localparam IMAG_OUT = IMAG_IN + LATENCY;
-  localparam BLOCK_WRITE = MAGNITUDE_OUT + 2;
+  localparam ROTATE_OUT = ROTATE_IN + LATENCY;
   localparam V_READ = PHASE_IN - 2;
-  localparam U_READ = REAL_IN - 2;
-  localparam LAST_WRITE = IMAG_OUT + PAIRS;
+  localparam U_READ = ROTATE_IN - 2;
+  localparam LAST_WRITE = ROTATE_OUT + SPAN;
 
   // triangle address of (j, k), j <= k
   function [5:0] tri_addr;
@@ -56,6 +64,19 @@ module nce_lane #(
     input [2:0] k;
     begin
       tri_addr = j * B - (j * (j - 1)) / 2 + (k - j);
+    end
+  endfunction
+
+  // pair n of the burst at this slot, as {hit, n}
+  function [6:0] slot_pair;
+    input [6:0] slot;
+    begin
+      if (slot < RING && slot < SPAN)
+        slot_pair = {1'b1, slot[5:0]};
+      else if (slot >= STEPS && slot < STEPS + RING && slot < SPAN)
+        slot_pair = {1'b1, slot[5:0] - WAIT[5:0]};
+      else
+        slot_pair = 7'd0;
     end
   endfunction
 
@@ -137,25 +158,44 @@ module nce_lane #(
   wire [5:0] pp_addr = tri_addr(row_p, row_p);
   wire [5:0] qq_addr = tri_addr(row_q, row_q);
 
-  wire angle_read = active && step == 0;
-  wire in_v_read = active && step >= V_READ && step < V_READ + PAIRS;
-  wire in_u_read = active && step >= U_READ && step < U_READ + 2 * PAIRS;
-  wire in_real_out = active && step >= REAL_OUT && step < REAL_OUT + PAIRS;
-  wire in_write_back = active && step >= IMAG_OUT && step < IMAG_OUT + PAIRS;
+  // bursts, each decoded one cycle ahead of its use
+  wire [6:0] v_slot = slot_pair(step - (V_READ - 1));
+  wire [6:0] u_slot = slot_pair(step - (U_READ - 1));
+  wire [6:0] phase_slot = slot_pair(step - (PHASE_IN - 1));
+  wire [6:0] rotate_slot = slot_pair(step - (ROTATE_IN - 1));
+  wire [6:0] write_slot = slot_pair(step - (ROTATE_OUT - 1));
 
-  // pair descriptors, one cycle ahead of their use
-  wire [6:0] u_index = step - (U_READ - 1);
-  wire [6:0] u_pair = u_index < PAIRS ? u_index : u_index - PAIRS;
-  wire [14:0] v_info_next = pair_info(row_p, row_q, step - (V_READ - 1));
-  wire [14:0] u_info_next = pair_info(row_p, row_q, u_pair[5:0]);
-  wire [14:0] w_info_next = pair_info(row_p, row_q, step - (IMAG_OUT - 1));
+  wire [14:0] v_info_next = pair_info(row_p, row_q, v_slot[5:0]);
+  wire [14:0] u_info_next = pair_info(row_p, row_q, u_slot[5:0]);
+  wire [14:0] w_info_next = pair_info(row_p, row_q, write_slot[5:0]);
 
+  reg v_read;
+  reg u_read;
+  reg phase_enter;
+  reg rotate_enter;
+  reg write_back;
   reg [14:0] w_info;
   reg conj_v_early;
   reg conj_v;
   reg [1:0] conj_pair_early;
   reg [1:0] conj_pair;
   reg [1:0] conj_pair_late;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      v_read <= 1'b0;
+      u_read <= 1'b0;
+      phase_enter <= 1'b0;
+      rotate_enter <= 1'b0;
+      write_back <= 1'b0;
+    end else begin
+      v_read <= active && v_slot[6];
+      u_read <= active && u_slot[6];
+      phase_enter <= active && phase_slot[6];
+      rotate_enter <= active && rotate_slot[6];
+      write_back <= active && write_slot[6];
+    end
+  end
 
   always @(posedge clk) begin
     w_info <= w_info_next;
@@ -178,51 +218,45 @@ module nce_lane #(
     end
   end
 
-  // Reads that start an update, for the hazard assertion. The second read of u, for the
-  // imaginary pass, repeats one of them and is left out.
-  assign rd_update0 = angle_read || in_v_read;
-  assign rd_update1 = angle_read || (in_u_read && step < U_READ + PAIRS);
+  // reads that start an update, for the hazard assertion
+  wire angle_read = active && step == 0;
+
+  assign rd_update0 = angle_read || v_read;
+  assign rd_update1 = angle_read || u_read;
   assign rd_update2 = angle_read;
 
-  // CORDIC feed, folded and conjugated on the way in
   wire signed [21:0] data0_i = {{2{rd_data0[19]}}, rd_data0[19:0]};
   wire signed [21:0] data0_q = {{2{rd_data0[39]}}, rd_data0[39:20]};
   wire signed [21:0] data1_i = {{2{rd_data1[19]}}, rd_data1[19:0]};
   wire signed [21:0] data1_q = {{2{rd_data1[39]}}, rd_data1[39:20]};
 
-  wire [23:0] x_out;
-  wire [23:0] y_out;
-  wire [23:0] z_out;
+  wire [23:0] c1_x;
+  wire [23:0] c1_y;
+  wire [23:0] c1_z;
+  wire [23:0] c2_x;
+  wire [23:0] c2_y;
+  wire [23:0] c2_z;
 
-  // The fold of -phi is read off phi itself, because -phi only exists a cycle later.
-  wire phi_low_zero = z_out[21:0] == 22'd0;
-  wire phase_fold_now = phi_low_zero ? z_out[23] : z_out[23] ^ z_out[22];
+  // C1 keeps its vectoring angle negated, so c1_z is -phi.
   reg phase_fold;
-  wire phase_fold_feed = step == MAGNITUDE_IN ? phase_fold_now : phase_fold;
-  wire angle_fold = step == VECTOR_IN - 1 ? data0_i[21] : phase_fold_feed;
+  wire fold = step == VECTOR_IN - 1 ? data0_i[21] : phase_fold;
 
-  reg [21:0] feed_x;
-  reg [21:0] feed_y;
-  reg angle_flip;
+  // C1 feed, folded and conjugated on the way in
+  reg [21:0] c1_feed_x;
+  reg [21:0] c1_feed_y;
+  reg [23:0] vector_z;
   reg signed [20:0] diff;
   reg signed [20:0] sum;
   reg [21:0] diff_abs;
   wire diff_neg = diff[20];
 
   always @(posedge clk) begin
-    if (step == MAGNITUDE_IN - 1)
-      feed_x <= diff_abs;
-    else if (step >= REAL_IN - 1 && step < IMAG_IN - 1)
-      feed_x <= data1_i;
-    else if (step >= IMAG_IN - 1)
-      feed_x <= conj_pair[1] ? -data1_q : data1_q;
-    else
-      feed_x <= angle_fold ? -data0_i : data0_i;
-    feed_y <= (step != VECTOR_IN - 1 && conj_v) ^ angle_fold ? -data0_q : data0_q;
-    angle_flip <= data0_i[21];
+    c1_feed_x <= fold ? -data0_i : data0_i;
+    c1_feed_y <= (step != VECTOR_IN - 1 && conj_v) ^ fold ? -data0_q : data0_q;
+    vector_z <= {data0_i[21], 23'd0};
 
-    if (step == MAGNITUDE_IN)
-      phase_fold <= phase_fold_now;
+    if (step == PHASE_IN - 2)
+      phase_fold <= c1_z[23] ^ c1_z[22];
 
     if (step == VECTOR_IN - 1) begin
       diff <= $signed(rd_data2[19:0]) - $signed(rd_data1[19:0]);
@@ -231,58 +265,137 @@ module nce_lane #(
     diff_abs <= diff[20] ? -diff : diff;
   end
 
-  // rotator
-  reg [23:0] minus_phi;
-  reg [23:0] theta;
-  reg [22*PAIRS-1:0] imag_line;
+  // C2 and C3 feed, u from the register file and v1 from C1
+  reg [21:0] u_real;
+  reg [21:0] u_imag;
 
-  wire vectoring = step == VECTOR_IN || step == MAGNITUDE_IN;
-  wire in_imag = step >= IMAG_IN && step < IMAG_IN + PAIRS;
-  wire [21:0] cordic_y =
-    step == MAGNITUDE_IN ? {x_out[20:0], 1'b0} :
-    step >= IMAG_IN ? imag_line[22*PAIRS-1 -: 22] :
-    step >= REAL_IN ? x_out[21:0] :
-    feed_y;
-  wire [23:0] cordic_z =
-    step == VECTOR_IN ? {angle_flip, 23'd0} :
-    step == MAGNITUDE_IN ? 24'd0 :
-    step >= REAL_IN ? theta :
-    minus_phi;
+  always @(posedge clk) begin
+    u_real <= data1_i;
+    u_imag <= conj_pair[1] ? -data1_q : data1_q;
+  end
 
-  // The angle pass returns -r when d < 0, so that 2r moves on to the magnitude pass as a
-  // plain shift. The imaginary pass returns its parts already conjugated where stored so.
-  nce_cordic u_cordic (
-    .clk       (clk),
-    .vectoring (vectoring),
-    .negate_x  ((step == VECTOR_IN && diff_neg) || (in_imag && conj_pair_late[1])),
-    .negate_y  (in_imag && conj_pair_late[0]),
-    .x_in      (feed_x),
-    .y_in      (cordic_y),
-    .z_in      (cordic_z),
-    .x_out     (x_out),
-    .y_out     (y_out),
-    .z_out     (z_out)
+  // Rotation angles go to the rotators two cycles before their first item. After the fold,
+  // -phi lies within +-pi/2, and theta always does. Theta is handed over as z2 / 2 and its
+  // rounding carry, so that the rounding shares C2's angle adder.
+  wire [23:0] minus_phi = {c1_z[22], c1_z[22:0]};
+  wire [23:0] z2_half = {c2_z[23], c2_z[23:1]};
+  wire z2_round = c2_z[0] & c2_z[1];
+
+  // rotator controls, decoded a cycle ahead
+  reg vector_in;
+  reg magnitude_in;
+  reg phase_angle;
+  reg rotate_angle;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      vector_in <= 1'b0;
+      magnitude_in <= 1'b0;
+      phase_angle <= 1'b0;
+      rotate_angle <= 1'b0;
+    end else begin
+      vector_in <= active && step == VECTOR_IN - 1;
+      magnitude_in <= active && step == MAGNITUDE_IN - 1;
+      phase_angle <= active && step == PHASE_IN - 3;
+      rotate_angle <= active && step == ROTATE_IN - 3;
+    end
+  end
+
+  // Rotators. C3 takes its turns from C2, and its items finish through C1's gain stage where
+  // that is idle by then.
+  wire [17:0] direction;
+  wire [58:0] c3_share;
+  wire [23:0] c3_x;
+  wire [23:0] c3_y;
+
+  // C1 returns -r when d < 0, so that +-2r goes on to C2 as a plain shift.
+  nce_cordic #(
+    .RING          (RING),
+    .VECTORING     (1),
+    .NEGATE_ANGLE  (1),
+    .NEGATE        (2'b01),
+    .GAIN          (1),
+    .PARTNER       (SHARE)
+  ) u_c1 (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .enter         (vector_in || phase_enter),
+    .vectoring     (vector_in),
+    .start         (phase_angle),
+    .negate_x      (vector_in && diff_neg),
+    .negate_y      (1'b0),
+    .x_in          (c1_feed_x),
+    .y_in          (c1_feed_y),
+    .z_in          (vector_in ? vector_z : minus_phi),
+    .z_carry       (1'b0),
+    .direction_in  (18'd0),
+    .direction_out (),
+    .share_in      (c3_share),
+    .share_out     (),
+    .x_out         (c1_x),
+    .y_out         (c1_y),
+    .z_out         (c1_z)
   );
 
-  // angles
-  wire signed [23:0] z2_half = $signed(z_out) >>> 1;
+  nce_cordic #(
+    .RING          (RING),
+    .VECTORING     (1),
+    .NEGATE_ANGLE  (0),
+    .NEGATE        (2'b00),
+    .GAIN          (1),
+    .PARTNER       (0)
+  ) u_c2 (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .enter         (magnitude_in || rotate_enter),
+    .vectoring     (magnitude_in),
+    .start         (rotate_angle),
+    .negate_x      (1'b0),
+    .negate_y      (1'b0),
+    .x_in          (magnitude_in ? diff_abs : u_real),
+    .y_in          (magnitude_in ? {c1_x[20:0], 1'b0} : c1_x[21:0]),
+    .z_in          (magnitude_in ? 24'd0 : z2_half),
+    .z_carry       (z2_round),
+    .direction_in  (18'd0),
+    .direction_out (direction),
+    .share_in      (59'd0),
+    .share_out     (),
+    .x_out         (c2_x),
+    .y_out         (c2_y),
+    .z_out         (c2_z)
+  );
 
-  wire [23:0] phi_negated = -z_out;
-
-  always @(posedge clk) begin
-    if (step == MAGNITUDE_IN)
-      minus_phi <= {phi_negated[22], phi_negated[22:0]};
-    if (step == MAGNITUDE_OUT)
-      theta <= z2_half + {23'd0, z_out[0] & z_out[1]};
-  end
-
-  // v1.Q waits for the imaginary pass
-  always @(posedge clk) begin
-    imag_line <= {imag_line[22*PAIRS-23:0], y_out[21:0]};
-  end
+  // C3 returns its parts already conjugated where they are stored so.
+  nce_cordic #(
+    .RING          (RING),
+    .VECTORING     (0),
+    .NEGATE_ANGLE  (0),
+    .NEGATE        (2'b11),
+    .GAIN          (!SHARE),
+    .PARTNER       (0)
+  ) u_c3 (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .enter         (rotate_enter),
+    .vectoring     (1'b0),
+    .start         (1'b0),
+    .negate_x      (conj_pair_late[1]),
+    .negate_y      (conj_pair_late[0]),
+    .x_in          (u_imag),
+    .y_in          (c1_y[21:0]),
+    .z_in          (24'd0),
+    .z_carry       (1'b0),
+    .direction_in  (direction),
+    .direction_out (),
+    .share_in      (59'd0),
+    .share_out     (c3_share),
+    .x_out         (c3_x),
+    .y_out         (c3_y),
+    .z_out         ()
+  );
 
   // 2x2 block
-  wire signed [23:0] block_sum = diff_neg ? sum - $signed(x_out) : sum + $signed(x_out);
+  wire signed [23:0] block_sum = diff_neg ? sum - $signed(c2_x) : sum + $signed(c2_x);
   wire signed [23:0] block_half = block_sum >>> 1;
   reg signed [23:0] half;
 
@@ -296,52 +409,46 @@ module nce_lane #(
   wire [20:0] rest_clamp = clamp_field(rest, 1'b0);
   wire diag_clamped = half_clamp[20] | rest_clamp[20];
 
-  // real parts wait for the imaginary pass
-  wire [6:0] real_index = step - REAL_OUT;
-  wire real_is_v = real_index >= B - 2;
-  wire [20:0] u_i_clamp = clamp_field({x_out[23], x_out}, real_is_v);
-  wire [20:0] v_i_clamp = clamp_field({y_out[23], y_out}, real_is_v);
-  reg [41*PAIRS-1:0] real_line;
-
-  always @(posedge clk) begin
-    real_line <= {real_line[41*PAIRS-42:0], in_real_out && (u_i_clamp[20] || v_i_clamp[20]), v_i_clamp[19:0], u_i_clamp[19:0]};
-  end
-
-  wire [40:0] real_parts = real_line[41*PAIRS-1 -: 41];
-
-  // imaginary parts
+  // updated pair, real parts from C2 and imaginary parts from C3
+  wire [23:0] u_imag_rotated = SHARE ? c1_x : c3_x;
+  wire [23:0] v_imag_rotated = SHARE ? c1_y : c3_y;
   wire w_is_v = w_info[14];
-  wire [20:0] u_q_clamp = clamp_field({x_out[23], x_out}, w_is_v);
-  wire [20:0] v_q_clamp = clamp_field({y_out[23], y_out}, w_is_v);
-  wire pair_clamped = real_parts[40] | u_q_clamp[20] | v_q_clamp[20];
+  wire [20:0] u_i_clamp = clamp_field({c2_x[23], c2_x}, w_is_v);
+  wire [20:0] v_i_clamp = clamp_field({c2_y[23], c2_y}, w_is_v);
+  wire [20:0] u_q_clamp = clamp_field({u_imag_rotated[23], u_imag_rotated}, w_is_v);
+  wire [20:0] v_q_clamp = clamp_field({v_imag_rotated[23], v_imag_rotated}, w_is_v);
+  wire pair_clamped = u_i_clamp[20] | v_i_clamp[20] | u_q_clamp[20] | v_q_clamp[20];
 
   // write ports
+  wire block_write = active && step == MAGNITUDE_OUT + 1;
+  wire zero_write = active && step == MAGNITUDE_OUT + 2;
+
   always @(posedge clk) begin
     if (!rst_n) begin
       wr_en0 <= 1'b0;
       wr_en1 <= 1'b0;
       clamped <= 1'b0;
     end else begin
-      wr_en0 <= (active && (step == BLOCK_WRITE - 1 || step == BLOCK_WRITE)) || in_write_back;
-      wr_en1 <= (active && step == BLOCK_WRITE - 1) || in_write_back;
-      clamped <= (active && step == BLOCK_WRITE - 1 && diag_clamped) || (in_write_back && pair_clamped);
+      wr_en0 <= block_write || zero_write || write_back;
+      wr_en1 <= block_write || write_back;
+      clamped <= (block_write && diag_clamped) || (write_back && pair_clamped);
     end
   end
 
   always @(posedge clk) begin
-    if (step == BLOCK_WRITE - 1) begin
+    if (block_write) begin
       wr_addr0 <= qq_addr;
       wr_addr1 <= pp_addr;
       wr_data0 <= {20'd0, half_clamp[19:0]};
       wr_data1 <= {20'd0, rest_clamp[19:0]};
-    end else if (step == BLOCK_WRITE) begin
+    end else if (zero_write) begin
       wr_addr0 <= pq_addr;
       wr_data0 <= 40'd0;
     end else begin
       wr_addr0 <= w_info[11:6];
       wr_addr1 <= w_info[5:0];
-      wr_data0 <= {u_q_clamp[19:0], real_parts[19:0]};
-      wr_data1 <= {v_q_clamp[19:0], real_parts[39:20]};
+      wr_data0 <= {u_q_clamp[19:0], u_i_clamp[19:0]};
+      wr_data1 <= {v_q_clamp[19:0], v_i_clamp[19:0]};
     end
   end
 
