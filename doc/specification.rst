@@ -98,9 +98,12 @@ at B = 4 (1,400 at B = 5, 1,992 at B = 6). The read address is registered and
 read data comes in the next cycle, already showing a write made in the cycle
 the address was presented.
 
-The lane has three pipelined CORDIC rotators. C1 vectors a_pq, C2 vectors
+The lane has three CORDIC rotators. C1 vectors a_pq, C2 vectors
 (a_qq - a_pp, 2|a_pq|), and in the update C1 removes the phase from the q-side
-element while C2 and C3 rotate the real and imaginary parts of each pair. A
+element while C2 and C3 rotate the real and imaginary parts of each pair.
+Each rotator does one iteration per pipeline stage, on a ring of stages that
+an item passes several times (a ring of three at B = 4, nine at B = 5 and 6),
+which keeps the tile under 56,000 cells. A
 rotation starts only after the previous rotation's last write, because both
 its angle operands and its update pairs may have been written by it. This
 loop sets the tile's latency and cannot be pipelined away.
@@ -155,7 +158,10 @@ B      tile cells    worst latency         verdict
 
 Every B is well above the estimate, because the rotation lane and the
 scan flip-flops dominate a tile, so B = 4 is the nearest. The latencies come
-from the top testbench's workload run at each B.
+from the top testbench's workload run at each B. With the final three-rotator
+lane the tile's own ORFS synthesis gives 55,571 cells at B = 4, and the
+workload gives R = 82 and a worst latency of 2,980 cycles
+(``runs/lane_three_rotators.rst``).
 
 Floorplan and clocking
 ----------------------

@@ -65,3 +65,14 @@ detailed routing and DRC have not been run yet.
      - not run
      - die 819.2 x 409.6 um, 22,723 own cells
      - :doc:`top_place_first`
+   * - lane3
+     - nce_tile
+     - 4, three rotators
+     - synthesis; sweep control placed alone
+     - +0.2 (sweep control alone)
+     - not read
+     - not run
+     - not read
+     - not run
+     - 55,571 cells synthesized
+     - :doc:`lane_three_rotators`

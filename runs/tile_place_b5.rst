@@ -46,8 +46,10 @@ gave -49 ps but over 500 failing endpoints and -23 ns of TNS, so
 hierarchical synthesis stays.
 
 Fix. Register the operands of the shared multiplier
-(:doc:`tile_cmul_operands`) and the inputs of the CORDIC rotators, which the
-three-rotator lane does.
+(:doc:`tile_cmul_operands`). The three-rotator lane
+(:doc:`lane_three_rotators`) turns every CORDIC stage on a register, and its
+sweep control alone reached +0.2 ps at B = 4 after placement and repair. The
+whole tile has not been placed again with it.
 
 Not run: clock tree, routing, hold. The tile is about twice the planned size
 (28,000 cells, 59 x 118 um), see the specification's choice of B.
