@@ -20,24 +20,23 @@ nothing. Settings given on make's command line are kept in
 ``build/nce_top/settings.txt`` in the same way. Runs use four pinned cores
 (``TOP_CPUS``, default 0-3).
 
-=================  =====================  ==========================================
-target             script                 result in ``build/nce_top/``
-=================  =====================  ==========================================
-``top-synth``      ORFS, ``config.mk``    ``1_synth.odb``, ``synth.v``
-``top-floorplan``  ``floorplan.tcl``      ``2_floorplan.odb``
-``top-pdn``        ``pdn.tcl``            ``3_pdn.odb``, ``power_sources.toml``
-``top-place``      ``place.tcl``          ``4_place.odb``, ``scan_chains.txt``
-``top-check``      ``check_floorplan.tcl``  exit status
-``top-grid``       ``check_grid.tcl``     ``logs/check_grid.log``, exit status
-``top-image``      ``render.tcl``,        ``4_place.png``
+=================  =========================  ==========================================
+target             script                     result in ``build/nce_top/``
+=================  =========================  ==========================================
+``top-synth``      ORFS, ``config.mk``        ``1_synth.odb``, ``synth.v``
+``top-floorplan``  ``floorplan.tcl``          ``2_floorplan.odb``
+``top-pdn``        ``pdn.tcl``                ``3_pdn.odb``, ``power_sources.toml``
+``top-place``      ``place.tcl``              ``4_place.odb``, ``scan_chains.txt``
+``top-check``      ``check_floorplan.tcl``    exit status
+``top-grid``       ``check_grid.tcl``         ``logs/check_grid.log``, exit status
+``top-image``      ``render.tcl``,            ``4_place.png``
                    ``render.py``
-=================  =====================  ==========================================
+=================  =========================  ==========================================
 
 For example, ``make -f flow/nce_top/top.mk top-place`` from the project's
 root. ``TILE_VIEWS`` names the folder with ``nce_tile.lef``,
-``nce_tile_slow.lib``, ``nce_tile_fast.lib`` and the tile's
-``scan_chains.txt`` (default ``build/nce_tile``), and ``TOP_BUILD`` the
-output folder. ``flow/nce_top/report_place.tcl`` prints the figures of the
+``nce_tile_slow.lib`` and the tile's ``scan_chains.txt`` (default
+``build/nce_tile``), and ``TOP_BUILD`` the output folder. ``flow/nce_top/report_place.tcl`` prints the figures of the
 placed top (size, cells, channels, slack, the bus path, congestion).
 
 Synthesis keeps DFFHQx4 out on make's command line, because the platform's
@@ -57,8 +56,8 @@ strip of e = 4.32 um (16 rows) above and below the array:
 * column width = (W - 4w - 3c) / 2 at each end of the array.
 
 For the planned 59 x 118 um tile this gives 570 x 285 um with columns of
-153 um. The current abstract (91.152 x 180.36 um) gives 822.4 x 409.6 um with
-columns of 213 um, and a die of 0.34 mm2. The channel is set to 9 um rather
+153 um. The current abstract (91.152 x 180.36 um) gives 819.2 x 409.6 um
+with columns of 213.8 um, a die of 0.336 mm2. The channel is set to 9 um rather
 than the limit of 10 um, because ``place_macro`` moves each tile by up to a
 track to put its pins on the top's tracks. The core stands 4 rows and 20
 sites inside the die, so that the outer rails keep their vias.
@@ -114,7 +113,7 @@ failed.
 The budgets leave 904 - 495 - 27 = 382 ps from ``chest_in`` to stage A and
 904 - 450 - 27 = 427 ps from stage B to ``chest_out``, both a port buffer and
 a few microns of wire. Stage A to stage B is one full cycle across the die
-(about 800 um with the current tile), repeated in the columns and the spine.
+(805 um with the current tile), repeated in the columns and the spine.
 
 Power grid
 ----------
@@ -176,6 +175,27 @@ so ``place.tcl`` splices the tile pairs in behind the top's flops and adds
 them, with their inversions from the tile's own chain list, to
 ``build/nce_top/scan_chains.txt``.
 
+Placement
+---------
+
+``place.tcl`` ties off constants, seeds the units, runs a first global
+placement without timing, stitches the chains, buffers every port and places
+again, timing-driven, before ``repair_design``, ``repair_timing`` (5 ps of
+margin) and legalization.
+
+Global placement starts from where the cells stand, and several units are
+wired to both ends of the die: the output side's sequence and record counts
+go to the status registers in the west column, and the collector compares
+against sequence numbers that come from the dispatcher. So each unit starts
+in the part of the floorplan that it belongs to. The feeder starts at the
+input SRAMs, the ring reader and the collector at the output SRAMs, the APB
+block and the core registers under the APB pins, and the dispatcher at the
+spine's west end. The timing-driven pass also weights the worst 20% of nets
+up to 5 times (the defaults are 10% and 1.9).
+
+Wire RC at placement is the platform's average (``setRC.tcl``), and only the
+SS corner is read. Hold is left to the stages after the clock tree.
+
 Constraints
 -----------
 
@@ -197,6 +217,9 @@ and a 4 fF load. The SRAM has only a typical view, so its cell delays are
 derated by 10% each way instead of 5%. The exceptions are these, each with
 its reason in the file:
 
+* in function, ``scan_en`` and ``test_mode`` are held at 0, and paths from
+  ``scan_in`` and into ``scan_out`` are false, because no flop reads its scan
+  input there; in shift both are held at 1;
 * ``rst_n`` and ``presetn`` are bounded to 904 ps by ``set_max_delay
   -ignore_clock_latency``, with no hold check;
 * paths between clk and pclk are bounded in the same way in both directions;
@@ -215,5 +238,99 @@ row in MX with pins facing the spine, a spine of 30 to 50 um, the SRAM pairs
 in their columns with pin edges facing each other, every pin on its edge and
 none above M7, the clk pin within 10 um of the die's centre, no
 ``set_routing_layers`` in the flow above M7, no signal wire above M7 and a
-supply grid up to M9. ``check_grid.tcl`` runs ``check_power_grid`` on both
-nets (it takes about ten minutes, so it is a target of its own).
+supply grid up to M9. On a copy of the placed database with ``u_tile1``
+moved 4 um east, ``u_tile5`` turned to R0 and ``apb_psel`` moved to the south
+edge, it reports exactly those four misses and exits with 1.
+``check_grid.tcl`` runs ``check_power_grid`` on both nets. It takes about
+25 minutes, so it is a target of its own.
+
+Placed results
+--------------
+
+These figures are for ``build/nce_top/4_place.odb``, placed from the RTL with
+B = 4 and the tile's abstract of 91.152 x 180.36 um, timed in function at SS
+with the platform's wire estimate and ideal clocks
+(``flow/nce_top/report_place.tcl``, output in
+``build/nce_top/reports/place.rpt``).
+
+===========================================  ==============================
+figure                                       value
+===========================================  ==============================
+die                                          819.2 x 409.6 um, aspect 2.00
+channels between tiles                       8.98 to 9.02 um
+spine                                        40.0 um
+own cells after synthesis                    12,157 (3,379 flops, 41 clock gates)
+own cells after placement (taps left out)    17,533, 2,539 um2
+setup WNS, TNS                               +11.4 ps, 0 ps
+stage A to stage B (``chest_*[269]``)        +89.7 ps
+global route                                 no overflow, 3.8% of all tracks
+===========================================  ==============================
+
+The worst path runs from ``u_out_buffer.read_odd``, which selects the SRAM
+that a ring read came from, over a long wire and a 64-way fan-out to the
+FIFO entries of the output stream (+11.4 ps). The stream's port register
+``out_data`` follows at +12.2 ps. The worst crossing is the core register
+read from pclk at +192.5 ps against its 904 ps bound. Of the 5,400 cells
+that placement adds, about 3,500 repeat the channel-estimate bus (seven a
+bit) and 1,253 buffer the ports. ``build/nce_top/4_place.png`` shows the
+placement (tiles and SRAMs blue, flops red, buffers orange, other logic
+green).
+
+Placement runs
+--------------
+
+The first runs used a stand-in tile of 92 x 182 um, and the later ones the
+tile's abstract. The slack is that of the flow's SDC at SS.
+
+===  ========  ==========================================  ========  ==========
+run  tile      change                                      WNS (ps)  TNS (ps)
+===  ========  ==========================================  ========  ==========
+1    stand-in  first placement                             -400      -3,376
+2    stand-in  bus stages fixed at their pins, heavier     -387      -125,944
+               timing weights
+3    stand-in  scan paths relaxed in the flow, kit adder   -170      -8,944
+               map left out, default weights
+4    stand-in  heavier timing weights again                -125      -144
+5    abstract  new RTL; ``event_output`` fixed at          -286      -7,158
+               ``m_axis_tready``
+6    abstract  ``event_output`` free                       -298      -7,678
+7    abstract  units seeded in their part of the die       +11.4     0
+===  ========  ==========================================  ========  ==========
+
+In run 1 both bus stages sat together in the spine, and the output logic of
+the whitening stream was strung out along it with a chain of 25 rebuffers
+from ``repair_timing`` (``m_axis_tready`` to ``out_valid``, -400 ps). Run 2
+fixed the bus (stage A to stage B went from a 248 ps hop to an 800 um path
+with +38 ps), but the new failures were the scan enable tree and the chain
+inputs, timed at 904 ps in the flow. Relaxing those paths and dropping the
+HAxp5 ripple chains of the sequence counters left the output stream's
+control as the only failure.
+
+The flop ``event_output`` takes ``m_axis_tready`` through one gate and feeds
+the RB_OUTPUT counter in the west column. Fixed at the pin (run 5), it moved
+the failure to the counter, 700 um away. Left free (run 6), the placer again
+drew the ring reader into the spine. The same netlist met timing when
+placement merely started with that flop at the pin (+18.3 ps), so the result
+depends on where global placement starts. Run 7 seeds every unit in its part
+of the floorplan, which keeps the output side together by the SRAMs.
+
+Open items
+----------
+
+* The tile's abstract comes from its placement, before its clock tree: its
+  clk pin shows 1,993 fF and 1,349 ps of insertion, and its port timing will
+  move with the tree. Only the slow view exists yet, so the fast corner, hold
+  and the derate check on the tile's views have not been run at the top.
+* Clock tree, routing and hold repair are not done. The SRAMs' clock pins
+  should hang on the register tree, and the tree must balance against the
+  tiles' insertion delay.
+* The static IR drop has not been computed. It needs the tiles' and the
+  top's power from the workload, the SRAMs at 5 mW each, and the feed points
+  in ``power_sources.toml``. ``check_grid.tcl`` only proves connectivity.
+* The status and event signals of the output side reach the core registers
+  in the west column in one cycle across 700 um. A register near the core
+  registers on each of them would take the pressure off the placement.
+* ``scan_stitch`` takes one segment for each instance and shares free flops
+  only among chains that hold nothing else, hence the splicing in
+  ``place.tcl``. The chains have not been flushed in simulation.
+

@@ -76,3 +76,14 @@ detailed routing and DRC have not been run yet.
      - not run
      - 55,571 cells synthesized
      - :doc:`lane_three_rotators`
+   * - top-seeded
+     - nce_top
+     - 4, one rotator
+     - placement
+     - +11.4
+     - 0
+     - not run
+     - 0 (global route at placement)
+     - not run
+     - die 819.2 x 409.6 um, 17,533 own cells
+     - :doc:`top_place_seeded`

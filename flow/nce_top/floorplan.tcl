@@ -216,13 +216,4 @@ foreach inst [$block getInsts] {
   dict incr slots $key
 }
 
-# The RB_OUTPUT event is taken from m_axis_tready through one gate and counted
-# in the west column. Its flop is kept at the pin, so that the port budget is
-# met there and the long wire falls in the full cycle behind it.
-set event [lsearch -all -inline [lmap inst [$block getInsts] {$inst getName}] u_axis_out?event_output*]
-if {[llength $event] != 1} {
-  error "expected one event_output flop in u_axis_out, found [llength $event]"
-}
-place_at_pin [$block findInst [lindex $event 0]] m_axis_tready 0
-
 write_db $build/2_floorplan.odb

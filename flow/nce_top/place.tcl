@@ -13,6 +13,51 @@ set_global_routing_layer_adjustment M2-M7 0.25
 repair_tie_fanout -separation 0 [get_lib_pins -of_objects [get_lib_cells TIELOx1_ASAP7_75t_L] -filter "direction == output"]
 repair_tie_fanout -separation 0 [get_lib_pins -of_objects [get_lib_cells TIEHIx1_ASAP7_75t_L] -filter "direction == output"]
 
+# seeds
+# Global placement starts from where the cells stand, and the cells of one
+# unit are wired to both ends of the die. Each unit therefore starts in the
+# part of the floorplan that it belongs to: the feeder at the input SRAMs, the
+# reader and collector at the output SRAMs, the register blocks under the APB
+# pins and the dispatcher at the spine's west end. Without seeds, the output
+# side's control was drawn into the spine and missed by up to 300 ps.
+set block [ord::get_db_block]
+proc centre {names} {
+  set x 0
+  set y 0
+  foreach name $names {
+    set box [[[ord::get_db_block] findInst $name] getBBox]
+    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2 / [llength $names]}]
+    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2 / [llength $names]}]
+  }
+  return [list $x $y]
+}
+set input_rams {}
+set output_rams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeram_256x64"} continue
+  if {[string match u_in_buffer* [$inst getName]]} { lappend input_rams [$inst getName] }
+  if {[string match u_out_buffer* [$inst getName]]} { lappend output_rams [$inst getName] }
+}
+set apb_pin [[lindex [[$block findBTerm apb_psel] getBPins] 0] getBBox]
+set spine_west [centre {u_tile0 u_tile4}]
+set seeds [list \
+  {u_axis_in?* u_beam_select?* u_in_buffer?*} [centre $input_rams] \
+  {u_axis_out?* u_out_buffer?* u_collect?*} [centre $output_rams] \
+  {u_apb?* u_core_regs?* u_apply_cdc?* u_access_cdc?* u_apb_reset?* u_core_reset?*} \
+    [list [$apb_pin xMin] [expr {[$apb_pin yMin] - [ord::microns_to_dbu 40]}]] \
+  {u_dispatch?*} $spine_west]
+foreach inst [$block getInsts] {
+  if {[$inst isFixed]} continue
+  foreach {patterns location} $seeds {
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} {
+        $inst setLocation {*}$location
+        $inst setPlacementStatus PLACED
+      }
+    }
+  }
+}
+
 # global placement, first without the chains
 global_placement -density 0.6
 
@@ -58,7 +103,6 @@ foreach line [split [read $chain_list] \n] {
 }
 close $chain_list
 
-set block [ord::get_db_block]
 set spliced [dict create]
 for {set chain 0} {$chain < 16} {incr chain} {
   set tile [$block findInst u_tile[expr {$chain / 2}]]

@@ -23,7 +23,7 @@ foreach inst [$block getInsts] {
   if {[$master isSequential]} { incr flops }
 }
 puts [format "die          %.1f x %.1f um, aspect %.2f" $width $height [expr {$width / $height}]]
-puts [format "own cells    %d (%d flops), %.0f um2" $cells $flops $area]
+puts [format "own cells    %d (%d sequential), %.0f um2" $cells $flops $area]
 
 # channels
 foreach row {{u_tile0 u_tile1 u_tile2 u_tile3} {u_tile4 u_tile5 u_tile6 u_tile7}} {
@@ -45,4 +45,4 @@ report_checks -path_delay max -group_path_count 3 -fields {fanout cap slew} -dig
 
 # congestion
 file mkdir $build/reports
-global_route -allow_congestion -congestion_report_file $build/reports/place_congestion.rpt
+global_route -allow_congestion -verbose -congestion_report_file $build/reports/place_congestion.rpt

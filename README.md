@@ -11,7 +11,7 @@ SRAMs.
 
 ![Placed top level](runs/top_place.png)
 
-The placed top (run top-first in `runs/`): eight tiles in two rows of four
+The placed top (run top-seeded in `runs/`): eight tiles in two rows of four
 around a west-to-east spine, the input SRAMs in the west column and the output
 SRAMs in the east column.
 
@@ -23,17 +23,17 @@ made them (`runs/runs.rst`).
 
 | target | specification | measured | from |
 |---|---|---|---|
-| core clock, setup at SS | 904 ps, met | tile WNS -41.2 ps, top WNS -286.0 ps, at placement with ideal clocks | runs cmul-after, top-first |
+| core clock, setup at SS | 904 ps, met | tile WNS -41.2 ps, top WNS +11.4 ps, at placement with ideal clocks | runs cmul-after, top-seeded |
 | hold at SS, TT, FF | met | not run | |
 | rate | one RB per 1,000 cycles | one RB per 768 cycles (set by the input stream) | top bench, run `test=workload` |
 | latency, last beat to last word | at most 4,800 cycles | 2,800 cycles (cap 5, threshold 0) | top bench, run `test=workload` |
 | cycles per rotation R | at most about 140 at B = 4 | 76 | top bench, run `test=workload` |
 | B | 4 to 6, nearest 28,000 cells a tile | 4 | doc/specification.rst, "Choice of B" |
 | tile cells | 28,000 estimate | 57,595 at B = 5 (ORFS), 54,793 at B = 4 (ORFS) with one rotator | runs fe073728, cmul-after |
-| top's own cells | 11,000 estimate | 9,171 (Yosys, B = 5), 22,723 after placement with the bus repeaters | top RTL trial, run top-first |
+| top's own cells | 11,000 estimate | 12,157 after synthesis, 17,533 after placement with about 3,500 bus repeaters | run top-seeded |
 | SLVT share | at most 35% | tile 14.3% | run fe073728 |
 | tile utilization, aspect | 58% after routing, 1:2 | 51.2% at placement, 88.992 x 178.200 um | run fe073728 |
-| top outline, channels | about 2:1, at most 10 um | 819.2 x 409.6 um (2.00:1), 8.98 to 9.02 um | run top-first |
+| top outline, channels | about 2:1, at most 10 um | 819.2 x 409.6 um (2.00:1), 8.98 to 9.02 um | run top-seeded |
 | routing layers | tile M1 to M6, top M7, M8/M9 power | set in the flow; routing not run | |
 | static IR drop | tile 0.5%, top 2.5% | not run | |
 | sign-off | SIGNOFF PASS at both levels | lock, design, bench and mutants pass at both levels; `--early` in CI | `make ci` |
@@ -45,10 +45,10 @@ The RTL of both levels is complete at B = 4 and matches the reference model
 bit for bit on every case of both benches. Both levels are placed at full
 size. Open, in `signoff/pending` and `runs/`:
 
-* the top misses the placement slack target (-286 ps against -45 ps), on long
-  wires of its own logic across a die that follows a tile twice the planned
-  size;
-* the tile is about twice the 28,000-cell estimate;
+* the tile is about twice the 28,000-cell estimate, so the die is 819 x 410 um
+  against the planned 570 x 285 um;
+* the tile has not been placed again with the three-rotator lane, and the
+  top was placed with the abstract of a tile with the one-rotator lane;
 * clock trees, routing, GDS, hold, IR drop, DRC, LVS and a whole sign-off run
   are not done yet, and coverage is not measured.
 
