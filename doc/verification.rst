@@ -56,9 +56,10 @@ vectoring item that follows the previous one too closely.
 Mutants
 -------
 
-The sign-off tool's draw at B = 4 (``make ci`` at the commit that added this
-page) catches 27 of 30 mutants over all modules at each level, and 17 of 20
-(tile) and 18 of 20 (top) in control logic, against bars of 26 and 14. Two survivors got better tests: a top survivor in tile 6
+The sign-off tool's draw at B = 4 (``make ci`` with the three-rotator lane)
+catches 27 of 30 mutants over all modules in the tile and 28 of 30 in the top,
+and 17 of 20 (tile) and 18 of 20 (top) in control logic, against bars of 26
+and 14. Two survivors got better tests: a top survivor in tile 6
 (the cases run now rotates RBs through all tiles), and a tile survivor on the
 zero-denominator path of the shrinkage (a scaled-identity RB was added, though
 the mutant still survives because the divider's own result is the same). The
@@ -78,13 +79,13 @@ accumulator ``valid_pipe`` reset lost       the pipeline empties before the
                                             reset ends
 normalize shift enable inverted             the trace is stable until the next RB
 top: inverse root ``load_valid`` reset      the pipeline empties within the reset
-top: read-port compare of entry 27          differs only at address 59, unused at
-                                            B = 4
 top: divider start inverted                 mu comes one cycle earlier from a
                                             stable trace
 top: ``sweeps`` loaded every sweep cycle    the final value is the same
-top: lane ready                             one cycle more per rotation only
 ==========================================  ====================================
+
+One top survivor has no better test yet and stays open: in tile 7, write port
+0's enable stuck at 1 in the hit of register-file entry 28 (V[1][0] at B = 4).
 
 Not run yet
 -----------

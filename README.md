@@ -25,18 +25,18 @@ made them (`runs/runs.rst`).
 |---|---|---|---|
 | core clock, setup at SS | 904 ps, met | tile WNS -41.2 ps, top WNS +11.4 ps, at placement with ideal clocks | runs cmul-after, top-seeded |
 | hold at SS, TT, FF | met | not run | |
-| rate | one RB per 1,000 cycles | one RB per 768 cycles (set by the input stream) | top bench, run `test=workload` |
-| latency, last beat to last word | at most 4,800 cycles | 2,800 cycles (cap 5, threshold 0) | top bench, run `test=workload` |
-| cycles per rotation R | at most about 140 at B = 4 | 76 | top bench, run `test=workload` |
+| rate | one RB per 1,000 cycles | one RB per 768 cycles (set by the input stream) | top bench, run `test=workload`, `make ci` at commit 1fdbb4c |
+| latency, last beat to last word | at most 4,800 cycles | 2,980 cycles (cap 5, threshold 0) | top bench, run `test=workload`, `make ci` at commit 1fdbb4c |
+| cycles per rotation R | at most about 140 at B = 4 | 82 (three rotators) | top bench, run `test=workload`, `make ci` at commit 1fdbb4c |
 | B | 4 to 6, nearest 28,000 cells a tile | 4 | doc/specification.rst, "Choice of B" |
-| tile cells | 28,000 estimate | 57,595 at B = 5 (ORFS), 54,793 at B = 4 (ORFS) with one rotator | runs fe073728, cmul-after |
+| tile cells | 28,000 estimate | 55,571 at B = 4 with three rotators (ORFS synthesis) | run lane3 |
 | top's own cells | 11,000 estimate | 12,157 after synthesis, 17,533 after placement with about 3,500 bus repeaters | run top-seeded |
 | SLVT share | at most 35% | tile 14.3% | run fe073728 |
 | tile utilization, aspect | 58% after routing, 1:2 | 51.2% at placement, 88.992 x 178.200 um | run fe073728 |
 | top outline, channels | about 2:1, at most 10 um | 819.2 x 409.6 um (2.00:1), 8.98 to 9.02 um | run top-seeded |
 | routing layers | tile M1 to M6, top M7, M8/M9 power | set in the flow; routing not run | |
 | static IR drop | tile 0.5%, top 2.5% | not run | |
-| sign-off | SIGNOFF PASS at both levels | lock, design, bench and mutants pass at both levels; `--early` in CI | `make ci` |
+| sign-off | SIGNOFF PASS at both levels | not run whole; lock, design, bench and mutants pass at both levels, and `--early` passes on the placed tile and the top's netlist | `make ci` |
 
 
 ## Status
