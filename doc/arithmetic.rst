@@ -219,23 +219,52 @@ and two Newton steps refine y, an unsigned Q.16 estimate of x^(-1/2):
         u = rhe(mant * t / 2^18)
         y = rhe(y * (3 * 65536 - u) / 2^17)
 
-so lambda^(-1/2) = y * 2^(c - 25).
+so lambda^(-1/2) = y * 2^(c - 25). Over every mant in [2^18, 2^20) the final y
+lies in [2^15, 2^16].
 
 Whitening matrix and exponent
 -----------------------------
 
-W = L^(-1/2) V^H, so ``W[k][j] = g_k * conj(V[j][k])``. Let cmax be the largest
-c over the rows with lambda > 0. For those rows, with P = y_k * conj(V[j][k])
-(both parts exact):
+W whitens the sample covariance R = (sum x x^H) / 24 after shrinkage. The
+normalized matrix is the accumulated sum scaled by 2^-e, so its eigenvalue
+lambda stands for lambda 2^e / 24 in R, and the row gain is
+sqrt(24) lambda^(-1/2) 2^(-e/2). We write sqrt(24) as 4 sqrt(1.5). The factor
+sqrt(1.5) is applied to y as a 17-bit constant, and the 4 goes into the
+exponent.
 
 ::
 
-    W[k][j].I = sat16(rhe(P.I / 2^(16 + cmax - c_k)))
-    W[k][j].Q = sat16(rhe(P.Q / 2^(16 + cmax - c_k)))
+    z_k = rhe(y_k * 80265 / 2^16)          80265 = round(sqrt(1.5) * 2^16)
 
-The output exponent is ``E = cmax - 23 - e/2`` (an integer, since e is even,
-in -33..-5), and the true whitening matrix of the accumulated covariance R is
-W * 2^E. If no row has lambda > 0, W is zero and E is 0.
+y_k is the final Newton estimate of row k, so z_k is at most 80265 and fits 17
+bits unsigned. W = L^(-1/2) V^H, so ``W[k][j] = g_k * conj(V[j][k])``. Let cmax
+be the largest c over the rows with lambda > 0. For those rows, with
+P = z_k * conj(V[j][k]) (both parts exact):
+
+::
+
+    W[k][j].I = sat16(rhe(P.I / 2^(17 + cmax - c_k)))
+    W[k][j].Q = sat16(rhe(P.Q / 2^(17 + cmax - c_k)))
+    E         = cmax - 20 - e/2
+
+and the whitening matrix of R is W * 2^E. To check E, take a row with
+c_k = cmax. Its true gain times the true V entry (V / 2^14) is
+
+::
+
+    4 * (z_k / 2^16) * 2^(c_k - 9) * 2^(-e/2) * V / 2^14  =  z_k V * 2^(c_k - 37 - e/2)
+
+and W 2^E = z_k V * 2^(c_k - 17 - cmax + E), so E = cmax - 20 - e/2. The
+17-bit shift keeps |W| at most 80265 * 2^15 / 2^17 = 20066 for any 16-bit V, so
+the row with cmax never clamps. Rows with smaller c are shifted further.
+
+E is an integer because e is even. With c in 0..9 and e in -18..20 it lies in
+-30..-2, well inside the signed 8-bit header field. For example, an RB whose
+sample covariance is exactly 10^6 I at B = 4 gives lambda = 93750, e = 8,
+cmax = 1, y = 54794, z = 67109 and E = -23. The diagonal of W is 8389, and
+8389 * 2^-23 = 0.0010000, which is 1/s for s = 1000. Rows with
+lambda <= 0 stay zero. If no row has lambda > 0, W is zero and E is 0, and the
+degenerate record of T = 0 also has E = 0.
 
 Record
 ------
@@ -252,8 +281,13 @@ bits       header field
 27         converged
 28         degenerate
 29         saturated
-63:30      zero
+30         discarded
+63:31      zero
 =========  ==========================================
+
+The tile never sets discarded. It is set only in a record that the top writes
+in place of an RB discarded by the framing check. Such a record keeps its
+sequence number, and every other header field and every data word is 0.
 
 Element n = k B + j of W (row-major) lies in data word n/2 (the first data word
 follows the header), in bits 31:0 when n is even and 63:32 when it is odd, as

@@ -22,8 +22,10 @@ function                                      step
 ``cordic_vec``, ``cordic_rot``                the CORDIC shared by C1, C2 and C3
 ``jacobi_rotation``, ``run_sweeps``           one rotation, and the sweep loop with its
                                               convergence checks
-``inverse_root``, ``whiten``                  seed and Newton steps, cmax, W and E
+``inverse_root``, ``whiten``                  seed, Newton steps and z, cmax, W and E
 ``pack_header``, ``pack_record``              record words
+``discarded_record``                          the record the top writes for a
+                                              discarded RB
 ``pack_dispatch``, ``pack_beats``             dispatch words and input beats
 ``run_rb``                                    one RB, returning every intermediate value
 ``process_rb``                                one RB, returning the record
@@ -33,7 +35,10 @@ function                                      step
 samples of an RB as (I, Q) pairs and returns the record as 64-bit integers.
 With ``trace=True`` it returns the record and the dictionary of ``run_rb``.
 All clamps of one RB go through one ``Clamp`` object, and any clamp that
-changes a value sets the saturated flag.
+changes a value sets the saturated flag. The tile never sets the discarded bit
+of a header, so ``pack_header`` takes it as an optional last argument, and the
+bench generator uses ``discarded_record(seq, B)`` for the records that stand in
+for RBs discarded by the framing check.
 
 Printing a trace
 ----------------
@@ -49,7 +54,8 @@ number or by name, and compares the record with ``expect.hex``:
 The trace lists the selected samples, the accumulators, T, the bit length, the
 raw exponent and e, the normalized matrix, the shrinkage values and the shrunk
 matrix, T' and tauT. Every convergence check and every rotation follows in
-execution order, and then the inverse-root table, cmax, E, W and the record.
+execution order, and then the inverse-root table (with z), cmax, E, W and the
+record.
 Matrices are printed as (I, Q) pairs, with only the upper triangle of A.
 Angles are in the 24-bit binary format. A short excerpt:
 
@@ -78,6 +84,10 @@ any of them fails.
 * Every non-degenerate case meets the whitening error bound below, and at
   least one case with an even and one with an odd raw exponent do so with a
   bound of 5% or less.
+* An RB with a known sample covariance s^2 I is whitened to within 1e-3 of the
+  identity, at s = 1, 37, 1000 and 10000. Each RE n carries a sample on table
+  entry n mod B alone, so the accumulated matrix is exactly 24 s^2 I and the
+  check compares (W 2^E) s^2 I (W 2^E)^H with I.
 * rank1_equal, beams_duplicated and full_scale_negative give saturated = 0,
   and normalize_clamp gives saturated = 1.
 * Every converge_last case reports converged = 1 with sweeps equal to its cap,
@@ -87,16 +97,17 @@ any of them fails.
 
 The option ``--kinv N`` replaces the model's KINV, to show that the checks
 catch a wrong constant. With ``--kinv 636851``, which is 100 too high, 23
-checks fail and the exit code is 1: the KINV comparison, both CORDIC accuracy
-checks, 19 whitening cases with errors up to 7.4%, and the case files.
+checks fail at B = 5 and the exit code is 1: the KINV comparison, both CORDIC
+accuracy checks, 19 whitening cases with errors up to 7.4%, and the case files.
+At B = 4 it is 12 checks, with 8 whitening cases.
 
 Whitening error bound
 ---------------------
 
-The tile whitens the shrunk covariance R_s = (1 - rho) R + rho (T / B) I, not
-R itself. The check therefore builds R = sum x x^H in floating point from the
-samples, shrinks it with a floating-point rho, diagonalizes R_s with its own
-complex Jacobi, and measures
+The tile whitens the shrunk covariance R_s = (1 - rho) R + rho (T / B) I of
+the sample covariance R = (sum x x^H) / 24, not R itself. The check therefore
+builds R in floating point from the samples, shrinks it with a floating-point
+rho, diagonalizes R_s with its own complex Jacobi, and measures
 
 ::
 
@@ -107,13 +118,13 @@ reference path itself is sound. The bound on err is
 
 ::
 
-    err <= 0.02 + sqrt(2) * r * 2^e / lambda_min
+    err <= 0.02 + sqrt(2) * r * 2^e / (24 * lambda_min)
 
 where r is the largest off-diagonal ``max(|I|, |Q|)`` left by the sweep loop
 (below tauT when the RB converged) and lambda_min is the smallest eigenvalue
-of R_s. An off-diagonal element a[k][j] enters err as a[k][j] / sqrt(lambda_k
-lambda_j), and its complex magnitude is at most sqrt(2) r, which gives the
-second term.
+of R_s. One LSB of the normalized matrix stands for 2^e / 24 in R. An
+off-diagonal element a[k][j] enters err as a[k][j] / sqrt(lambda_k lambda_j),
+and its complex magnitude is at most sqrt(2) r, which gives the second term.
 
 Shrinkage bounds the conditioning, and this sets the datapath term. The
 weight rho falls as F grows, and F <= T^2 for a positive semidefinite matrix,
@@ -139,32 +150,32 @@ A rounding              0.6%    About 900 rounded CORDIC outputs, 50 magnitudes 
                                 and the angle errors of the first sweep leave
                                 about 3 LSB RMS per element, against
                                 lambda_min >= 2130 LSB.
-W rounding              0.3%    The row with cmax has a norm of 2^13 to 2^14 LSB,
-                                so 2^E <= lambda_min^(-1/2) / 2^13. Half an LSB
-                                per part gives 0.5 sqrt(2B) sqrt(kappa) / 2^13 on
-                                each side of R_s.
+W rounding              0.5%    The row with cmax has a norm of z / 8, which is
+                                5016 to 10033 LSB, so 2^E <= lambda_min^(-1/2) /
+                                5016. Half an LSB per part gives 0.5 sqrt(2B)
+                                sqrt(kappa) / 5016 on each side of R_s.
 other roundings         0.2%    rho is within 2^-17 of the floating-point value,
                                 the normalized and shrunk elements within half an
-                                LSB, and y within a few parts in 2^17.
-total                   1.6%    rounded up to an allowance of 2%
+                                LSB, and y and z within a few parts in 2^17.
+total                   1.8%    rounded up to an allowance of 2%
 ======================  ======  ===================================================
 
 Bounds above 5% come from cases stopped by their cap or by a large THRESHOLD.
 They must still hold but are reported as loose.
 
-Results at B = 5 with the committed cases:
+Results at B = 5 with the cases generated for B = 5:
 
 ==============================================  ======================
 quantity                                        value
 ==============================================  ======================
 non-degenerate cases meeting their bound        76 of 76
 cases with a bound of 5% or less                50 (30 even, 20 odd)
-largest err where the residual term is < 0.1%   0.14% (exponent_raw_4)
+largest err where the residual term is < 0.1%   0.31% (full_scale_negative)
 largest err with a bound of 5% or less          2.0% (random_15, bound 4.9%)
 largest condition number                        57.5
 ==============================================  ======================
 
-The datapath errors are about a tenth of the allowance. The check is still
+The datapath errors are about a sixth of the allowance. The check is still
 sharp because the magnitude m sets the spread of the eigenvalues at every
 rotation, so a gain error in KINV of 1.6e-4 already shows as several percent.
 
@@ -172,5 +183,5 @@ What was run
 ------------
 
 ``check_model.py`` passes at B = 4, 5 and 6 on case sets generated for each.
-Only the B = 5 set is committed. The model has not yet been compared with the
-RTL, which is the job of the testbench.
+Only the B = 4 set is committed. The RTL is compared with the model's records
+by the testbenches (:doc:`verification`).

@@ -15,6 +15,8 @@ import gen_cases
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 DATAPATH_ALLOWANCE = 0.02
 TIGHT_BOUND = 0.05
+KNOWN_SIGMAS = (1, 37, 1000, 10000)
+KNOWN_TOLERANCE = 1e-3
 
 failures = []
 
@@ -92,7 +94,7 @@ def check_cordic():
 
 def float_covariance(case, B):
     x = [[complex(*case["samples"][n][beam]) for beam in case["table"]] for n in range(model.RES)]
-    return [[sum(x[n][p] * x[n][q].conjugate() for n in range(model.RES)) for q in range(B)]
+    return [[sum(x[n][p] * x[n][q].conjugate() for n in range(model.RES)) / model.RES for q in range(B)]
             for p in range(B)]
 
 
@@ -156,7 +158,7 @@ def identity_error(W, R):
 
 
 def check_whitening(cases, B):
-    print("whitening against floating point (W R_s W^H - I, largest element)")
+    print("whitening against floating point (W R_s W^H - I, largest element, R = sum x x^H / 24)")
     print("  %-22s %4s %5s %7s %9s %9s %9s" % ("case", "raw", "kappa", "eig err", "error", "bound", ""))
     checked = {"even": 0, "odd": 0}
     for case in cases:
@@ -178,8 +180,9 @@ def check_whitening(cases, B):
         final = result["final"]
         residual = max(max(abs(final[p][q][0]), abs(final[p][q][1]))
                        for p in range(B) for q in range(p + 1, B))
-        bound = DATAPATH_ALLOWANCE + math.sqrt(2.0) * residual * 2.0 ** result["e"] / lam_min
-        model_eigen = sorted(final[k][k][0] * 2.0 ** result["e"] for k in range(B))
+        lsb = 2.0 ** result["e"] / model.RES
+        bound = DATAPATH_ALLOWANCE + math.sqrt(2.0) * residual * lsb / lam_min
+        model_eigen = sorted(final[k][k][0] * lsb for k in range(B))
         eigen_error = max(abs(a - b) / b for a, b in zip(model_eigen, sorted(eigen)))
         parity = "even" if result["raw"] % 2 == 0 else "odd"
         tight = bound <= TIGHT_BOUND
@@ -194,6 +197,56 @@ def check_whitening(cases, B):
     report(checked["even"] > 0 and checked["odd"] > 0,
            "whitening bound of 5%% or less on %d cases with an even and %d with an odd raw exponent"
            % (checked["even"], checked["odd"]))
+
+
+# known covariance
+
+def two_squares(power):
+    for i in range(math.isqrt(power), -1, -1):
+        q = math.isqrt(power - i * i)
+        if i * i + q * q == power:
+            return i, q
+        if 2 * i * i < power:
+            return None
+    return None
+
+
+def split_power(total, count):
+    """count samples whose powers add up to total exactly, all but the last equal."""
+    for power in range(total // count, 0, -1):
+        first = two_squares(power)
+        last = two_squares(total - (count - 1) * power)
+        if first and last:
+            return [first] * (count - 1) + [last]
+    raise ValueError("no split of %d into %d samples" % (total, count))
+
+
+def known_covariance_rb(B, sigma):
+    # RE n lies on table entry n mod B alone, and each entry collects 24 sigma^2
+    table = gen_cases.default_table(B)
+    samples = gen_cases.zero_rb()
+    for b in range(B):
+        res = list(range(b, model.RES, B))
+        for n, sample in zip(res, split_power(model.RES * sigma * sigma, len(res))):
+            samples[n][table[b]] = sample
+    return samples, table
+
+
+def check_known_covariance(B):
+    print("known covariance sigma^2 I (W R0 W^H - I, largest element)")
+    for sigma in KNOWN_SIGMAS:
+        samples, table = known_covariance_rb(B, sigma)
+        record, result = model.process_rb(samples, table, 64, 5, 0, B, trace=True)
+        acc = result["acc"]
+        exact = all(acc[p][q] == ((model.RES * sigma * sigma, 0) if p == q else (0, 0))
+                    for p in range(B) for q in range(p, B))
+        scale = 2.0 ** result["E"]
+        W = [[complex(*result["W"][k][j]) * scale for j in range(B)] for k in range(B)]
+        R0 = [[complex(sigma * sigma if k == j else 0.0) for j in range(B)] for k in range(B)]
+        error = identity_error(W, R0)
+        report(exact and error <= KNOWN_TOLERANCE and model.unpack_header(record[0])["E"] == result["E"],
+               "sigma %d: e %d, E %d, error %.2e (limit %.0e)" % (
+                   sigma, result["e"], result["E"], error, KNOWN_TOLERANCE))
 
 
 # flags
@@ -263,6 +316,7 @@ def main():
     check_tables(os.path.join(ROOT, "doc", "arithmetic.rst"))
     check_cordic()
     check_whitening(cases, args.beams)
+    check_known_covariance(args.beams)
     check_flags(cases)
     check_files(args.dir, args.beams)
 

@@ -12,6 +12,7 @@ A_WIDTH = 20
 V_WIDTH = 16
 W_WIDTH = 16
 V_ONE = 1 << 14
+ROOT_1_5 = 80265          # round(sqrt(1.5) * 2^16)
 
 CORDIC_STEPS = 18
 GUARD = 4
@@ -357,7 +358,10 @@ def inverse_root(lam):
         u = rhe_shift(mant * t, 18)
         y = rhe_shift(y * (3 * 65536 - u), 17)
         steps.append(y)
-    return {"c": c, "mant": mant, "seed": seed, "y": steps}
+
+    # sqrt(24) = 4 sqrt(1.5), and the 4 goes into E
+    z = rhe_shift(y * ROOT_1_5, 16)
+    return {"c": c, "mant": mant, "seed": seed, "y": steps, "z": z}
 
 
 # whitening and record
@@ -383,12 +387,12 @@ def whiten(a, v, e, clamp):
     for k, row in enumerate(rows):
         if "c" not in row:
             continue
-        y = row["y"][-1]
-        shift = 16 + cmax - row["c"]
+        z = row["z"]
+        shift = 17 + cmax - row["c"]
         for j in range(B):
             vi, vq = v[j][k]
-            w[k][j] = (clamp(rhe_shift(y * vi, shift), W_WIDTH), clamp(rhe_shift(-y * vq, shift), W_WIDTH))
-    exponent = cmax - 23 - e // 2
+            w[k][j] = (clamp(rhe_shift(z * vi, shift), W_WIDTH), clamp(rhe_shift(-z * vq, shift), W_WIDTH))
+    exponent = cmax - 20 - e // 2
     return w, exponent, cmax, rows, degenerate
 
 
@@ -396,15 +400,19 @@ def record_words(B):
     return (B * B + 1) // 2 + 1
 
 
-def pack_header(seq, exponent, sweeps, converged, degenerate, saturated):
+def pack_header(seq, exponent, sweeps, converged, degenerate, saturated, discarded=False):
     return ((seq & 0xFFFF) | ((exponent & 0xFF) << 16) | ((sweeps & 0x7) << 24)
-            | (converged << 27) | (degenerate << 28) | (saturated << 29))
+            | (converged << 27) | (degenerate << 28) | (saturated << 29) | (int(discarded) << 30))
+
+
+def discarded_record(seq, B):
+    return [pack_header(seq, 0, 0, 0, 0, 0, discarded=True)] + [0] * (record_words(B) - 1)
 
 
 def unpack_header(word):
     return {"seq": word & 0xFFFF, "E": to_signed(word >> 16, 8), "sweeps": (word >> 24) & 0x7,
             "converged": (word >> 27) & 1, "degenerate": (word >> 28) & 1,
-            "saturated": (word >> 29) & 1}
+            "saturated": (word >> 29) & 1, "discarded": (word >> 30) & 1}
 
 
 def pack_record(header, w):
@@ -546,13 +554,14 @@ def format_trace(result, title=None):
             result["sweeps"], result["converged"], rotation_count))
         add("")
         add("inverse square root")
-        add("    %2s %8s %2s %8s %6s %6s %6s" % ("k", "lambda", "c", "mant", "seed", "y1", "y2"))
+        add("    %2s %8s %2s %8s %6s %6s %6s %6s" % ("k", "lambda", "c", "mant", "seed", "y1", "y2", "z"))
         for k, row in enumerate(result["rows"]):
             if "c" not in row:
                 add("    %2d %8d  lambda <= 0, row zero" % (k, row["lambda"]))
             else:
-                add("    %2d %8d %2d %8d %6d %6d %6d" % (
-                    k, row["lambda"], row["c"], row["mant"], row["seed"], row["y"][0], row["y"][1]))
+                add("    %2d %8d %2d %8d %6d %6d %6d %6d" % (
+                    k, row["lambda"], row["c"], row["mant"], row["seed"], row["y"][0], row["y"][1],
+                    row["z"]))
         add("cmax %s, E %d" % (result["cmax"], result["E"]))
         add("")
         add("W")

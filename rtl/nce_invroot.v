@@ -1,9 +1,10 @@
 // Inverse square roots of the B eigenvalues. Each diagonal entry becomes a slot
 // (mant, c, y, work) on a ring that advances every cycle. The slot at position 0
-// issues its next Newton multiplication, and the product meets the slot again
-// five positions on, where it is rounded and stored back. Six rounds run the two
-// Newton steps for all rows. The ring needs at least six slots to cover the
-// five-cycle product latency, so at B = 4 and 5 some of them are idle.
+// issues its next multiplication, and the product meets the slot again five
+// positions on, where it is rounded and stored back. Six rounds run the two
+// Newton steps for all rows, and a seventh scales y by sqrt(1.5) into z. The
+// ring needs at least six slots to cover the five-cycle product latency, so at
+// B = 4 and 5 some of them are idle.
 module nce_invroot #(
   parameter B = 4
 ) (
@@ -206,8 +207,12 @@ module nce_invroot #(
         if (issue_index == RING - 1) begin
           issue_index <= 3'd0;
           issue_round <= issue_round + 3'd1;
-          issue_op <= (issue_op == 2'd2) ? 2'd0 : issue_op + 2'd1;
           if (issue_round == 3'd5) begin
+            issue_op <= 2'd3;
+          end else begin
+            issue_op <= (issue_op == 2'd2) ? 2'd0 : issue_op + 2'd1;
+          end
+          if (issue_round == 3'd6) begin
             issuing <= 1'b0;
             tail <= 3'd0;
           end
@@ -258,6 +263,7 @@ module nce_invroot #(
   assign mul_b = (issue_op == 2'd0) ? {4'd0, first_y} : {3'd0, first_work};
 
   // t = rhe(y y / 2^16), f = 3 2^16 - rhe(mant t / 2^18), y = rhe(y f / 2^17)
+  // and z = rhe(y 80265 / 2^16)
   wire [41:0] product = mul_product;
   wire [37:0] t_sum = product[37:0] + 38'h7fff + {37'd0, product[16]};
   wire [37:0] u_sum = product[37:0] + 38'h1ffff + {37'd0, product[18]};
@@ -267,14 +273,19 @@ module nce_invroot #(
 
   reg [SLOT-1:0] updated;
 
+  // Every y update also loads the work field with round(sqrt(1.5) 2^16), so the
+  // z round reuses the y times work operands and adds no operand mux.
   always @* begin
     updated = fifth;
     if (op_valid[5] && op_pipe[5] == 2'd0) begin
       updated[WORK_LSB +: 18] = t_sum[33:16];
     end else if (op_valid[5] && op_pipe[5] == 2'd1) begin
       updated[WORK_LSB +: 18] = f;
-    end else if (op_valid[5]) begin
+    end else if (op_valid[5] && op_pipe[5] == 2'd2) begin
       updated[Y_LSB +: 17] = y_sum[33:17];
+      updated[WORK_LSB +: 18] = 18'd80265;
+    end else if (op_valid[5]) begin
+      updated[Y_LSB +: 17] = t_sum[32:16];
     end
   end
 

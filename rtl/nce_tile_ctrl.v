@@ -203,7 +203,7 @@ module nce_tile_ctrl #(
   end
 
   // record header
-  wire signed [7:0] exponent_out = {4'd0, invroot_cmax} - 8'sd23 - {{3{norm_exponent[5]}}, norm_exponent[5:1]};
+  wire signed [7:0] exponent_out = {4'd0, invroot_cmax} - 8'sd20 - {{3{norm_exponent[5]}}, norm_exponent[5:1]};
   wire        use_exponent = !rb_degenerate && invroot_any_valid;
   wire [7:0]  record_exponent = use_exponent ? exponent_out : 8'd0;
   wire        record_degenerate = rb_degenerate || invroot_any_invalid;

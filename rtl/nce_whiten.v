@@ -1,7 +1,8 @@
-// Whitening matrix W[k][j] = y_k conj(V[j][k]) / 2^(16 + cmax - c_k), written over V.
+// Whitening matrix W[k][j] = z_k conj(V[j][k]) / 2^(17 + cmax - c_k), written over V.
 // Elements are streamed in transposed pairs, (k, j) and then (j, k), so each of the
 // two V entries of a pair is read before either result is written back. The
-// products come from the complex multiplier with a = (y_k, 0).
+// products come from the complex multiplier with a = (z_k, 0), where z_k is the
+// inverse root already scaled by sqrt(1.5).
 module nce_whiten #(
   parameter B = 4
 ) (
@@ -103,7 +104,7 @@ module nce_whiten #(
     row_ok_pipe <= {row_ok_pipe[4:1], row_valid[row]};
   end
 
-  // operands (y, 0) and V
+  // operands (z, 0) and V
   assign mul_a_i = {4'd0, row_y[17*row_tag +: 17]};
   assign mul_a_q = 21'd0;
   assign mul_b_i = rd_data[15:0];
@@ -111,7 +112,7 @@ module nce_whiten #(
 
   // round and clamp
   // The value fits in 16 bits when sum[35:15+shift] all equal the sign bit.
-  wire [4:0]  shift = 5'd16 + {1'b0, shift_pipe[5]};
+  wire [4:0]  shift = 5'd17 + {1'b0, shift_pipe[5]};
   wire [34:0] bias;
   wire [35:0] high_bits;
 
