@@ -73,6 +73,7 @@
    "+test=framing",
    "+test=pressure",
    "+test=core_reset",
+   "+test=reset_width",
    "+test=apb_reset",
    "+test=cases",
    "+test=cases +seed=2"

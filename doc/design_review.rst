@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it
 and got only the requirements and the plan. Each finding below is a failing
 case they worked through, with the fix now in the specification and the test
-or run that covers it. The benches and the model checks named here pass in
+or run that covers it. R18 to R21 come from a second reading of the plan,
+made after the first RTL was written. The benches and the model checks named here pass in
 ``make ci``. The runs named for R7, R13, R14, R16 and R17 are not all done:
 R7 and R16 have a placement run each (``runs/``), R13 has ``signoff run
 --early`` on the placed tile in both modes, and the scan shift simulation
@@ -60,7 +61,7 @@ R7 and R16 have a placement run each (``runs/``), R13 has ``signoff run
        edges, which leaves the dispatcher with five credits.
      - serious
      - ``nce_reset_sync`` stretches every reset to at least 16 cycles, and the
-       pin needs two cycles.
+       pin needs two cycles of its clock (rst_n six pclk cycles, R18).
      - Top bench run ``core_reset`` (two-cycle pulses during dispatch and
        before a record request).
    * - R7
@@ -132,3 +133,47 @@ R7 and R16 have a placement run each (``runs/``), R13 has ``signoff run
      - minor
      - 0.5% for the tile and 2.5% for the top, with bumps at 50 um or less.
      - ``signoff`` ir at both levels (not run yet).
+   * - R18
+     - rst_n may pulse for two clk cycles (1.8 ns), which the 10 ns pclk
+       synchronizer usually misses. The core resets to ENABLE 0 while
+       CORE_RESET stays 0, so software never applies again. With a 20 ns
+       pulse and an APPLY pending, the core can leave reset before the APB
+       side withdraws its request and then apply a set requested before the
+       reset.
+     - serious
+     - rst_n must stay low for at least six pclk cycles (60 ns). The APB side
+       then records the reset and withdraws its request while the core is
+       still in reset. Shorter pulses still reset the core, but what the APB
+       side sees of them is not specified.
+     - Top bench run ``reset_width`` (60 ns pulses at six pclk phases with an
+       APPLY pending, accesses across the end of the reset).
+   * - R19
+     - A discarded RB got no sequence number, so after one framing error
+       every later record carried the number of the RB before it, and the
+       equalizer applied each matrix to the wrong RB until a core reset.
+     - serious
+     - Every RB that ends gets a number, in the drop phase too, and a
+       discarded RB leaves a record of normal length with the discarded flag
+       in its place.
+     - Top bench run ``framing`` (early tlast, a lost tlast, a long drop
+       phase, 48 one-beat RBs) and the placeholders of ``pressure`` and
+       ``core_reset``.
+   * - R20
+     - The tile summed 24 outer products and never divided by 24, so W
+       whitened the sum and W R W^H was I/24 for the true covariance. The
+       model did the same, so every bit-exact test passed.
+     - serious
+     - The inverse roots are multiplied by sqrt(1.5) and the exponent takes
+       the remaining factor 4, so W whitens the sample covariance.
+     - ``model/check_model.py`` known-covariance test (an exact s^2 I over 24
+       REs), and both benches bit-exact against the model.
+   * - R21
+     - STATUS mixes an APB-domain bit with core fields, and the reset table
+       and the status text disagreed on what a read or a clearing write
+       during core reset does.
+     - minor
+     - A read of STATUS during core reset ends without error with
+       CORE_RESET 1 and the core fields 0, and CORE_RESET stays 1 until the
+       reset has ended and software clears it. The RTL already did this.
+     - Top bench run ``core_reset`` (read and clearing write during a long
+       reset).

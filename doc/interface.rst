@@ -4,10 +4,12 @@ Interface
 The block takes DMRS residuals of one 64-antenna sector on an AXI4-Stream,
 keeps B beams (B = 4) of every resource block (RB), estimates the B x B noise
 covariance and returns one whitening record per RB on a second AXI4-Stream, in
-RB order. A 512-bit bus of the equalizer passes through with exactly two cycles
-of delay. Software sets the beam table, threshold and sweep cap over APB and
-reads counters there. This page gives what is seen at the ports and registers.
-The arithmetic of a record is in :doc:`arithmetic`.
+RB order. An RB that arrives with a framing error gets a record too, marked as
+discarded, so that the record count always matches the RB count. A 512-bit bus
+of the equalizer passes through with exactly two cycles of delay. Software
+sets the beam table, threshold and sweep cap over APB and reads counters
+there. This page gives what is seen at the ports and registers. The arithmetic
+of a record is in :doc:`arithmetic`.
 
 Ports
 -----
@@ -56,37 +58,75 @@ s_axis_tlast marks beat 767. The feeder keeps the beams BEAM[0] to BEAM[B-1]
 of the live configuration, in table order, and stores the RB in the input ring
 (ten RB slots at B = 4).
 
-s_axis_tready is 0 while the core is in reset. Between RBs (before the first
-beat of an RB is accepted) it is 0 while the live ENABLE is 0, while no input
-slot is free, and for one cycle while a new configuration is applied. Once the
-first beat of an RB has been accepted, s_axis_tready stays 1 until the RB
-ends, so an RB is never stalled in the middle.
+Framing. The feeder counts every accepted beat into RBs, in every state. An
+RB ends at a beat with s_axis_tlast or at its 768th beat, whichever comes
+first, and the next beat starts a new RB. Every RB that ends takes the next
+sequence number, complete or discarded. Sequence numbers are 16 bits and
+start at 0 after a core reset.
 
-Framing. An RB ends at a beat with s_axis_tlast or at its 768th beat, whichever
-comes first:
+An RB is complete when s_axis_tlast is on its 768th beat and the RB is not in
+a drop phase. Any other RB is discarded. A drop phase starts after an RB whose
+768th beat had no s_axis_tlast and ends with the first RB that ends on a beat
+with s_axis_tlast, which is discarded too. The beats of a drop phase are
+counted but not stored.
 
-* tlast on the 768th beat: the RB is complete. It gets the next sequence
-  number and RB_ACCEPTED counts it.
-* tlast on an earlier beat: the RB is discarded and FRAME_ERRORS counts it.
-  The next beat starts a new RB.
-* a 768th beat without tlast: the RB is discarded, FRAME_ERRORS counts it, and
-  every further beat up to and including the next beat with tlast is accepted
-  and dropped. The beat after that starts a new RB.
+=========================================  ==========  ============  ==========
+end of the RB                              outcome     FRAME_ERRORS  drop phase
+                                                                     afterwards
+=========================================  ==========  ============  ==========
+tlast on the 768th beat                    complete    no            no
+tlast on the 768th beat, in a drop phase   discarded   no            no
+tlast before the 768th beat                discarded   +1            no
+768th beat without tlast                   discarded   +1            yes
+=========================================  ==========  ============  ==========
 
-Sequence numbers are 16 bits, start at 0 after a core reset and go only to
-complete RBs. A discarded RB never reaches a tile and gives no record. After a
-core reset the first accepted beat starts an RB, so an upstream that resumes
-in the middle of an RB gives one framing error.
+Two examples show how the numbers stay aligned with the upstream's RBs. If RB
+100 has s_axis_tlast on its 700th beat, it gives a discarded record 100 and
+one framing error, and the next RB leaves as record 101. If RB 100 comes
+without its s_axis_tlast and the stream is otherwise intact, the 768 beats of
+the following RB end on a tlast inside the drop phase. That gives discarded
+records 100 and 101 and one framing error, and the next RB leaves as record
+102.
+
+After a core reset the first accepted beat starts an RB, so an upstream that
+resumes in the middle of an RB gives one framing error and one discarded
+record.
+
+Flow control. s_axis_tready comes from a flop and is 0 while the core is in
+reset. Once the first beat of an RB has been accepted, s_axis_tready stays 1
+until the RB ends, so an RB is never stalled in the middle. Between RBs
+s_axis_tready is 0 in the cycle after any cycle in which one of these holds:
+
+* the live ENABLE is 0, where an apply that fires in that cycle already
+  counts with its new ENABLE;
+* an APPLY request has reached the core and has not been applied yet;
+* all input slots are in use (the count is registered, so a slot freed by the
+  dispatcher counts one cycle later);
+* all four discard credits are taken, counting the credit of an RB that ends
+  discarded in that cycle.
+
+The apply fires in the first cycle in which s_axis_tready is 0, so an APPLY
+that arrives between RBs costs exactly one cycle. The feeder holds four
+discard credits. It spends one at the end of every discarded RB and gets it
+back once that RB's record has been placed in the output ring. Because a
+discarded RB may need its credit, a new RB starts only while one is free,
+whatever it turns out to be.
 
 Whitening output
 ----------------
 
-Every complete RB gives one record of 1 + ceil(B^2/2) words (9 at B = 4),
-header first, with m_axis_tlast on the last word. Records leave in sequence
-number order, whatever order the tiles finish in. m_axis_tready may be held
-low for any time; the block then keeps m_axis_tvalid and m_axis_tdata
-stable. Up to 16 records are buffered in the output ring, and the tiles wait
-while it is full.
+Every RB that ends gives one record of 1 + ceil(B^2/2) words (9 at B = 4),
+header first, with m_axis_tlast on the last word. A complete RB's record comes
+from a tile. A discarded RB gets a record of the same length in its place. Its
+header has bit 30 (discarded) set and the sequence number in bits 15:0, and
+every other header bit and every data word is 0. Record 100 of a discarded RB,
+for example, starts with the header 0x0000_0000_4000_0064. Records leave in
+sequence number order, discarded ones included, whatever order the tiles
+finish in. m_axis_tready may be held low for any time, and the block then
+keeps m_axis_tvalid and m_axis_tdata stable. Up to 16 records are buffered in
+the output ring, and the tiles wait while it is full. The record of a
+discarded RB also waits until its slot in the ring is free, and holds one of
+the feeder's discard credits meanwhile.
 
 While the core is in reset m_axis_tvalid is 0. A record that was being sent
 when the reset came is cut short without tlast, and the records after it are
@@ -159,32 +199,34 @@ offset  register       access  content
 0x014   SWEEP_CAP      RW      2:0 sweep cap
 0x020   BEAM[0]        RW      5:0 beam index, then BEAM[i] at 0x020 + 4i
 0x040   RB_ACCEPTED    RW      complete RBs
-0x044   RB_OUTPUT      RW      records fully sent
-0x048   FRAME_ERRORS   RW      discarded RBs
-0x04C   RB_CAPPED      RW      records with converged 0 and degenerate 0
-0x050   RB_DEGENERATE  RW      records with degenerate 1
-0x054   RB_SATURATED   RW      records with saturated 1
+0x044   RB_OUTPUT      RW      records fully sent, discarded ones included
+0x048   FRAME_ERRORS   RW      RBs that ended on a tlast mismatch
+0x04C   RB_CAPPED      RW      tile records with converged 0, degenerate 0
+0x050   RB_DEGENERATE  RW      tile records with degenerate 1
+0x054   RB_SATURATED   RW      tile records with saturated 1
 ======  =============  ======  ==========================================
 
 Unlisted bits read 0 and ignore writes.
 
-======  ===============  ======  =======  ===================================
-bits    field            access  default  meaning
-======  ===============  ======  =======  ===================================
-CTRL 0  ENABLE           RW      0        shadow of the stream enable
-CTRL 1  APPLY            W1S     0        request to apply the shadows
-CTRL 2  CLEAR_COUNTERS   RW      0        clear the counters at the next apply
-ST 0    CORE_RESET       W1C     0        core reset seen (below)
-ST 1    CORE_IN_RESET    RO      -        the core is in reset now
-ST 2    IDLE             RO      -        no RB in the block (core field)
-ST 15:8 TILES_BUSY       RO      -        one bit per tile (core field)
-ST 20:16 IN_SLOTS        RO      -        input slots in use (core field)
-ST 28:24 OUT_RECORDS     RO      -        records in the output ring (core field)
-======  ===============  ======  =======  ===================================
+========  ===============  ======  =======  ========================================
+bits      field            access  default  meaning
+========  ===============  ======  =======  ========================================
+CTRL 0    ENABLE           RW      0        shadow of the stream enable
+CTRL 1    APPLY            W1S     0        request to apply the shadows
+CTRL 2    CLEAR_COUNTERS   RW      0        clear the counters at the next apply
+ST 0      CORE_RESET       W1C     0        core reset seen (below)
+ST 1      CORE_IN_RESET    RO      -        the core is in reset now
+ST 2      IDLE             RO      -        no RB in the block (core field)
+ST 15:8   TILES_BUSY       RO      -        one bit per tile (core field)
+ST 20:16  IN_SLOTS         RO      -        input slots in use (core field)
+ST 28:24  OUT_RECORDS      RO      -        records in the output ring (core field)
+========  ===============  ======  =======  ========================================
 
 STATUS.CORE_RESET is set in every pclk cycle in which the APB domain is out
 of reset and the core is in reset. After both resets together it therefore
-reads 1 only if the core reset lasted beyond the APB domain's own.
+reads 1 only if the core reset lasted beyond the APB domain's own. While
+CORE_IN_RESET reads 1, CORE_RESET stays 1 whatever is written to STATUS. A
+write of 1 to bit 0 clears it once the core reset has ended.
 
 The shadow defaults after presetn are ENABLE 0, THRESHOLD 0x0100, SWEEP_CAP
 5 and BEAM[i] = i. The live set after rst_n is the same with ENABLE 0.
@@ -197,17 +239,31 @@ SWEEP_CAP accepts 1 to 5. A write of 0 stores 1, and a write of 6 or 7 stores
 Counters are 32 bits and saturate at 0xFFFFFFFF. Software may write them, so
 that saturation can be tested. A counter that is written in the same cycle as
 one of its events takes the written value, and the event is lost.
-RB_ACCEPTED counts when the RB is complete; RB_CAPPED, RB_DEGENERATE and
-RB_SATURATED count when the record's header enters the output ring; RB_OUTPUT
-counts at the transfer of the record's last word.
+RB_ACCEPTED and FRAME_ERRORS count when the RB ends. RB_CAPPED, RB_DEGENERATE
+and RB_SATURATED count when a tile record's header enters the output ring, so
+they never count a discarded record. RB_OUTPUT counts at the transfer of a
+record's last word, for every record.
 
 Resets
 ------
 
-Each reset pin is asynchronous and active low, and needs a low pulse of at
-least two cycles of its own clock. Each is synchronized in its own domain and
-held asserted inside for at least 16 cycles of that clock after it was first
-sampled low.
+Each reset pin is asynchronous and active low. rst_n must stay low for at
+least six pclk cycles (60 ns at 100 MHz), and presetn for at least two pclk
+cycles. Each pin is synchronized in its own domain, and the reset inside is
+released only after the pin has been seen high for 32 clk cycles (rst_n) or
+16 pclk cycles (presetn).
+
+With rst_n low for the minimum, the core stays in reset for about 90 ns. The
+APB domain sees the reset about two pclk cycles after it begins, records it
+in STATUS.CORE_RESET and withdraws a pending APPLY while the core is still in
+reset. The core ignores a request that was raised before its reset until the
+request has been withdrawn, so it never applies a set requested before the
+reset, and CTRL.APPLY reads 0 afterwards.
+
+A shorter rst_n pulse still resets the core if it lasts two clk cycles, but
+the APB domain may miss it. STATUS.CORE_RESET then stays 0, and a pending
+APPLY is neither withdrawn nor applied, so CTRL.APPLY reads 1 until presetn is
+asserted.
 
 =================  ==========================================================
 reset              outcome
@@ -218,9 +274,11 @@ rst_n alone        Every RB in flight is dropped, and a record being output is
                    counters clear. s_axis_tready and m_axis_tvalid are 0. The
                    APB domain keeps its shadows, sets STATUS.CORE_RESET and
                    shows CORE_IN_RESET. Counter accesses end at once with
-                   PSLVERR and read data 0, and a pending APPLY is cancelled
-                   (APPLY reads 0). Software restores the stream by writing
-                   APPLY with ENABLE 1.
+                   PSLVERR and read data 0, and a pending APPLY is withdrawn
+                   before the core leaves reset and is never applied (APPLY
+                   reads 0). Software restores the stream by writing APPLY
+                   with ENABLE 1. The APB side of this row needs rst_n low for
+                   six pclk cycles or more.
 presetn alone      The core keeps running with its live set. The shadows and
                    STATUS.CORE_RESET return to their defaults, and apb_pready
                    is 0 while the APB domain is in reset. A request in
@@ -243,6 +301,8 @@ Requests that meet
 * Two tiles with records ready at once: the collector grants them
   round-robin, starting after the tile granted last. The output order is the
   sequence order in every case.
+* A tile record and a discarded RB's record reach the output ring in one
+  cycle: they go to different slots and both are taken.
 * APPLY while an APPLY is pending: the write ends with PSLVERR and changes
   nothing.
 * A counter written and incremented in one cycle: the written value wins.

@@ -77,6 +77,24 @@ ready. ``nce_collect`` grants one tile at a time, round-robin, and only when
 the record's slot in the output ring is free. The output ring holds 16 slots of
 32 words, and ``nce_axis_out`` sends the records in sequence order.
 
+``nce_axis_in`` numbers every RB that ends, complete or discarded. A complete
+RB's number goes into its input-slot descriptor. A discarded RB's number goes
+east through a spine register to a four-entry queue in ``nce_collect``, and the
+feeder holds one credit per entry, so the queue cannot overflow. When the
+number's slot in the output ring is free (less than 16 ahead of the record
+being sent), the collector marks the slot as a placeholder and the credit goes
+back west through the spine. ``nce_axis_out`` reads no SRAM for a marked slot
+but makes up the record on its way out, a header with bit 30 and the number
+followed by zero words.
+
+The queue cannot deadlock. A placeholder for number s waits only for the
+output to reach record s - 15. Every record with a smaller number is on its
+way through the input ring and a tile, ahead of s in the queue or already in
+the output ring, and none of them waits for the queue. With its credits gone
+the feeder stops only between RBs, which never holds back an RB that has
+already ended. A storm of one-beat RBs with tlast therefore slows the input to
+the rate of the output and loses no number.
+
 Tile
 ----
 

@@ -22,19 +22,40 @@ config              register defaults, SWEEP_CAP clamps, PSLVERR cases, APPLY in
                     mid-stream (each record matches the old or the new table),
                     threshold ends, a cap-1 RB that converges in its only sweep,
                     CLEAR_COUNTERS with APPLY, a scaled-identity RB
-framing             early tlast, missing tlast and the dropped tail, sequence
-                    numbers only for complete RBs, FRAME_ERRORS
+framing             both examples of the framing rules, drop phases over two
+                    RBs ended by an early tlast and by a tlast on beat 768,
+                    48 one-beat RBs back to back under random m_axis_tready;
+                    every discarded RB is checked as a placeholder record in
+                    sequence order, with all six counters
 pressure            unmapped and unaligned addresses, the output stalled until
                     every ring and tile is full, stable tvalid and tdata, counter
-                    saturation from a written 0xFFFFFFFE
-core_reset          two-cycle rst_n pulses during dispatch and before a record
-                    request, a long pulse under back-pressure with an APPLY
-                    pending, accesses during and right after the reset
-apb_reset           presetn alone in mid-traffic, during an APPLY and during a
-                    counter write
+                    saturation from a written 0xFFFFFFFE (with two discarded
+                    RBs among the saturating ones)
+core_reset          60 ns rst_n pulses during dispatch and before a record
+                    request, a 450 ns pulse under back-pressure with an APPLY
+                    pending, STATUS reads and a W1C write during the reset,
+                    counter accesses during and right after it, and a
+                    two-cycle pulse together with presetn
+reset_width         60 ns rst_n pulses at six phases of pclk, each in the
+                    middle of an RB with an APPLY pending: CORE_RESET set,
+                    APPLY cancelled, no RB taken before a new APPLY, counter
+                    accesses back to back across the end of CORE_IN_RESET,
+                    then records of the kept shadows
+apb_reset           presetn alone in mid-traffic (after a 60 ns core reset set
+                    CORE_RESET), during an APPLY and during a counter write
 cases, two seeds    all 78 model cases with their own configurations, random
                     back-pressure and input gaps, spread over all eight tiles
 ==================  ============================================================
+
+The bench keeps its own model of the framing rules, so every RB that ends
+takes the next sequence number and a discarded one is expected as the
+placeholder record in ``tests/cases/bench_discarded.hex``. A run that expects
+a placeholder fails when that file is missing. The two-cycle rst_n pulse with
+presetn is the only one below the specification's 60 ns, and its checks do not
+depend on what the APB domain saw of it.
+
+The vectors are written from the model with ``python3 tb/gen_bench_vectors.py``
+(``--out`` writes them elsewhere).
 
 ``tb/nce_tile_tb.sv`` drives one tile through its ports with the credit
 protocol and random grant delays, and checks that res_data is 0 while res_valid
@@ -82,10 +103,20 @@ top: inverse root ``load_valid`` reset      the pipeline empties within the rese
 top: divider start inverted                 mu comes one cycle earlier from a
                                             stable trace
 top: ``sweeps`` loaded every sweep cycle    the final value is the same
+top: tile 7, write port 0's enable stuck    port 0 never presents entry 28
+at 1 in the hit of entry 28 (V[1][0])       with its enable low, so no extra
+                                            write takes place
 ==========================================  ====================================
 
-One top survivor has no better test yet and stays open: in tile 7, write port
-0's enable stuck at 1 in the hit of register-file entry 28 (V[1][0] at B = 4).
+We checked the last one on a scratch copy of the RTL with the mutant in all
+eight tiles and a count of the writes it adds. Over every top run there were
+none among about 2,400 writes of entry 28. Outside its write slots the lane
+presents a triangle address, the whitening presents entry 28 only with its
+write of W[1][0], and the other phases address the triangle alone. Tile 7 is
+reached only by the pressure run (one RB) and the cases runs (four and five
+RBs), because the dispatcher picks the lowest idle tile. A wrong V[1][0] in
+tile 7 does show in those runs, because both fail on the records when the
+address compare of entry 28 is stuck at 1 instead.
 
 Not run yet
 -----------
@@ -94,3 +125,7 @@ Coverage, gate-level simulation of the synthesized and final netlists, the
 scan shift simulation through every chain, and a bench at B = 5 or 6 in CI
 (both were run once in scratch copies: B = 5 passes, B = 6 misses the latency
 limit, as :doc:`specification` predicts).
+
+The bench does not see CORE_IN_RESET fall inside the APB domain, so the
+reset_width run is not shown to place an access in the first pclk cycle after
+it, only in the first or second.

@@ -1,11 +1,14 @@
 // Result collector. Tiles with a record ready are granted the shared result bus
 // one at a time, round-robin after the tile granted last, and only while the
 // output-ring slot of the sequence number they hold is free. The record is
-// written to slot seq mod 16 as it arrives, its header is counted, and the
-// slot is released to the output when the last word is in.
+// written to slot seq mod 16 as it arrives and released to the output with its
+// last word. Sequence numbers of discarded RBs wait in a four-entry queue,
+// filled against the feeder's credits, until their slot is free and can be
+// marked as a placeholder.
 module nce_collect (
   input  wire         clk,
   input  wire         rst_n,
+  input  wire         scan_en,
   input  wire [7:0]   res_req,
   input  wire         res_valid,
   input  wire [63:0]  res_data,
@@ -13,6 +16,11 @@ module nce_collect (
   output reg  [7:0]   res_grant,
   input  wire [127:0] tile_seq,
   input  wire [15:0]  next_seq,
+  input  wire         discard_valid,
+  input  wire [15:0]  discard_seq,
+  output reg          discard_credit,
+  output reg          mark_valid,
+  output reg  [3:0]   mark_slot,
   output reg  [7:0]   tile_done,
   output reg          wr_valid,
   output reg  [8:0]   wr_addr,
@@ -34,6 +42,11 @@ module nce_collect (
   reg  [2:0] pick;
   reg        found;
   reg  [2:0] candidate;
+  reg  [2:0] queued;
+  reg  [1:0] queue_write;
+  reg  [1:0] queue_read;
+  reg        head_free;
+  wire [63:0] queue;
 
   wire [7:0] eligible = res_req & slot_free;
   wire header = receiving & res_valid & (word == 5'd0);
@@ -69,6 +82,64 @@ module nce_collect (
       assign slot_free[t] = free;
     end
   endgenerate
+
+  // discard queue
+  // head_free is registered, so it describes the head of the previous cycle.
+  // A pop therefore waits a cycle after the queue was empty or popped, when
+  // that head may not have been the current one.
+  wire [15:0] head = queue[16*queue_read +: 16];
+  wire        pop = head_free;
+
+  genvar q;
+  generate
+    for (q = 0; q < 4; q = q + 1) begin : g_queue
+      wire        entry_clk;
+      reg  [15:0] entry;
+
+      nce_clkgate u_entry_gate (
+        .clk         (clk),
+        .enable      (discard_valid & (queue_write == q)),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clk)
+      );
+
+      always @(posedge entry_clk) begin
+        entry <= discard_seq;
+      end
+
+      assign queue[16*q+15:16*q] = entry;
+    end
+  endgenerate
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      queued <= 3'd0;
+      queue_write <= 2'd0;
+      queue_read <= 2'd0;
+      head_free <= 1'b0;
+      discard_credit <= 1'b0;
+      mark_valid <= 1'b0;
+    end else begin
+      queued <= queued + {2'd0, discard_valid} - {2'd0, pop};
+      head_free <= (queued != 3'd0) & !pop & ((head - next_seq) < 16'd16);
+      discard_credit <= pop;
+      mark_valid <= pop;
+      if (discard_valid)
+        queue_write <= queue_write + 2'd1;
+      if (pop)
+        queue_read <= queue_read + 2'd1;
+    end
+  end
+
+  always @(posedge clk) begin
+    mark_slot <= head[3:0];
+  end
+
+  // The feeder's credits keep the queue from overflowing.
+  always @(posedge clk) begin
+    if (rst_n & discard_valid)
+      assert (queued != 3'd4);
+  end
 
   // grant and receive
   always @(posedge clk) begin

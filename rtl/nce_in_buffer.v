@@ -2,7 +2,8 @@
 // SRAM w mod 2 at address w/2, so a writer and a reader that walk consecutive
 // words take turns on the two, and a read that meets a write waits a cycle. A
 // slot is reserved at the first beat of an RB, committed with its descriptor
-// when its last word is written, and freed in order by the dispatcher.
+// and the feeder's sequence number when its last word is written, and freed in
+// order by the dispatcher.
 module nce_in_buffer #(
   parameter B = 4
 ) (
@@ -11,6 +12,8 @@ module nce_in_buffer #(
   input  wire        scan_en,
   input  wire        rb_start,
   input  wire        rb_abort,
+  input  wire        rb_complete,
+  input  wire [15:0] rb_seq,
   input  wire        word_valid,
   input  wire [63:0] word_data,
   input  wire [6:0]  word_offset,
@@ -43,6 +46,7 @@ module nce_in_buffer #(
   reg  [8:0]        write_base;
   reg  [8:0]        read_base;
   reg  [15:0]       rb_sequence;
+  wire              sequence_clk;
   reg               read_odd;
   wire [35*SLOTS-1:0] desc;
   wire [63:0]       even_data;
@@ -66,13 +70,11 @@ module nce_in_buffer #(
       read_slot <= 4'd0;
       write_base <= 9'd0;
       read_base <= 9'd0;
-      rb_sequence <= 16'd0;
     end else begin
       reserved <= reserved_next;
       slot_available <= reserved_next < SLOT_COUNT;
       committed <= committed + {3'd0, commit} - {3'd0, rb_free};
       if (commit) begin
-        rb_sequence <= rb_sequence + 16'd1;
         write_slot <= (write_slot == LAST_SLOT) ? 4'd0 : write_slot + 4'd1;
         write_base <= (write_base == LAST_BASE) ? 9'd0 : write_base + SLOT_WORDS;
       end
@@ -81,6 +83,19 @@ module nce_in_buffer #(
         read_base <= (read_base == LAST_BASE) ? 9'd0 : read_base + SLOT_WORDS;
       end
     end
+  end
+
+  // One register holds the number, because the RB's last word is written a few
+  // cycles after its end and the next complete RB takes 768 beats.
+  nce_clkgate u_sequence_gate (
+    .clk         (clk),
+    .enable      (rb_complete),
+    .test_enable (scan_en),
+    .gated_clk   (sequence_clk)
+  );
+
+  always @(posedge sequence_clk) begin
+    rb_sequence <= rb_seq;
   end
 
   // descriptors

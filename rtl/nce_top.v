@@ -1,7 +1,9 @@
 // Top level of the noise-covariance estimator. Residual beats are framed,
 // reduced to the B table beams and stored per RB in the input ring. Complete
 // RBs are dispatched in order to eight tiles over a registered spine, and the
-// records come back through the output ring and leave in sequence order.
+// records come back through the output ring and leave in sequence order. A
+// discarded RB sends only its sequence number east, where a placeholder
+// record takes its place in the ring.
 module nce_top #(
   parameter B = 4
 ) (
@@ -198,11 +200,12 @@ module nce_top #(
   wire [4:0]     in_slots;
   wire [4:0]     out_records;
   wire           rb_open;
+  wire           discard_busy;
   wire           collect_busy;
   wire           output_active;
   wire           idle;
 
-  assign idle = !rb_open & (in_slots == 5'd0) & (tiles_busy == 8'd0) & !collect_busy & (out_records == 5'd0) & !output_active;
+  assign idle = !rb_open & !discard_busy & (in_slots == 5'd0) & (tiles_busy == 8'd0) & !collect_busy & (out_records == 5'd0) & !output_active;
 
   nce_core_regs #(
     .B (B)
@@ -245,12 +248,16 @@ module nce_top #(
   wire           rb_start;
   wire           rb_complete;
   wire           rb_abort;
+  wire           rb_discard;
+  wire           rb_error;
+  wire [15:0]    rb_seq;
+  reg            spine_discard_credit;
   wire [6*B-1:0] cfg_beam;
   wire [15:0]    cfg_threshold;
   wire [2:0]     cfg_cap;
 
   assign event_accepted = rb_complete;
-  assign event_frame_error = rb_abort;
+  assign event_frame_error = rb_error;
 
   nce_axis_in #(
     .B (B)
@@ -270,13 +277,18 @@ module nce_top #(
     .apply_fire     (apply_fire),
     .hold_enable    (hold_enable),
     .slot_available (slot_available),
+    .discard_credit (spine_discard_credit),
     .beat_valid     (beat_valid),
     .beat_data      (beat_data),
     .beat_index     (beat_index),
     .rb_start       (rb_start),
     .rb_complete    (rb_complete),
     .rb_abort       (rb_abort),
+    .rb_discard     (rb_discard),
+    .rb_error       (rb_error),
+    .rb_seq         (rb_seq),
     .rb_open        (rb_open),
+    .discard_busy   (discard_busy),
     .cfg_beam       (cfg_beam),
     .cfg_threshold  (cfg_threshold),
     .cfg_cap        (cfg_cap)
@@ -328,6 +340,8 @@ module nce_top #(
     .scan_en        (scan_en),
     .rb_start       (rb_start),
     .rb_abort       (rb_abort),
+    .rb_complete    (rb_complete),
+    .rb_seq         (rb_seq),
     .word_valid     (word_valid),
     .word_data      (word_data),
     .word_offset    (word_offset),
@@ -369,6 +383,9 @@ module nce_top #(
   reg  [63:0]  spine_res_data;
   reg          spine_res_last;
   reg  [7:0]   spine_idle;
+  reg          spine_discard_valid;
+  reg  [15:0]  spine_discard_seq;
+  wire         discard_credit;
 
   assign tiles_busy = tile_busy | ~spine_idle;
 
@@ -412,6 +429,8 @@ module nce_top #(
       spine_res_valid <= 1'b0;
       spine_res_last <= 1'b0;
       spine_idle <= 8'd0;
+      spine_discard_valid <= 1'b0;
+      spine_discard_credit <= 1'b0;
     end else begin
       spine_disp_valid <= disp_valid;
       spine_disp_last <= disp_last;
@@ -420,12 +439,15 @@ module nce_top #(
       spine_res_valid <= any_res_valid;
       spine_res_last <= any_res_last;
       spine_idle <= tile_idle;
+      spine_discard_valid <= rb_discard;
+      spine_discard_credit <= discard_credit;
     end
   end
 
   always @(posedge clk) begin
     spine_disp_data <= disp_data;
     spine_res_data <= any_res_data;
+    spine_discard_seq <= rb_seq;
   end
 
   // tiles, each carrying two scan chains of the top
@@ -601,6 +623,8 @@ module nce_top #(
   wire [63:0] out_wr_data;
   wire        record_done;
   wire [3:0]  record_slot;
+  wire        mark_valid;
+  wire [3:0]  mark_slot;
   wire        out_rd_req;
   wire [8:0]  out_rd_addr;
   wire        out_rd_grant;
@@ -609,6 +633,7 @@ module nce_top #(
   nce_collect u_collect (
     .clk              (clk),
     .rst_n            (core_rst_n),
+    .scan_en          (scan_en),
     .res_req          (spine_res_req),
     .res_valid        (spine_res_valid),
     .res_data         (spine_res_data),
@@ -616,6 +641,11 @@ module nce_top #(
     .res_grant        (res_grant),
     .tile_seq         (tile_seq),
     .next_seq         (next_seq),
+    .discard_valid    (spine_discard_valid),
+    .discard_seq      (spine_discard_seq),
+    .discard_credit   (discard_credit),
+    .mark_valid       (mark_valid),
+    .mark_slot        (mark_slot),
     .tile_done        (tile_done),
     .wr_valid         (out_wr_valid),
     .wr_addr          (out_wr_addr),
@@ -647,6 +677,8 @@ module nce_top #(
     .scan_en       (scan_en),
     .record_done   (record_done),
     .record_slot   (record_slot),
+    .mark_valid    (mark_valid),
+    .mark_slot     (mark_slot),
     .next_seq      (next_seq),
     .rd_req        (out_rd_req),
     .rd_addr       (out_rd_addr),

@@ -86,6 +86,13 @@ def clamp_rb(rng, table, beam, sign):
     return samples
 
 
+def discarded_record(B):
+    # header bit 30 marks a discarded RB, the bench puts in its sequence number
+    if hasattr(model, "discarded_record"):
+        return model.discarded_record(0, B)
+    return [1 << 30] + [0] * (model.record_words(B) - 1)
+
+
 def pack_config(table, threshold, cap):
     word = threshold | (cap << 16)
     for b, beam in enumerate(table):
@@ -238,6 +245,7 @@ def main():
     write_hex(os.path.join(args.out, "bench_expect.hex"), banner, expect)
     write_hex(os.path.join(args.out, "bench_dispatch.hex"), banner, dispatch)
     write_hex(os.path.join(args.out, "bench_jobs.hex"), banner, jobs)
+    write_hex(os.path.join(args.out, "bench_discarded.hex"), banner, discarded_record(args.beams))
     print("B = %d, %d RBs, %d records, %d jobs written to %s" % (
         args.beams, len(vectors.rbs), len(vectors.expect), len(vectors.jobs), args.out))
     return 0

@@ -73,6 +73,9 @@ module nce_top_tb;
   localparam int CROSSING_WAITS = 12;
   localparam int APB_TIMEOUT = 64;
 
+  // The specification's shortest core reset that the APB domain must see
+  localparam real MIN_RESET_NS = 60.0;
+
   // Inputs change skew_ns after a rising edge and outputs are sampled at the
   // falling edge, so the bench never races the flip-flops of the DUT.
   real period_ns = 0.904;
@@ -174,6 +177,8 @@ module nce_top_tb;
   logic [63:0] expect_memory [0:EXPECT_MEMORY-1];
   logic [63:0] job_memory [0:JOB_MEMORY-1];
   logic [63:0] case_config [0:MAX_CASES-1];
+  logic [63:0] discarded_memory [0:RECORD_WORDS-1];
+  bit discarded_loaded = 1'b0;
   int case_count = 0;
 
   task automatic load_vectors();
@@ -187,6 +192,7 @@ module nce_top_tb;
     $readmemh("tests/cases/bench_beats.hex", beat_memory);
     $readmemh("tests/cases/bench_expect.hex", expect_memory);
     $readmemh("tests/cases/bench_jobs.hex", job_memory);
+    load_discarded();
     if (job_memory[WORKLOAD] === EMPTY || section_size(WORKLOAD) == 0 || expect_memory[0] === EMPTY) begin
       fail("tests/cases/bench_*.hex are missing, run tb/gen_bench_vectors.py");
       return;
@@ -210,6 +216,19 @@ module nce_top_tb;
       fail("tests/cases/bench_expect.hex does not fit below the official cases");
     else if (expect_words != records * RECORD_WORDS)
       fail($sformatf("tests/cases/bench_*.hex were not written for B = %0d", B));
+  endtask
+
+  // A vector set without the placeholder record fails only the runs that expect one
+  task automatic load_discarded();
+    int handle;
+    for (int i = 0; i < RECORD_WORDS; i++)
+      discarded_memory[i] = EMPTY;
+    handle = $fopen("tests/cases/bench_discarded.hex", "r");
+    if (handle == 0)
+      return;
+    $fclose(handle);
+    $readmemh("tests/cases/bench_discarded.hex", discarded_memory);
+    discarded_loaded = discarded_memory[RECORD_WORDS - 1] !== EMPTY;
   endtask
 
   task automatic load_cases();
@@ -285,6 +304,7 @@ module nce_top_tb;
     int expect_b;
     int choice;
     int seq;
+    bit discarded;
     longint last_beat_cycle;
   } record_t;
 
@@ -308,6 +328,7 @@ module nce_top_tb;
   int next_seq = 0;
   int rbs_complete = 0;
   int rbs_discarded = 0;
+  int rbs_mismatched = 0;
 
   // expected records and counter mirrors
   record_t expected [$];
@@ -358,6 +379,7 @@ module nce_top_tb;
     record.expect_b = rb_frame.expect_b;
     record.choice = rb_choice;
     record.seq = next_seq;
+    record.discarded = 1'b0;
     record.last_beat_cycle = cycle;
     expected.push_back(record);
     next_seq = (next_seq + 1) & 16'hFFFF;
@@ -366,33 +388,42 @@ module nce_top_tb;
   endtask
 
   task automatic discard_rb();
+    record_t record;
+    record.expect_a = -1;
+    record.expect_b = -1;
+    record.choice = 0;
+    record.seq = next_seq;
+    record.discarded = 1'b1;
+    record.last_beat_cycle = cycle;
+    expected.push_back(record);
+    next_seq = (next_seq + 1) & 16'hFFFF;
     rbs_discarded++;
-    mirror[FRAME_ERRORS] = saturating(mirror[FRAME_ERRORS]);
+  endtask
+
+  // An RB ends at tlast or at its 768th beat, in the drop phase too, and every
+  // RB that ends takes a sequence number.
+  task automatic end_rb(input bit last);
+    if (last && rb_beats == BEATS && !dropping)
+      complete_rb();
+    else
+      discard_rb();
+    if (last != (rb_beats == BEATS)) begin
+      rbs_mismatched++;
+      mirror[FRAME_ERRORS] = saturating(mirror[FRAME_ERRORS]);
+    end
+    dropping = !last;
+    rb_beats = 0;
   endtask
 
   task automatic accept_beat();
-    if (dropping) begin
-      if (s_axis_tlast)
-        dropping = 1'b0;
-      return;
-    end
     if (rb_beats == 0) begin
       rb_frame = current;
       rb_first_index = beat_index;
       rb_choice = (current.expect_b < 0) ? 0 : switch_phase;
     end
     rb_beats++;
-    if (s_axis_tlast) begin
-      if (rb_beats == BEATS)
-        complete_rb();
-      else
-        discard_rb();
-      rb_beats = 0;
-    end else if (rb_beats == BEATS) begin
-      discard_rb();
-      dropping = 1'b1;
-      rb_beats = 0;
-    end
+    if (s_axis_tlast || rb_beats == BEATS)
+      end_rb(s_axis_tlast);
   endtask
 
   // residual stream driver
@@ -487,6 +518,16 @@ module nce_top_tb;
     return word;
   endfunction
 
+  function automatic logic [63:0] discarded_word(input int seq, input int index);
+    logic [63:0] word;
+    word = discarded_memory[index];
+    if (index == 0)
+      word[15:0] = seq[15:0];
+    return word;
+  endfunction
+
+  bit discarded_missing_told = 1'b0;
+
   task automatic take_word();
     record_t record;
     logic [63:0] want_a;
@@ -503,13 +544,22 @@ module nce_top_tb;
       header = m_axis_tdata;
       first_word_delay = cycle - record.last_beat_cycle;
     end
-    want_a = expected_word(record.expect_a, record.seq, word_index);
+    if (record.discarded) begin
+      if (!discarded_loaded && !discarded_missing_told) begin
+        discarded_missing_told = 1'b1;
+        fail("a discarded record is expected but tests/cases/bench_discarded.hex is missing, run tb/gen_bench_vectors.py");
+      end
+      want_a = discarded_word(record.seq, word_index);
+    end else begin
+      want_a = expected_word(record.expect_a, record.seq, word_index);
+    end
     want_b = (record.expect_b >= 0) ? expected_word(record.expect_b, record.seq, word_index) : '0;
     match_a = match_a && m_axis_tdata == want_a;
     match_b = match_b && m_axis_tdata == want_b;
     if (!reported && (record.choice == 0 && !match_a || record.choice == 2 && !match_b || !match_a && !match_b)) begin
       reported = 1'b1;
-      fail($sformatf("record seq %0d word %0d is %h, expected %h%s", record.seq, word_index, m_axis_tdata,
+      fail($sformatf("%srecord seq %0d word %0d is %h, expected %h%s", record.discarded ? "discarded " : "",
+                     record.seq, word_index, m_axis_tdata,
                      record.choice == 2 ? want_b : want_a,
                      record.choice == 1 ? $sformatf(" or %h", want_b) : ""));
     end
@@ -530,11 +580,11 @@ module nce_top_tb;
         latency_max = last_latency;
       record_end.push_back(cycle);
       mirror[RB_OUTPUT] = saturating(mirror[RB_OUTPUT]);
-      if (!header[27] && !header[28])
+      if (!record.discarded && !header[27] && !header[28])
         mirror[RB_CAPPED] = saturating(mirror[RB_CAPPED]);
-      if (header[28])
+      if (!record.discarded && header[28])
         mirror[RB_DEGENERATE] = saturating(mirror[RB_DEGENERATE]);
-      if (header[29])
+      if (!record.discarded && header[29])
         mirror[RB_SATURATED] = saturating(mirror[RB_SATURATED]);
     end
   endtask
@@ -586,6 +636,41 @@ module nce_top_tb;
         core_quiet = 1'b1;
       end
     end
+    core_quiet = 1'b0;
+  endtask
+
+  function automatic int min_reset_cycles();
+    return int'($ceil(MIN_RESET_NS / period_ns));
+  endfunction
+
+  // Both edges of rst_n are kept 50 ps or more from every clk edge, so that the
+  // simulator never orders a reset edge against a clock edge.
+  function automatic bit near_clk_edge(input real time_ns);
+    real half;
+    real since;
+    half = period_ns / 2.0;
+    since = time_ns - $floor(time_ns / half) * half;
+    return since < 0.05 || since > half - 0.05;
+  endfunction
+
+  // rst_n low for exactly MIN_RESET_NS, falling offset_ns after a rising edge of pclk
+  task automatic core_reset_timed(input real offset_ns);
+    real rise;
+    @(posedge pclk);
+    #(offset_ns);
+    while (near_clk_edge($realtime) || near_clk_edge($realtime + MIN_RESET_NS))
+      #0.05;
+    rst_n = 1'b0;
+    core_reset_window = 1'b1;
+    rise = $realtime + MIN_RESET_NS;
+    repeat (RESET_MARGIN)
+      @(posedge clk);
+    #(skew_ns);
+    core_reset_flush();
+    core_reset_window = 1'b0;
+    core_quiet = 1'b1;
+    #(rise - $realtime);
+    rst_n = 1'b1;
     core_quiet = 1'b0;
   endtask
 
@@ -1105,7 +1190,16 @@ module nce_top_tb;
     check_idle_status("end of the configuration run");
   endtask
 
-  // framing errors
+  // framing errors and discarded records
+  task automatic framing_tally(input int complete, input int discarded, input int mismatched, input string what);
+    wait_records(60000);
+    apb_align();
+    if (rbs_complete != complete || rbs_discarded != discarded || rbs_mismatched != mismatched)
+      fail($sformatf("%s: testbench framing model counted %0d complete, %0d discarded and %0d mismatched RBs",
+                     what, rbs_complete, rbs_discarded, rbs_mismatched));
+    check_counters(what);
+  endtask
+
   task automatic run_framing();
     int base;
     configure(job_config(section_job(COMMON, 0)));
@@ -1114,30 +1208,48 @@ module nce_top_tb;
     valid_gap_percent = 5;
     base = int'(job_memory[17 + 2 * section_job(COMMON, 0)][15:0]) * BEATS;
 
+    // tlast at beat 700 gives one discarded record, and the next RB its own
     send_job(section_job(COMMON, 0));
-    push_frame(base, 1, 1'b1, -1, -1);
+    push_frame(base, 700, 1'b1, -1, -1);
     send_job(section_job(COMMON, 1));
-    push_frame(base, BEATS - 1, 1'b1, -1, -1);
+
+    // A lost tlast discards that RB and the next, which ends on time.
     push_frame(base + BEATS, BEATS, 1'b0, -1, -1);
-    push_frame(base, 100, 1'b1, -1, -1);
+    push_frame(base + 2 * BEATS, BEATS, 1'b1, -1, -1);
     send_job(section_job(COMMON, 2));
-    push_frame(base, BEATS, 1'b0, -1, -1);
+    framing_tally(3, 3, 2, "after the two examples");
+
+    // short RBs
+    push_frame(base, BEATS - 1, 1'b1, -1, -1);
     push_frame(base, 1, 1'b1, -1, -1);
     send_job(section_job(COMMON, 3));
+
+    // drop phase over two RBs, ended by an early tlast
     push_frame(base, BEATS, 1'b0, -1, -1);
+    push_frame(base + BEATS, BEATS, 1'b0, -1, -1);
+    push_frame(base, 100, 1'b1, -1, -1);
+    send_job(section_job(COMMON, 4));
+
+    // drop phase over two RBs, ended by tlast on a 768th beat
+    push_frame(base, BEATS, 1'b0, -1, -1);
+    push_frame(base + BEATS, BEATS, 1'b0, -1, -1);
+    push_frame(base + 2 * BEATS, BEATS, 1'b1, -1, -1);
+    send_job(section_job(COMMON, 5));
+
+    // 800 beats without tlast, then one beat with it
     push_frame(base, 800, 1'b0, -1, -1);
     push_frame(base, 1, 1'b1, -1, -1);
-    send_job(section_job(COMMON, 4));
-    push_frame(base, 400, 1'b1, -1, -1);
-    send_job(section_job(COMMON, 5));
-    push_frame(base, BEATS, 1'b0, -1, -1);
-    push_frame(base, BEATS, 1'b1, -1, -1);
     send_job(section_job(COMMON, 6));
-    wait_records(60000);
-    apb_align();
-    if (rbs_complete != 7 || rbs_discarded != 7)
-      fail($sformatf("testbench framing model counted %0d complete and %0d discarded RBs", rbs_complete, rbs_discarded));
-    check_counters("after the framing errors");
+    framing_tally(7, 13, 11, "after the drop phases");
+
+    // one-beat RBs back to back, which the output cannot keep up with
+    stall_cycles = 0;
+    for (int i = 0; i < 48; i++)
+      push_frame(base + i, 1, 1'b1, -1, -1);
+    send_job(section_job(COMMON, 7));
+    send_job(section_job(COMMON, 0));
+    framing_tally(9, 61, 59, "after the burst of one-beat RBs");
+    $display("framing: the burst of one-beat RBs stalled the input for %0d cycles", stall_cycles);
     check_idle_status("after the framing errors");
   endtask
 
@@ -1264,7 +1376,7 @@ module nce_top_tb;
     send_job(section_job(COMMON, 1));
     send_job(section_job(COMMON, 2));
     wait_beat(mark + 2, 20);
-    core_reset_pulse(2);
+    core_reset_pulse(min_reset_cycles());
     apb_align();
     core_reset_recover(1'b0, "reset during dispatch");
     for (int b = 0; b < B; b++)
@@ -1282,7 +1394,7 @@ module nce_top_tb;
       send_job(section_job(COMMON, 4));
       wait_stream(2 * BEATS);
       wait_cycles(int'(delay) - offset - 1);
-      core_reset_pulse(2);
+      core_reset_pulse(min_reset_cycles());
       apb_align();
       core_reset_recover(1'b1, $sformatf("reset %0d cycles before a record", offset));
       send_job(section_job(COMMON, 5));
@@ -1304,7 +1416,7 @@ module nce_top_tb;
     write_reg(REG_CTRL, CTRL_ENABLE | CTRL_APPLY);
     expect_reg(REG_CTRL, CTRL_ENABLE | CTRL_APPLY, "CTRL with a pending APPLY");
     fork
-      core_reset_pulse(300);
+      core_reset_pulse(500);
     join_none
     seen = 1'b0;
     for (int k = 0; k < 10 && !seen; k++) begin
@@ -1318,6 +1430,7 @@ module nce_top_tb;
     expect_cut_access(1'b0, counter_register(RB_OUTPUT), "counter read during core reset");
     expect_cut_access(1'b1, counter_register(FRAME_ERRORS), "counter write during core reset");
     expect_cut_access(1'b0, REG_STATUS, "STATUS read during core reset");
+    check_status_in_reset("long reset");
     expect_reg(REG_CTRL, CTRL_ENABLE, "CTRL after the pending APPLY met a core reset");
     ready_mode = READY_ON;
     core_reset_recover(1'b0, "long reset");
@@ -1332,6 +1445,8 @@ module nce_top_tb;
     mark = frames_started;
     send_job(section_job(COMMON, 1));
     wait_beat(mark + 1, 300);
+    // This pulse is shorter than the specification's minimum, and nothing below
+    // depends on what the APB domain saw of it.
     fork
       core_reset_pulse(2);
     join_none
@@ -1363,6 +1478,104 @@ module nce_top_tb;
     end else if (!error || waits != 0 || data != 0) begin
       fail($sformatf("%s: error %0d, %0d waits, data %h", what, error, waits, data));
     end
+  endtask
+
+  task automatic check_status_in_reset(input string what);
+    logic [31:0] data;
+    bit error;
+    int waits;
+    apb_access(1'b0, REG_STATUS, '0, data, error, waits);
+    if (error || waits != 0 || data[1:0] != 2'b11 || (data & STATUS_CORE) != 0)
+      fail($sformatf("%s: STATUS read during core reset gave error %0d, %0d waits, data %h", what, error, waits, data));
+    apb_access(1'b1, REG_STATUS, 32'h1, data, error, waits);
+    if (error)
+      fail($sformatf("%s: STATUS write during core reset ended with PSLVERR", what));
+    apb_access(1'b0, REG_STATUS, '0, data, error, waits);
+    if (error || data[1:0] != 2'b11)
+      fail($sformatf("%s: STATUS reads %h after a write of 1 during core reset, expected CORE_RESET 1", what, data));
+  endtask
+
+  // the shortest core reset, at several phases of pclk, with an APPLY pending
+  task automatic run_reset_width();
+    localparam int PHASES = 6;
+    logic [31:0] data;
+    bit error;
+    int waits;
+    int cut;
+    int mark;
+    bit served;
+    real offset;
+    logic [63:0] common;
+    common = job_config(section_job(COMMON, 0));
+    configure(common);
+    ready_mode = READY_RANDOM;
+    ready_percent = 70;
+    for (int phase = 0; phase < PHASES; phase++) begin
+      offset = (phase + 0.5) * 10.0 / PHASES;
+      mark = frames_started;
+      send_job(section_job(COMMON, (2 * phase) % 8));
+      send_job(section_job(COMMON, (2 * phase + 1) % 8));
+      wait_beat(mark + 2, 40);
+      apb_align();
+      write_reg(REG_CTRL, CTRL_ENABLE | CTRL_APPLY);
+      expect_reg(REG_CTRL, CTRL_ENABLE | CTRL_APPLY, "CTRL with an APPLY pending in an RB");
+      fork
+        core_reset_timed(offset);
+      join_none
+      wait (!rst_n);
+      repeat (4 + (phase / 2) % 2)
+        apb_align();
+
+      // Counter accesses follow back to back, so the first one after
+      // CORE_IN_RESET falls starts in its first or second pclk cycle. The extra
+      // pclk cycle in every other pair of phases gives both cases.
+      cut = 0;
+      served = 1'b0;
+      for (int k = 0; k < 40 && !served; k++) begin
+        if (phase % 2 == 0)
+          apb_access(1'b0, counter_register(RB_ACCEPTED), '0, data, error, waits);
+        else
+          apb_access(1'b1, counter_register(RB_SATURATED), 32'h100 + k, data, error, waits);
+        if (error) begin
+          cut++;
+          if (waits != 0 || data != 0)
+            fail($sformatf("phase %0d: counter access in core reset took %0d waits, data %h", phase, waits, data));
+        end else begin
+          served = 1'b1;
+          if (phase % 2 == 0 && data != 0)
+            fail($sformatf("phase %0d: RB_ACCEPTED reads %h right after the core reset", phase, data));
+          if (phase % 2 == 1)
+            mirror[RB_SATURATED] = 32'h100 + k;
+        end
+      end
+      if (!served)
+        fail($sformatf("phase %0d: counter accesses still end with PSLVERR after the core reset", phase));
+      if (rst_n == 1'b0)
+        fail($sformatf("phase %0d: a counter access was served while rst_n was low", phase));
+      read_reg(REG_STATUS, data);
+      if (data[1:0] != 2'b01)
+        fail($sformatf("phase %0d: STATUS reads %h after a %0.0f ns core reset, expected CORE_RESET 1", phase, data,
+                       MIN_RESET_NS));
+      expect_reg(REG_CTRL, CTRL_ENABLE, $sformatf("phase %0d: CTRL after the reset cancelled the APPLY", phase));
+      expect_reg(counter_register(RB_ACCEPTED), 32'h0, $sformatf("phase %0d: RB_ACCEPTED after the reset", phase));
+
+      // the stream waits for a new APPLY, then resumes with the kept shadows
+      wait_cycles(300);
+      apb_align();
+      if (frames_started != mark + 2 || beat_index == 0 || !current_valid)
+        fail($sformatf("phase %0d: the reset did not come in the middle of an RB", phase));
+      $display("reset_width: phase %0.2f ns, %0d accesses cut, reset at beat %0d", offset, cut, beat_index);
+      expect_reg(counter_register(RB_ACCEPTED), 32'h0, $sformatf("phase %0d: RB_ACCEPTED before the APPLY", phase));
+      write_reg(REG_STATUS, 32'h1);
+      expect_reg(REG_STATUS, 32'h4, $sformatf("phase %0d: STATUS after the W1C write", phase));
+      write_reg(REG_CTRL, CTRL_ENABLE | CTRL_APPLY);
+      wait_apply_done();
+      send_job(section_job(COMMON, (2 * phase + 2) % 8));
+      wait_records(30000);
+      apb_align();
+      check_counters($sformatf("phase %0d: after the stream resumed", phase));
+    end
+    check_idle_status("end of the reset width run");
   endtask
 
   // APB reset alone
@@ -1411,10 +1624,10 @@ module nce_top_tb;
     ready_mode = READY_ON;
 
     // CORE_RESET set first, then cleared by presetn
-    core_reset_pulse(2);
+    core_reset_pulse(min_reset_cycles());
     apb_align();
     core_reset_recover(1'b1, "core reset before the APB reset");
-    core_reset_pulse(2);
+    core_reset_pulse(min_reset_cycles());
     apb_align();
     wait_core_ready("second core reset");
     write_reg(REG_CTRL, CTRL_ENABLE | CTRL_APPLY);
@@ -1509,7 +1722,8 @@ module nce_top_tb;
       void'($urandom(seed));
     load_vectors();
     if (test_name != "workload" && test_name != "cases" && test_name != "config" && test_name != "framing"
-        && test_name != "pressure" && test_name != "core_reset" && test_name != "apb_reset") begin
+        && test_name != "pressure" && test_name != "core_reset" && test_name != "apb_reset"
+        && test_name != "reset_width") begin
       fail("unknown test");
       finish_run();
     end
@@ -1574,6 +1788,14 @@ module nce_top_tb;
     wait (started);
     if (test_name == "apb_reset") begin
       run_apb_reset();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "reset_width") begin
+      run_reset_width();
       end_run();
     end
   end
