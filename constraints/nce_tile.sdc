@@ -66,3 +66,17 @@ set_input_delay {*}$outside -max 600 [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max 600 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
+
+# Scan controls in the flow
+# The flow leaves scan_en and test_mode free, so its paths from them and
+# through the chain ports would be repaired for 904 ps. They never need it:
+# in func both controls are held at 0 by case analysis, and in shift the
+# clock is 10 ns. These paths take ten core cycles in the flow alone, and
+# keep their hold checks. The sign-off modes never read this block.
+if {$tile_mode eq "flow"} {
+  set scan_controls [get_ports {scan_en test_mode scan_in[*]}]
+  set_multicycle_path 10 -setup -from $scan_controls
+  set_multicycle_path 9 -hold -from $scan_controls
+  set_multicycle_path 10 -setup -to [get_ports {scan_out[*]}]
+  set_multicycle_path 9 -hold -to [get_ports {scan_out[*]}]
+}

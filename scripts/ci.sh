@@ -52,9 +52,9 @@ tile_flow() {
 }
 
 # The top's synthesis reads the tile's abstract and timing view, which come
-# from the placed tile.
+# from the placed tile, so that CI does not wait for the tile to be routed.
 top_flow() {
-  make tile-abstract &&
+  make tile-abstract TILE_VIEW_STAGE=place &&
   make top-synth &&
   signoff_job "$logs/early_top.out" signoff/nce_top.toml --early build/nce_top/synth.v -j 2 --out build/ci/so_early_top
 }

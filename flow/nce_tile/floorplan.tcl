@@ -15,7 +15,7 @@ tile_check_setup
 # its scan twin, then grown by the expected growth to routing and divided by
 # the utilization wanted after routing.
 set utilization 0.58
-set growth 0.16
+set growth 0.11
 set aspect 2.0
 set synth_area 0.0
 set scan_area 0.0

@@ -5,12 +5,25 @@ source $::env(TILE_ROOT)/flow/nce_tile/setup.tcl
 # clock-to-output. The view is written without drivers on the inputs,
 # because write_timing_model would count the clock driver into every arc.
 set corner $::env(TILE_CORNER)
-read_db $build/4_place.odb
+set stage $::env(TILE_VIEW_STAGE)
+set source [dict get {place 4_place.odb final final.odb} $stage]
+read_db $build/$source
 tile_read_libraries $corner
 set tile_drivers 0
 tile_read_sdc $sdc_file
-tile_parasitics
-estimate_parasitics -placement
+
+# Parasitics
+# The routed tile is read with its extracted SPEF and its built tree. The
+# placed one is estimated with ideal clocks.
+if {$stage eq "final"} {
+  set_propagated_clock [all_clocks]
+  set ::clock_tree_built 1
+  tile_read_sdc $sdc_file
+  read_spef $build/final.spef
+} else {
+  tile_parasitics
+  estimate_parasitics -placement
+}
 
 set view $::env(TILE_VIEW)
 write_timing_model -library_name nce_tile_$view -cell_name nce_tile $build/nce_tile_$view.lib

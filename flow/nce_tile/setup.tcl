@@ -29,6 +29,17 @@ proc tile_read_libraries {{corner SS}} {
   }
 }
 
+# Slow and fast corners together, for repair after the clock tree
+proc tile_read_corners {} {
+  suppress_message STA 1212
+  define_corners SS FF
+  foreach corner {SS FF} {
+    foreach file [tile_libraries $corner] {
+      read_liberty -corner $corner $file
+    }
+  }
+}
+
 # Every warning while the SDC is read stops the stage, so that a name that
 # matches nothing can't pass unseen.
 proc tile_read_sdc {file} {

@@ -25,7 +25,8 @@ TILE_ORFS := $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(TILE_FLOW)/config.mk \
   DONT_USE_CELLS="$(TILE_DONT_USE)"
 TILE_ORFS_NETLIST := $(TILE_BUILD)/orfs/results/asap7/nce_tile/base/1_2_yosys.v
 
-.PHONY: tile-synth tile-floorplan tile-pdn tile-scan tile-gpl tile-place tile-abstract tile-report tile-check tile-check-gpl
+.PHONY: tile-synth tile-floorplan tile-pdn tile-scan tile-gpl tile-place tile-tree tile-cts tile-grt tile-route \
+  tile-final tile-gds tile-abstract tile-report tile-check tile-check-gpl
 
 # OpenSTA's reader refuses "signed" on the ports of the kept modules, so it
 # is taken out of the declarations of the netlist that the flow reads.
@@ -62,17 +63,54 @@ tile-place: tile-gpl
 	  $(TILE_STAMPS)/gpl.stamp $(TILE_FLOW)/repair.tcl $(TILE_COMMON) -- \
 	  $(TILE_STAGE) $(TILE_FLOW)/repair.tcl
 
+# Clock tree, routing, fill and extraction
+tile-tree: tile-place
+	$(TILE_CHANGED) $(TILE_STAMPS)/tree.stamp $(TILE_BUILD)/5_1_tree.odb -- \
+	  $(TILE_STAMPS)/place.stamp $(TILE_FLOW)/cts.tcl $(TILE_COMMON) -- \
+	  $(TILE_STAGE) $(TILE_FLOW)/cts.tcl
+
+tile-cts: tile-tree
+	$(TILE_CHANGED) $(TILE_STAMPS)/cts.stamp $(TILE_BUILD)/5_cts.odb -- \
+	  $(TILE_STAMPS)/tree.stamp $(TILE_FLOW)/cts_repair.tcl $(TILE_COMMON) -- \
+	  $(TILE_STAGE) $(TILE_FLOW)/cts_repair.tcl
+
+tile-grt: tile-cts
+	$(TILE_CHANGED) $(TILE_STAMPS)/grt.stamp $(TILE_BUILD)/5_grt.odb -- \
+	  $(TILE_STAMPS)/cts.stamp $(TILE_FLOW)/grt.tcl $(TILE_COMMON) -- \
+	  $(TILE_STAGE) $(TILE_FLOW)/grt.tcl
+
+tile-route: tile-grt
+	$(TILE_CHANGED) $(TILE_STAMPS)/route.stamp $(TILE_BUILD)/5_route.odb -- \
+	  $(TILE_STAMPS)/grt.stamp $(TILE_FLOW)/route.tcl $(TILE_COMMON) -- \
+	  $(TILE_STAGE) $(TILE_FLOW)/route.tcl
+
+tile-final: tile-route
+	$(TILE_CHANGED) $(TILE_STAMPS)/final.stamp $(TILE_BUILD)/final.odb $(TILE_BUILD)/final.spef -- \
+	  $(TILE_STAMPS)/route.stamp $(TILE_FLOW)/final.tcl $(TILE_COMMON) -- \
+	  $(TILE_STAGE) $(TILE_FLOW)/final.tcl
+
+tile-gds: tile-final
+	$(TILE_CHANGED) $(TILE_STAMPS)/gds.stamp $(TILE_BUILD)/final.gds -- \
+	  $(TILE_STAMPS)/final.stamp $(TILE_ROOT)/flow/scripts/stream_gds.sh -- \
+	  env FLOW_HOME=$(FLOW_HOME) $(TILE_ROOT)/flow/scripts/stream_gds.sh nce_tile $(TILE_BUILD)
+
 # Views for the top: abstract LEF, and one timing view a corner, each corner
-# in its own session
-tile-abstract: tile-place
+# in its own session. They come from the final database, or from the placed
+# one (TILE_VIEW_STAGE=place) so that the top can start before the tile is
+# routed.
+TILE_VIEW_STAGE ?= final
+TILE_VIEW_TARGET := $(if $(filter place,$(TILE_VIEW_STAGE)),tile-place,tile-gds)
+TILE_VIEW_STAMP := $(TILE_STAMPS)/$(if $(filter place,$(TILE_VIEW_STAGE)),place,gds).stamp
+tile-abstract: $(TILE_VIEW_TARGET)
 	$(TILE_CHANGED) $(TILE_STAMPS)/abstract.stamp $(TILE_BUILD)/nce_tile.lef -- \
-	  $(TILE_STAMPS)/place.stamp $(TILE_FLOW)/abstract.tcl $(TILE_COMMON) -- \
-	  $(TILE_STAGE) $(TILE_FLOW)/abstract.tcl
+	  $(TILE_VIEW_STAMP) $(TILE_FLOW)/abstract.tcl $(TILE_COMMON) -- \
+	  env TILE_VIEW_STAGE=$(TILE_VIEW_STAGE) $(TILE_STAGE) $(TILE_FLOW)/abstract.tcl
 	for view in SS:slow TT:typ FF:fast; do \
 	  corner=$${view%:*}; name=$${view#*:}; \
 	  $(TILE_CHANGED) $(TILE_STAMPS)/model_$$name.stamp $(TILE_BUILD)/nce_tile_$$name.lib -- \
-	    $(TILE_STAMPS)/place.stamp $(TILE_FLOW)/model.tcl $(TILE_COMMON) -- \
-	    env TILE_CORNER=$$corner TILE_VIEW=$$name $(TILE_STAGE) $(TILE_FLOW)/model.tcl || exit 1; \
+	    $(TILE_VIEW_STAMP) $(TILE_FLOW)/model.tcl $(TILE_COMMON) -- \
+	    env TILE_VIEW_STAGE=$(TILE_VIEW_STAGE) TILE_CORNER=$$corner TILE_VIEW=$$name \
+	      $(TILE_STAGE) $(TILE_FLOW)/model.tcl || exit 1; \
 	done
 
 # Timing of the placed tile in the sign-off modes

@@ -1,0 +1,22 @@
+# nce_tile detailed routing
+source $::env(TILE_ROOT)/flow/nce_tile/setup.tcl
+
+read_db $build/5_grt.odb
+tile_read_corners
+tile_read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+
+# The thread count is pinned, since the router repeats exactly only at a
+# fixed count.
+set reports $build/reports
+set_routing_layers -signal M2-M6 -clock M5-M6
+detailed_route \
+  -output_drc $reports/5_route_drc.rpt \
+  -droute_end_iter 64 \
+  -drc_report_iter_step 5 \
+  -save_guide_updates \
+  -verbose 1
+
+# Antennas left by the router
+check_antennas -report_file $reports/5_route_antenna.rpt
+write_db $build/5_route.odb
