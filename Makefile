@@ -54,6 +54,56 @@ early: tile-gpl top-synth
 	signoff run signoff/nce_tile.toml --early build/nce_tile/4_gpl.odb -j $(SIGNOFF_CORES) --out build/so_early_tile
 	signoff run signoff/nce_top.toml --early build/nce_top/synth.v -j $(SIGNOFF_CORES) --out build/so_early_top
 
+# The project's own checks of the final layouts, for targets that sign-off
+# does not measure. Run with make -k, so that every check runs.
+TILE_FINAL ?= build/nce_tile/final.odb
+TOP_FINAL ?= build/nce_top/final.odb
+TILE_SPEF := build/signoff/nce_tile/parasitics
+TOP_SPEF := build/signoff/nce_top/parasitics
+
+.PHONY: checks check-tile-outline check-top-outline check-tile-clocks check-top-clocks check-vt check-chest flat-timing
+
+checks: check-tile-outline check-top-outline check-tile-clocks check-top-clocks check-vt check-chest flat-timing
+
+check-tile-outline:
+	python3 flow/checks/outline.py tile $(TILE_FINAL)
+
+check-top-outline:
+	python3 flow/checks/outline.py top $(TOP_FINAL)
+
+check-tile-clocks:
+	python3 flow/checks/clock_tree.py tile $(TILE_FINAL) --spef SS=$(TILE_SPEF)/slow.spef --spef FF=$(TILE_SPEF)/fast.spef
+
+check-top-clocks:
+	python3 flow/checks/clock_tree.py top $(TOP_FINAL) --spef SS=$(TOP_SPEF)/slow.spef --spef FF=$(TOP_SPEF)/fast.spef
+
+check-vt:
+	python3 flow/scripts/vt_share.py --max 35 $(TILE_FINAL)
+	python3 flow/scripts/vt_share.py --max 35 $(TOP_FINAL)
+
+check-chest:
+	python3 flow/checks/chest_bus.py build/signoff/nce_top/layout/final.v
+
+flat-timing:
+	python3 flow/checks/flat_timing.py --jobs 2
+
+# Scan shift through every chain of the final netlists
+.PHONY: scan-tile scan-top
+scan-tile:
+	python3 tests/scan/scan_shift.py tile --netlist build/nce_tile/final.v \
+	  --chains build/nce_tile/scan_chains.txt --build build/scan_shift/tile
+
+scan-top:
+	python3 tests/scan/scan_shift.py top --netlist build/nce_top/final.odb \
+	  --chains build/nce_top/scan_chains.txt --tile-netlist build/nce_tile/final.v \
+	  --tile-chains build/nce_tile/scan_chains.txt --build build/scan_shift/top
+
+# Every level from committed files to GDS, then sign-off and the project's
+# own checks. This takes hours and runs outside CI. Each sign-off run writes
+# build/signoff/NAME/, where the top's run finds the tile's verdict.
+signoff:
+	bash scripts/signoff.sh
+
 # Landing checks, run by .ci/run
 ci:
 	bash scripts/ci.sh

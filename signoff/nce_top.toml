@@ -1,4 +1,4 @@
-include = "signoff/nce_top.limits.toml"
+include = ["signoff/nce_top.limits.toml", "signoff/nce_top.power.toml"]
 design = "design.json"
 
 [files]

@@ -22,6 +22,7 @@ export ABC_CLOCK_PERIOD_IN_PS = 904
 TILE_VIEWS ?= $(NCE_ROOT)/build/nce_tile
 TILE_LEF ?= $(TILE_VIEWS)/nce_tile.lef
 TILE_LIB ?= $(TILE_VIEWS)/nce_tile_slow.lib
+TILE_GDS ?= $(TILE_VIEWS)/final.gds
 export ADDITIONAL_LEFS = $(TILE_LEF) $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 export ADDITIONAL_LIBS = $(TILE_LIB) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 

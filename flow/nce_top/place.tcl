@@ -58,6 +58,39 @@ foreach inst [$block getInsts] {
   }
 }
 
+# column regions
+# Seeds alone let the output side's placeholder and ring logic drift into the
+# spine, where a path from the reader to the SRAM enables zig-zagged across
+# the die and missed by 186 ps. The feeder and the output side are therefore
+# held in regions over their columns, from the die edge to the tile array.
+# The regions are inclusive: the bus stages, repeaters and buffers that
+# belong to no unit may still use the columns.
+set array_west [[$block findInst u_tile0] getBBox]
+set array_east [[$block findInst u_tile3] getBBox]
+set die [$block getDieArea]
+proc column_region {name x1 x2 patterns} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region $x1 [$die yMin] $x2 [$die yMax]
+  set group [odb::dbGroup_create $region $name]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[$inst isFixed] || [[$inst getMaster] isBlock]} continue
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} {
+        $group addInst $inst
+        incr count
+        break
+      }
+    }
+  }
+  puts "region $name: $count cells"
+}
+column_region west_column [$die xMin] [$array_west xMin] {u_axis_in?* u_beam_select?* u_in_buffer?*}
+column_region east_column [$array_east xMax] [$die xMax] {u_axis_out?* u_out_buffer?* u_collect?*}
+
 # global placement, first without the chains
 global_placement -density 0.6
 
@@ -117,8 +150,15 @@ for {set chain 0} {$chain < 16} {incr chain} {
   set tile_out [$tile findITerm $out]
   $tile_in disconnect
   $tile_in connect $chain_end
+  # The RTL leaves the tile's last chain output unread, so its pin may have
+  # no net yet.
+  set tile_out_net [$tile_out getNet]
+  if {$tile_out_net eq "NULL"} {
+    set tile_out_net [odb::dbNet_create $block "scan_chain_out_$chain"]
+    $tile_out connect $tile_out_net
+  }
   $port disconnect
-  $port connect [$tile_out getNet]
+  $port connect $tile_out_net
   dict set spliced $chain [list [$tile getName] $in $out \
     [expr {[dict get $tile_inversions $first] + [dict get $tile_inversions $second]}]]
 }

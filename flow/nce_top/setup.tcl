@@ -19,3 +19,25 @@ proc read_timing {sdc} {
   read_sdc $sdc
   source $::platform/setRC.tcl
 }
+
+# timing at the slow and fast corners, for the tree and after it
+# The SRAM has a typical view only, which both corners read. Its derate in
+# the SDC covers the difference.
+proc read_corners {sdc} {
+  suppress_message STA 1212
+  define_corners SS FF
+  foreach corner {SS FF} view {slow fast} {
+    foreach vt {LVT SLVT} {
+      foreach lib [lsort [glob $::platform/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SEQ,SIMPLE}_${vt}_${corner}_nldm_*.lib*]] {
+        read_liberty -corner $corner $lib
+      }
+    }
+    read_liberty -corner $corner $::tile_views/nce_tile_$view.lib
+    read_liberty -corner $corner $::platform/lib/NLDM/fakeram_256x64.lib
+  }
+  read_sdc $sdc
+  source $::platform/setRC.tcl
+  # The tree runs on M5 to M7, which have a third of the resistance that the
+  # platform assumes for clock wires.
+  set_wire_rc -clock -layer M5
+}

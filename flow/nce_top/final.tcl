@@ -1,0 +1,49 @@
+# nce_top fill, final database, parasitics and reports
+
+source [file join [file dirname [info script]] setup.tcl]
+read_db $build/5_route.odb
+read_corners $root/constraints/nce_top.sdc
+
+# Fill
+filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L
+  DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}
+global_connect
+check_placement -verbose
+
+# Outputs
+# The database and DEF are written ahead of extraction, which drops the
+# router's patches.
+write_db $build/final.odb
+write_def $build/final.def
+set physical {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    foreach pattern {TAPCELL* FILLER* DECAP*} {
+      if {[string match $pattern [$master getName]]} { lappend physical [$master getName] }
+    }
+  }
+}
+write_verilog -remove_cells $physical $build/final.v
+
+# Extraction, one SPEF for both corners
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/final.spef
+set_propagated_clock [all_clocks]
+set ::clock_tree_built 1
+read_sdc $root/constraints/nce_top.sdc
+foreach corner {SS FF} {
+  read_spef -corner $corner $build/final.spef
+}
+
+# Reports
+set reports $build/reports
+report_tns > $reports/6_final_tns.txt
+report_wns > $reports/6_final_wns.txt
+report_worst_slack -min > $reports/6_final_hold.txt
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -digits 1 > $reports/6_final_setup.txt
+report_checks -path_delay min -group_path_count 20 -format full_clock_expanded -digits 1 > $reports/6_final_min.txt
+report_clock_skew > $reports/6_final_skew.txt
+foreach report {tns wns hold} {
+  puts [string trim [exec cat $reports/6_final_$report.txt]]
+}

@@ -1,0 +1,43 @@
+# nce_top global routing and repair with routed parasitics
+
+source [file join [file dirname [info script]] setup.tcl]
+read_db $build/5_cts.odb
+read_corners $root/constraints/nce_top.sdc
+set_propagated_clock [all_clocks]
+set ::clock_tree_built 1
+read_sdc $root/constraints/nce_top.sdc
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+
+# Layers
+# Signals on M2 to M7 and the tree on M5 to M7. M8 and M9 carry the grid
+# only. A quarter of each layer's tracks is held back for pin access.
+set_routing_layers -signal M2-M7 -clock M5-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+set reports $build/reports
+file mkdir $reports
+pin_access
+global_route -congestion_iterations 50 -congestion_report_file $reports/5_grt_congestion.rpt -verbose
+
+# Repair with global-route parasitics
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup -setup_margin 5 -repair_tns 100
+repair_timing -hold -hold_margin 15
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/5_grt_congestion_repair.rpt
+repair_antennas -iterations 5 -ratio_margin 20
+check_placement -verbose
+global_connect
+
+# Reports
+estimate_parasitics -global_routing
+report_tns > $reports/5_grt_tns.txt
+report_wns > $reports/5_grt_wns.txt
+report_worst_slack -min > $reports/5_grt_hold.txt
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -digits 1 > $reports/5_grt_setup.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/5_grt_electrical.txt
+foreach report {tns wns hold} {
+  puts [string trim [exec cat $reports/5_grt_$report.txt]]
+}
+write_db $build/5_grt.odb

@@ -1,0 +1,17 @@
+# nce_top detailed routing
+
+source [file join [file dirname [info script]] setup.tcl]
+read_db $build/5_grt.odb
+set reports $build/reports
+
+# The thread count is pinned by the caller, since the router repeats exactly
+# only at a fixed count.
+set_routing_layers -signal M2-M7 -clock M5-M7
+detailed_route \
+  -output_drc $reports/5_route_drc.rpt \
+  -droute_end_iter 64 \
+  -drc_report_iter_step 5 \
+  -save_guide_updates \
+  -verbose 1
+check_antennas -report_file $reports/5_route_antenna.rpt
+write_db $build/5_route.odb
