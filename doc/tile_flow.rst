@@ -26,6 +26,12 @@ target              script                           result in ``build/nce_tile/
 ``tile-scan``       ``scan.tcl``                     ``3_scan.odb``
 ``tile-gpl``        ``place.tcl``                    ``4_gpl.odb``, ``scan_chains.txt``
 ``tile-place``      ``repair.tcl``                   ``4_place.odb``, ``4_place.v``
+``tile-tree``       ``cts.tcl``                      ``5_1_tree.odb``
+``tile-cts``        ``cts_repair.tcl``               ``5_cts.odb``
+``tile-grt``        ``grt.tcl``                      ``5_grt.odb``
+``tile-route``      ``route.tcl``                    ``5_route.odb``
+``tile-final``      ``final.tcl``                    ``final.{odb,def,v,spef}``
+``tile-gds``        ``stream_gds.sh``                ``final.gds``
 ``tile-abstract``   ``abstract.tcl``, ``model.tcl``  ``nce_tile.lef``, ``nce_tile_{slow,typ,fast}.lib``
 ``tile-report``     ``report.tcl``                   ``reports/4_place_{func,shift}_*``
 ``tile-check``      ``check.tcl``, ``vt_share.py``   exit status, on ``4_place.odb``
@@ -196,6 +202,39 @@ escapes), its input and output pins and its inversions. The same procedures
 serve the top, which passes a chain through a tile's scan pins with
 ``-segments`` and keeps the pclk flops on a chain of their own with
 ``-domains {pclk 3}``.
+
+Clock tree
+----------
+
+The clk pin sits in the middle of the north edge. ``cts.tcl`` builds the
+tree under a BUFx24 root with BUFx12f and BUFx16f buffers (LVT), and routes
+its wires on M5 and M6, which have about a third of the resistance of M2 to
+M4. Placement already estimates clock wires on M5 for that reason. The 37
+clock gates are sinks of the upper tree and get trees of their own below them.
+The builder runs with the slow corner alone, because with the fast libraries
+loaded as well it finds no layout for its dummy loads (CTS-0118).
+
+``cts_repair.tcl`` then reads the SDC again with ``clock_tree_built`` set, so
+that the port delays count from the mean clock arrival at the registers, and
+repairs setup and then hold at SS and FF together. The hold margin is 15 ps,
+because hold inside a block reads a few ps worse in flat timing at the top
+than in the block alone.
+
+Routing
+-------
+
+``grt.tcl`` routes globally on M2 to M6 (the tree on M5 and M6) with a quarter
+of every layer's tracks held back for pin access, and repairs with global-route
+parasitics. ``route.tcl`` runs the detailed router on eight threads, pinned so
+that a run repeats exactly. ``final.tcl`` adds fill and decap cells, writes the
+database, DEF and netlist ahead of extraction (which drops the router's
+patches), and extracts one SPEF with the kit's rules, which both corners read.
+``flow/scripts/stream_gds.sh`` streams the GDS from the DEF with the kit's cell
+layouts, with its layer file written beside the DEF so that the vias keep
+their LEF. The views for the top come from the final database and its SPEF,
+one corner a session, from the SDC without driving cells. CI makes them from
+the placed database instead (``TILE_VIEW_STAGE=place``), so that the top's
+synthesis does not wait for the router.
 
 Checks
 ------

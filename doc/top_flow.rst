@@ -27,6 +27,12 @@ target             script                     result in ``build/nce_top/``
 ``top-floorplan``  ``floorplan.tcl``          ``2_floorplan.odb``
 ``top-pdn``        ``pdn.tcl``                ``3_pdn.odb``, ``power_sources.toml``
 ``top-place``      ``place.tcl``              ``4_place.odb``, ``scan_chains.txt``
+``top-tree``       ``cts.tcl``                ``5_1_tree.odb``
+``top-cts``        ``cts_repair.tcl``         ``5_cts.odb``
+``top-grt``        ``grt.tcl``                ``5_grt.odb``
+``top-route``      ``route.tcl``              ``5_route.odb``
+``top-final``      ``final.tcl``              ``final.{odb,def,v,spef}``
+``top-gds``        ``stream_gds.sh``          ``final.gds``
 ``top-check``      ``check_floorplan.tcl``    exit status
 ``top-grid``       ``check_grid.tcl``         ``logs/check_grid.log``, exit status
 ``top-image``      ``render.tcl``,            ``4_place.png``
@@ -185,16 +191,53 @@ margin) and legalization.
 
 Global placement starts from where the cells stand, and several units are
 wired to both ends of the die: the output side's sequence and record counts
-go to the status registers in the west column, and the collector compares
-against sequence numbers that come from the dispatcher. So each unit starts
-in the part of the floorplan that it belongs to. The feeder starts at the
-input SRAMs, the ring reader and the collector at the output SRAMs, the APB
-block and the core registers under the APB pins, and the dispatcher at the
-spine's west end. The timing-driven pass also weights the worst 20% of nets
+go to the status registers in the west column, the collector compares
+against sequence numbers that come from the dispatcher, and its discard queue
+is filled from the feeder. So each unit starts in the part of the floorplan
+that it belongs to. The stream units start 20 um inside their port pins, the
+feeder's ring logic at the input SRAMs, the collector at the output SRAMs, the
+APB block and the core registers under the APB pins, and the dispatcher at
+the spine's west end. After the first placement, every cell of the feeder or
+the output side that has drifted past the tile array is put back at its seed,
+and the second placement starts from there without an initial placement of
+its own. Without this, the collector's discard queue and the reader's
+placeholder logic settled in the west column, and a path from the reader to
+the output SRAM enables crossed the die three times (-186 ps). Inclusive
+regions over the two columns made the placer diverge, so they are not used. The timing-driven pass also weights the worst 20% of nets
 up to 5 times (the defaults are 10% and 1.9).
 
 Wire RC at placement is the platform's average (``setRC.tcl``), and only the
 SS corner is read. Hold is left to the stages after the clock tree.
+
+Clock tree
+----------
+
+The clk pin is at the middle of the north edge, above the channel between
+tiles 1 and 2. ``cts.tcl`` builds the trunk itself: a BUFx24 root under the
+pin, a second BUFx24 half-way down the channel between tiles 5 and 6, and at
+the middle of the spine two BUFx24 branches, west and east, each driving every
+clock pin on its side of the trunk (tiles, registers and clock gates). The
+four trunk buffers are fixed. The tree builder then builds the leaf trees
+below the two branches, below pclk and below every clock gate, with BUFx12f
+and BUFx16f on M5 to M7, and balances the tiles' clock pins against their
+insertion delay from the tile's timing view. Stage A and stage B of the
+channel-estimate bus hang on the west and the east branch, which are the same
+depth from the root.
+
+The SRAMs' clock pins are taken off before the tree is built, because the
+builder would put them on its macro tree, apart from the registers that read
+them. After the tree each joins the leaf net of the nearest register on the
+free-running tree (a leaf of either branch, not of a clock gate). The tree
+is built at SS alone, like the tile's, and ``cts_repair.tcl`` reads the SDC
+again with the tree built and repairs setup and hold at SS and FF.
+
+Routing
+-------
+
+Signals route on M2 to M7 and the tree on M5 to M7, M8 and M9 carry the grid
+alone. ``grt.tcl``, ``route.tcl`` and ``final.tcl`` follow the tile's stages.
+The GDS takes the tile's own GDS, and the SRAM cells stay empty because the
+kit has no layout for them (``GDS_ALLOW_EMPTY``).
 
 Constraints
 -----------

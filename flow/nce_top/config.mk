@@ -36,3 +36,10 @@ export ASAP7_USE_VT = LVT SLVT
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 export ABC_AREA = 0
+
+# hierarchy
+# Every module is kept, so that each cell carries its unit's instance path
+# (u_axis_out/...). Placement seeds whole units by that path; with flat names
+# the combinational cells of a unit were left to drift across the die.
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0

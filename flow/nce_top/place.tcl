@@ -16,9 +16,10 @@ repair_tie_fanout -separation 0 [get_lib_pins -of_objects [get_lib_cells TIEHIx1
 # seeds
 # Global placement starts from where the cells stand, and the cells of one
 # unit are wired to both ends of the die. Each unit therefore starts in the
-# part of the floorplan that it belongs to: the feeder at the input SRAMs, the
-# reader and collector at the output SRAMs, the register blocks under the APB
-# pins and the dispatcher at the spine's west end. Without seeds, the output
+# part of the floorplan that it belongs to: the stream units at their pins,
+# the feeder's ring logic at the input SRAMs, the collector at the output
+# SRAMs, the register blocks under the APB pins and the dispatcher at the
+# spine's west end. Without seeds, the output
 # side's control was drawn into the spine and missed by up to 300 ps.
 set block [ord::get_db_block]
 proc centre {names} {
@@ -40,59 +41,72 @@ foreach inst [$block getInsts] {
 }
 set apb_pin [[lindex [[$block findBTerm apb_psel] getBPins] 0] getBBox]
 set spine_west [centre {u_tile0 u_tile4}]
+
+# The stream units start 20 um inside their port pins, whose flops they hold,
+# and the SRAM logic at its SRAM pair.
+proc beside_pin {name inward} {
+  set box [[lindex [[[ord::get_db_block] findBTerm $name] getBPins] 0] getBBox]
+  return [list [expr {[$box xMin] + [ord::microns_to_dbu $inward]}] [$box yMin]]
+}
 set seeds [list \
-  {u_axis_in?* u_beam_select?* u_in_buffer?*} [centre $input_rams] \
-  {u_axis_out?* u_out_buffer?* u_collect?*} [centre $output_rams] \
+  {u_axis_in?*} [beside_pin s_axis_tvalid 20] \
+  {u_beam_select?* u_in_buffer?*} [centre $input_rams] \
+  {u_axis_out?*} [beside_pin m_axis_tvalid -20] \
+  {u_out_buffer?* u_collect?*} [centre $output_rams] \
   {u_apb?* u_core_regs?* u_apply_cdc?* u_access_cdc?* u_apb_reset?* u_core_reset?*} \
     [list [$apb_pin xMin] [expr {[$apb_pin yMin] - [ord::microns_to_dbu 40]}]] \
   {u_dispatch?*} $spine_west]
-foreach inst [$block getInsts] {
-  if {[$inst isFixed]} continue
-  foreach {patterns location} $seeds {
+set west_units {u_axis_in?* u_beam_select?* u_in_buffer?*}
+set east_units {u_axis_out?* u_out_buffer?* u_collect?*}
+proc seed {inst} {
+  foreach {patterns location} $::seeds {
     foreach pattern $patterns {
       if {[string match $pattern [$inst getName]]} {
         $inst setLocation {*}$location
         $inst setPlacementStatus PLACED
+        return
       }
     }
   }
 }
-
-# column regions
-# Seeds alone let the output side's placeholder and ring logic drift into the
-# spine, where a path from the reader to the SRAM enables zig-zagged across
-# the die and missed by 186 ps. The feeder and the output side are therefore
-# held in regions over their columns, from the die edge to the tile array.
-# The regions are inclusive: the bus stages, repeaters and buffers that
-# belong to no unit may still use the columns.
-set array_west [[$block findInst u_tile0] getBBox]
-set array_east [[$block findInst u_tile3] getBBox]
-set die [$block getDieArea]
-proc column_region {name x1 x2 patterns} {
-  set block [ord::get_db_block]
-  set die [$block getDieArea]
-  set region [odb::dbRegion_create $block $name]
-  $region setRegionType INCLUSIVE
-  odb::dbBox_create $region $x1 [$die yMin] $x2 [$die yMax]
-  set group [odb::dbGroup_create $region $name]
-  set count 0
-  foreach inst [$block getInsts] {
-    if {[$inst isFixed] || [[$inst getMaster] isBlock]} continue
-    foreach pattern $patterns {
-      if {[string match $pattern [$inst getName]]} {
-        $group addInst $inst
-        incr count
-        break
-      }
-    }
+foreach inst [$block getInsts] {
+  if {![$inst isFixed]} {
+    seed $inst
   }
-  puts "region $name: $count cells"
 }
-column_region west_column [$die xMin] [$array_west xMin] {u_axis_in?* u_beam_select?* u_in_buffer?*}
-column_region east_column [$array_east xMax] [$die xMax] {u_axis_out?* u_out_buffer?* u_collect?*}
 
 # global placement, first without the chains
 global_placement -density 0.6
+
+# columns
+# The first placement leaves parts of the output side (the collector's
+# discard queue, the reader's placeholder logic) in the west column, pulled
+# by the feeder at the other end of the discard link. A path from the reader
+# to the output SRAM enables then crossed the die three times and missed by
+# 186 ps. Every cell of a column's units that lies beyond the tile array is
+# put back at its seed, and the second placement starts from there. Regions
+# over the columns made the placer diverge.
+set array_west_x [[[$block findInst u_tile0] getBBox] xMin]
+set array_east_x [[[$block findInst u_tile3] getBBox] xMax]
+set returned 0
+foreach inst [$block getInsts] {
+  if {[$inst isFixed]} continue
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  foreach pattern $west_units {
+    if {[string match $pattern [$inst getName]] && $x > $array_west_x} {
+      seed $inst
+      incr returned
+    }
+  }
+  foreach pattern $east_units {
+    if {[string match $pattern [$inst getName]] && $x < $array_east_x} {
+      seed $inst
+      incr returned
+    }
+  }
+}
+puts "columns: $returned cells returned to their column"
 
 # scan chains
 # The top's own clk flops are shared out in equal numbers, west to east over
@@ -189,7 +203,7 @@ buffer_ports -inputs -outputs
 # global placement with the chains
 # The weights are raised above the defaults (1.9, 10%), because the port
 # logic of the whitening output ended up in the spine with them.
-global_placement -timing_driven -density 0.6 -timing_driven_net_weight_max 5 \
+global_placement -skip_initial_place -timing_driven -density 0.6 -timing_driven_net_weight_max 5 \
   -timing_driven_nets_percentage 20
 
 # repair

@@ -38,7 +38,7 @@ foreach row {{u_tile0 u_tile1 u_tile2 u_tile3} {u_tile4 u_tile5 u_tile6 u_tile7}
 # slack at the slow corner
 report_worst_slack -max -digits 1
 report_tns -digits 1
-report_checks -path_delay max -from [get_cells u_chest_a.*] -to [get_cells u_chest_b.*] \
+report_checks -path_delay max -from [get_cells u_chest_a?*] -to [get_cells u_chest_b?*] \
   -format full_clock_expanded -fields {fanout cap slew} -digits 1
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end
 report_checks -path_delay max -group_path_count 3 -fields {fanout cap slew} -digits 1

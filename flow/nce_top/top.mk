@@ -48,6 +48,8 @@ $(TOP_BUILD)/settings.txt: FORCE
 	  'TILE_VIEWS=$(TILE_VIEWS)' 'VERILOG_FILES=$(VERILOG_FILES)' > $@
 
 # synthesis, by ORFS with the tile and the SRAM as black boxes
+# OpenSTA's reader refuses "signed" on the ports of the kept modules, so it
+# is taken out of the declarations of the netlist that sign-off reads.
 ORFS_RESULTS := $(WORK_HOME)/results/asap7/nce_top/base
 # The SDC is left out: synthesis takes its period from ABC_CLOCK_PERIOD_IN_PS.
 SYNTH_INPUTS := $(VERILOG_FILES) $(DESIGN_CONFIG) $(TILE_LEF) $(TILE_LIB)
@@ -56,7 +58,7 @@ $(TOP_BUILD)/1_synth.odb: $(call stamp,$(SYNTH_INPUTS)) $(TOP_BUILD)/settings.tx
 	taskset -c $(TOP_CPUS) $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(DESIGN_CONFIG) \
 	  TILE_VIEWS=$(TILE_VIEWS) WORK_HOME=$(WORK_HOME) NUM_CORES=4 \
 	  DONT_USE_CELLS='$(TOP_DONT_USE)' clean_synth synth > $(LOGS)/1_synth.log 2>&1
-	cp $(ORFS_RESULTS)/1_2_yosys.v $(TOP_BUILD)/synth.v
+	sed -E "s/^( *(input|output|inout|wire|reg)) signed /\\1 /" $(ORFS_RESULTS)/1_2_yosys.v > $(TOP_BUILD)/synth.v
 	cp $(ORFS_RESULTS)/1_synth.odb $@
 
 # layout stages
