@@ -213,16 +213,13 @@ Clock tree
 ----------
 
 The clk pin is at the middle of the north edge, above the channel between
-tiles 1 and 2. ``cts.tcl`` builds the trunk itself: a BUFx24 root under the
-pin, a second BUFx24 half-way down the channel between tiles 5 and 6, and at
-the middle of the spine two BUFx24 branches, west and east, each driving every
-clock pin on its side of the trunk (tiles, registers and clock gates). The
-four trunk buffers are fixed. The tree builder then builds the leaf trees
-below the two branches, below pclk and below every clock gate, with BUFx12f
-and BUFx16f on M5 to M7, and balances the tiles' clock pins against their
-insertion delay from the tile's timing view. Stage A and stage B of the
-channel-estimate bus hang on the west and the east branch, which are the same
-depth from the root.
+tiles 1 and 2. ``cts.tcl`` lets the tree builder make the whole tree from the
+pin, with a BUFx24 root and BUFx12f and BUFx16f buffers on M5 to M7. It
+balances the tiles' clock pins against their insertion delay from the tile's
+timing view, so that a tile's pin is clocked about one tile insertion ahead
+of the top's registers. A trunk of our own (a root under the pin, a buffer
+down the channel, a west and an east branch in the spine) was tried first
+and left the gated branches up to 760 ps late (``runs/top_clock_tree.rst``).
 
 The SRAMs' clock pins are taken off before the tree is built, because the
 builder would put them on its macro tree, apart from the registers that read
