@@ -118,13 +118,40 @@ RBs), because the dispatcher picks the lowest idle tile. A wrong V[1][0] in
 tile 7 does show in those runs, because both fail on the records when the
 address compare of entry 28 is stuck at 1 instead.
 
+Coverage
+--------
+
+``signoff run --only coverage`` counts lines and branches over every run of a
+level's bench. At commit 947a08a the tile reaches 98.0% of its lines (1,172 of
+1,196) and 97.8% of its branches (577 of 590), and the top 98.6% (1,660 of
+1,684) and 98.2% (771 of 785), against the sign-off bar of 90%. No exclusion
+is used. What is not reached is listed in the run's
+``coverage/uncovered.txt``; most of it is the CORDIC's negative clamp and the
+inverse root's leading-one cases that the mutant table above explains.
+
+Scan shift
+----------
+
+``tests/scan/scan_shift.py`` simulates a netlist of either level in shift mode
+with Verilator and cell models built from the kit's Liberty, shifts a distinct
+pattern through every chain, and checks scan_out and the state of every listed
+flop. On the placed tile of an earlier run it passed all four chains (1,912 or
+1,913 flops each). On the placed top it failed 16 of 17 chains: scan_out[0]
+to [15] were undriven, because the splice of the tile chains found no net on
+the tiles' last chain outputs. The splice now makes that net. It was seen to
+fail on a chain list with one entry moved, on a netlist with two chain flops
+swapped and on one with two SI nets exchanged. ``make scan-tile`` and ``make
+scan-top`` run it on the final netlists, which is part of ``make signoff``; it
+has not been run on them yet.
+
 Not run yet
 -----------
 
-Coverage, gate-level simulation of the synthesized and final netlists, the
-scan shift simulation through every chain, and a bench at B = 5 or 6 in CI
-(both were run once in scratch copies: B = 5 passes, B = 6 misses the latency
-limit, as :doc:`specification` predicts).
+Gate-level simulation of the synthesized and final netlists (part of a whole
+``signoff run``), and a bench at B = 5 or 6 in CI (both were run once in
+scratch copies: B = 5 passes, B = 6 misses the latency limit, as
+:doc:`specification` predicts). The scan shift simulation has no delays, so
+it does not check hold on the shift paths.
 
 The bench does not see CORE_IN_RESET fall inside the APB domain, so the
 reset_width run is not shown to place an access in the first pclk cycle after
