@@ -126,8 +126,10 @@ level's bench. At commit 947a08a the tile reaches 98.0% of its lines (1,172 of
 1,196) and 97.8% of its branches (577 of 590), and the top 98.6% (1,660 of
 1,684) and 98.2% (771 of 785), against the sign-off bar of 90%. No exclusion
 is used. What is not reached is listed in the run's
-``coverage/uncovered.txt``; most of it is the CORDIC's negative clamp and the
-inverse root's leading-one cases that the mutant table above explains.
+``coverage/uncovered.txt``. Most of it is saturation that no case reaches
+(the lane's clamps at 16 and 20 bits, the shrinkage and whitening clamps,
+threshold values above 1.0 after scaling) and the default arms of two state
+machines.
 
 Scan shift
 ----------

@@ -6,8 +6,9 @@ tile_read_corners
 tile_read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 
-# The thread count is pinned, since the router repeats exactly only at a
-# fixed count.
+# The router runs on eight threads, pinned, since it repeats exactly only
+# at a fixed count.
+set_thread_count 8
 set reports $build/reports
 set_routing_layers -signal M2-M6 -clock M5-M6
 detailed_route \
