@@ -17,42 +17,47 @@ SRAMs in the east column.
 
 ## Targets and results
 
-The design is not signed off. No whole `signoff run` has been made yet; the
-flow stops at placement at both levels. Figures name the run or bench run that
-made them (`runs/runs.rst`).
+The design is not signed off. The tile runs through detailed routing, fill,
+extraction and GDS; the top runs through placement with the tile's views, and
+its clock tree and routing stages were tried on interim tile views only.
+Figures name the run or bench run that made them (`runs/runs.rst`); tile run
+0f2e8094 and top run b261965 are the current ones.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| core clock, setup at SS | 904 ps, met | tile WNS -41.2 ps, top WNS +11.4 ps, at placement with ideal clocks | runs cmul-after, top-seeded |
-| hold at SS, TT, FF | met | not run | |
-| rate | one RB per 1,000 cycles | one RB per 768 cycles (set by the input stream) | top bench, run `test=workload`, `make ci` at commit 1fdbb4c |
-| latency, last beat to last word | at most 4,800 cycles | 2,980 cycles (cap 5, threshold 0) | top bench, run `test=workload`, `make ci` at commit 1fdbb4c |
-| cycles per rotation R | at most about 140 at B = 4 | 82 (three rotators) | top bench, run `test=workload`, `make ci` at commit 1fdbb4c |
+| core clock, setup at SS | 904 ps, met | tile WNS -9.9 ps (TNS -30 ps) at global route with the tree; top WNS +12.4 ps at placement, ideal clocks | tile 0f2e8094, top b261965 |
+| hold at SS, TT, FF | met | tile +9.5 ps at global route (SS and FF together, 15 ps repair margin); top not run | tile 0f2e8094 |
+| rate | one RB per 1,000 cycles | one RB per 768 cycles (set by the input stream) | top bench, run `test=workload` |
+| latency, last beat to last word | at most 4,800 cycles | 2,986 cycles (cap 5, threshold 0) | top bench, run `test=workload` |
+| cycles per rotation R | at most about 140 at B = 4 | 82 (three rotators) | top bench, run `test=workload` |
 | B | 4 to 6, nearest 28,000 cells a tile | 4 | doc/specification.rst, "Choice of B" |
-| tile cells | 28,000 estimate | 55,571 at B = 4 with three rotators (ORFS synthesis) | run lane3 |
-| top's own cells | 11,000 estimate | 12,157 after synthesis, 17,533 after placement with about 3,500 bus repeaters | run top-seeded |
-| SLVT share | at most 35% | tile 14.3% | run fe073728 |
-| tile utilization, aspect | 58% after routing, 1:2 | 51.2% at placement, 88.992 x 178.200 um | run fe073728 |
-| top outline, channels | about 2:1, at most 10 um | 819.2 x 409.6 um (2.00:1), 8.98 to 9.02 um | run top-seeded |
-| routing layers | tile M1 to M6, top M7, M8/M9 power | set in the flow; routing not run | |
+| tile cells | 28,000 estimate, 56,000 in the limits | 56,003 after synthesis, 59,008 after placement | tile 0f2e8094 |
+| top's own cells | 11,000 estimate, 22,000 in the limits | 12,270 after synthesis, 18,556 after placement | top b261965 |
+| SLVT share | at most 35% | tile 14.8% of 62,781 cells at global route, top 9.4% of 18,573 at placement | tile 0f2e8094, top b261965 (`flow/scripts/vt_share.py`) |
+| tile utilization, aspect | 58% after routing, 1:2 | 58% after the tree, core 83.808 x 167.400 um | tile 0f2e8094 |
+| top outline, channels | about 2:1, at most 10 um | 776.0 x 388.0 um (2.00:1), 8.98 to 9.02 um | top b261965 |
+| routing layers | tile M1 to M6, top M7, M8/M9 power | tile routed on M2 to M6 with the tree on M5 and M6 | tile 0f2e8094 |
 | static IR drop | tile 0.5%, top 2.5% | not run | |
-| sign-off | SIGNOFF PASS at both levels | not run whole; lock, design, bench and mutants pass at both levels, and `--early` passes on the placed tile and the top's netlist | `make ci` |
+| coverage | 90% of lines and branches | tile 98.0% and 97.8%, top 98.6% and 98.2% | `signoff run --only coverage` |
+| sign-off | SIGNOFF PASS at both levels | not run whole; lock, design, bench, mutants and coverage pass at both levels, and `--early` passes on the placed tile and the top's netlist | `make ci` |
 
+The whitening matrix is scaled to the sample covariance (the accumulated
+matrix divided by the 24 REs), and every discarded RB leaves a placeholder
+record in its place; both are in doc/interface.rst and doc/arithmetic.rst.
 
 ## Status
 
 The RTL of both levels is complete at B = 4 and matches the reference model
-bit for bit on every case of both benches. Both levels are placed at full
-size. Open, in `signoff/pending` and `runs/`:
+bit for bit on every case of both benches. The RTL is not frozen. Open, in
+`signoff/pending`, `runs/` and the flow pages:
 
-* the tile is about twice the 28,000-cell estimate, so the die is 819 x 410 um
+* the tile is about twice the 28,000-cell estimate, so the die is 776 x 388 um
   against the planned 570 x 285 um;
-* the tile has not been placed again with the three-rotator lane, and the
-  top was placed with the abstract of a tile with the one-rotator lane;
-* clock trees, routing, GDS, hold, IR drop, DRC, LVS and a whole sign-off run
-  are not done yet, and coverage is not measured.
-
-The RTL is not frozen.
+* the top's clock tree, routing and GDS have been run only on interim tile
+  views, and its own trunk gave the gated branches 760 ps of skew
+  (`runs/top_clock_tree.rst`), so the tree builder makes the whole tree;
+* IR drop, DRC, LVS, gate-level simulation, flat timing and a whole sign-off
+  run at either level are not done yet.
 
 ## Tools
 
@@ -62,9 +67,11 @@ The project needs these installed tools, and uses each where it lies:
 |---|---|
 | `signoff` | the project's sign-off: every check it makes is the project's verdict |
 | OpenROAD-flow-scripts (`$FLOW_HOME`) with its ASAP7 platform | synthesis (Yosys) of both levels |
-| OpenROAD | floorplan, power grid, scan, placement |
-| Verilator 5 | testbenches, through `signoff` |
+| OpenROAD | floorplan, power grid, scan, placement, clock tree, routing, extraction |
+| KLayout | GDS streaming |
+| Verilator 5 | testbenches, through `signoff`, and the scan shift simulation |
 | Icarus Verilog | four-state check after reset |
+| OpenSTA (`sta`) | flat timing across the levels |
 | Python 3 (standard library) | reference model and vector generators |
 
 ## Use
@@ -83,6 +90,9 @@ top's synthesis with `signoff run --early` on its netlist. It ends with a line
 | `make tile-place` | tile flow through placement under `build/nce_tile/` |
 | `make top-place` | top flow through placement under `build/nce_top/` |
 | `make early` | sign-off constraint checks on the placed tile and the top's netlist |
+| `make tile-gds` | tile flow through routing, extraction and GDS |
+| `make top-gds` | top flow through routing, extraction and GDS |
+| `make signoff` | both levels from committed files to GDS, `signoff run` at both and the project's own checks (hours; outside CI) |
 
 `build/` is made from committed files only. Each flow stage reruns when the
 content of its inputs changed.
