@@ -4,8 +4,10 @@ Runs
 One row per run that reached a stage of the flow. A run is named by the first
 eight hex digits of its synthesis stamp (``build/<level>/stamps/synth.stamp``,
 a digest of the RTL and the synthesis settings) where it has one. Slack is at
-SS in mode func with ideal clocks, 27 ps of uncertainty and 5% derates. Hold,
-detailed routing and DRC have not been run yet.
+SS with ideal clocks before the clock tree and propagated after it, with 27 ps
+of uncertainty and 5% derates, as the flow reports it (mode func before the
+clock tree, the flow's own SDC after it). Hold is read at SS and FF together
+from the clock tree on. No run has been judged by a whole ``signoff run`` yet.
 
 .. list-table::
    :header-rows: 1
@@ -87,3 +89,91 @@ detailed routing and DRC have not been run yet.
      - not run
      - die 819.2 x 409.6 um, 17,533 own cells
      - :doc:`top_place_seeded`
+   * - 0f2e8094
+     - nce_tile
+     - 4, three rotators, W scaled
+     - placement
+     - 0.0
+     - 0
+     - not run
+     - not read
+     - not run
+     - 59,008 cells, core 83.808 x 167.400 um, 54%
+     - :doc:`tile_route`
+   * - 0f2e8094
+     - nce_tile
+     - 4, three rotators, W scaled
+     - clock tree and repair
+     - -14.9
+     - -15
+     - +14.7 (SS and FF)
+     - not read
+     - not run
+     - 8,076 um2, 58%
+     - :doc:`tile_route`
+   * - 0f2e8094
+     - nce_tile
+     - 4, three rotators, W scaled
+     - global route and repair
+     - -9.9
+     - -30
+     - +9.5 (SS and FF)
+     - 0 (M3 56%, M2 37%)
+     - not run
+     - 62,781 cells
+     - :doc:`tile_route`
+   * - top-flat
+     - nce_top
+     - 4, discarded records
+     - placement (flat synthesis)
+     - -185.7
+     - -3,508
+     - not run
+     - not read
+     - not run
+     - die 776.0 x 388.0 um
+     - :doc:`top_place_units`
+   * - top-returned
+     - nce_top
+     - 4, discarded records
+     - placement (flat, cells returned)
+     - -81.4
+     - -4,243
+     - not run
+     - not read
+     - not run
+     - die 776.0 x 388.0 um
+     - :doc:`top_place_units`
+   * - top-hier
+     - nce_top
+     - 4, discarded records
+     - placement (hierarchical)
+     - +12.4
+     - 0
+     - not run
+     - not read
+     - not run
+     - die 776.0 x 388.0 um, 18,556 own cells
+     - :doc:`top_place_units`
+   * - top-trunk
+     - nce_top
+     - 4, interim tile views
+     - clock tree (own trunk)
+     - -200.9 before repair
+     - not read
+     - hold repair stopped (RSZ-0060)
+     - not run
+     - not run
+     - clock arrival 419 to 1,320 ps
+     - :doc:`top_clock_tree`
+   * - top-builder
+     - nce_top
+     - 4, interim tile views
+     - clock tree and setup repair
+     - -23.0 (scan enable paths of the flow SDC)
+     - -33
+     - not read
+     - not run
+     - not run
+     - clock arrival 505 to 1,066 ps
+     - :doc:`top_clock_tree`

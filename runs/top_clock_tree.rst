@@ -1,7 +1,7 @@
 Top clock tree: own trunk against the tree builder
 ==================================================
 
-Both trees were built on the placed top of run b261965 (hierarchical
+Both trees were built on the placed top of run top-hier (hierarchical
 synthesis, 776 x 388 um) with interim tile views written from the tile's
 globally routed database (insertion 285 to 312 ps at SS). Figures are at SS
 with placement parasitics (clock wires on M5); the arrival is the mean of

@@ -21,21 +21,21 @@ The design is not signed off. The tile runs through detailed routing, fill,
 extraction and GDS; the top runs through placement with the tile's views, and
 its clock tree and routing stages were tried on interim tile views only.
 Figures name the run or bench run that made them (`runs/runs.rst`); tile run
-0f2e8094 and top run b261965 are the current ones.
+0f2e8094 and top run top-hier are the current ones.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| core clock, setup at SS | 904 ps, met | tile WNS -9.9 ps (TNS -30 ps) at global route with the tree; top WNS +12.4 ps at placement, ideal clocks | tile 0f2e8094, top b261965 |
+| core clock, setup at SS | 904 ps, met | tile WNS -9.9 ps (TNS -30 ps) at global route with the tree; top WNS +12.4 ps at placement, ideal clocks | tile 0f2e8094, top top-hier |
 | hold at SS, TT, FF | met | tile +9.5 ps at global route (SS and FF together, 15 ps repair margin); top not run | tile 0f2e8094 |
 | rate | one RB per 1,000 cycles | one RB per 768 cycles (set by the input stream) | top bench, run `test=workload` |
 | latency, last beat to last word | at most 4,800 cycles | 2,986 cycles (cap 5, threshold 0) | top bench, run `test=workload` |
 | cycles per rotation R | at most about 140 at B = 4 | 82 (three rotators) | top bench, run `test=workload` |
 | B | 4 to 6, nearest 28,000 cells a tile | 4 | doc/specification.rst, "Choice of B" |
 | tile cells | 28,000 estimate, 56,000 in the limits | 56,003 after synthesis, 59,008 after placement | tile 0f2e8094 |
-| top's own cells | 11,000 estimate, 22,000 in the limits | 12,270 after synthesis, 18,556 after placement | top b261965 |
-| SLVT share | at most 35% | tile 14.8% of 62,781 cells at global route, top 9.4% of 18,573 at placement | tile 0f2e8094, top b261965 (`flow/scripts/vt_share.py`) |
+| top's own cells | 11,000 estimate, 22,000 in the limits | 12,270 after synthesis, 18,556 after placement | top top-hier |
+| SLVT share | at most 35% | tile 14.8% of 62,781 cells at global route, top 9.4% of 18,573 at placement | tile 0f2e8094, top top-hier (`flow/scripts/vt_share.py`) |
 | tile utilization, aspect | 58% after routing, 1:2 | 58% after the tree, core 83.808 x 167.400 um | tile 0f2e8094 |
-| top outline, channels | about 2:1, at most 10 um | 776.0 x 388.0 um (2.00:1), 8.98 to 9.02 um | top b261965 |
+| top outline, channels | about 2:1, at most 10 um | 776.0 x 388.0 um (2.00:1), 8.98 to 9.02 um | top top-hier |
 | routing layers | tile M1 to M6, top M7, M8/M9 power | tile routed on M2 to M6 with the tree on M5 and M6 | tile 0f2e8094 |
 | static IR drop | tile 0.5%, top 2.5% | not run | |
 | coverage | 90% of lines and branches | tile 98.0% and 97.8%, top 98.6% and 98.2% | `signoff run --only coverage` |
