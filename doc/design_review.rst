@@ -5,11 +5,15 @@ The plan was reviewed before design work by reviewers who had no part in it
 and got only the requirements and the plan. Each finding below is a failing
 case they worked through, with the fix now in the specification and the test
 or run that covers it. R18 to R21 come from a second reading of the plan,
-made after the first RTL was written. The benches and the model checks named here pass in
-``make ci``. The runs named for R7, R13, R14, R16 and R17 are not all done:
-R7 and R16 have a placement run each (``runs/``), R13 has ``signoff run
---early`` on the placed tile in both modes, and the scan shift simulation
-(R14) and the IR-drop runs (R17) have not been made.
+made after the first RTL was written.
+
+The benches and the model checks named here pass in ``make ci``. Of the runs
+named for R7, R13, R14, R16 and R17: tile run 0f2e8094 reaches 58%
+utilization after its clock tree (R7), ``signoff run --early`` passes on the
+placed tile in both modes in every ``make ci`` (R13), the placed top of run
+top-hier has +99.1 ps on the bus from stage A to stage B at SS with ideal
+clocks (R16), the scan shift simulation has run on placed netlists only
+(R14), and no IR-drop run has been made (R17).
 
 .. list-table::
    :header-rows: 1
