@@ -40,3 +40,8 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in and stitched by location after placement"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the tile has no logic that test mode changes: its clock gates open on scan_en and its resets are synchronous, and the port stays for the tile interface of the plan"

@@ -12,6 +12,20 @@ global_connect
 check_placement -verbose
 tile_check_supplies
 
+# Port names
+# A net that bears a port's name without reaching that port is renamed. The
+# netlist writer escapes it, and a reader then takes it for the port's bit:
+# after buffer_ports the last flop of a chain drove a net named scan_out[0],
+# which sign-off read as a second driver of the port and a loop through the
+# port's buffer.
+set block [ord::get_db_block]
+foreach bterm [$block getBTerms] {
+  set net [$block findNet [$bterm getName]]
+  if {$net ne "NULL" && [$net getName] ne [[$bterm getNet] getName]} {
+    $net rename [string map {[ _ ] {}} [$bterm getName]]_driver
+  }
+}
+
 # Outputs
 write_db $build/final.odb
 write_def $build/final.def

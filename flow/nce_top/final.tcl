@@ -10,6 +10,20 @@ filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L D
 global_connect
 check_placement -verbose
 
+# Port names
+# A net that bears a port's name without reaching that port is renamed. The
+# netlist writer escapes it, and a reader then takes it for the port's bit:
+# after buffer_ports the last flop of a chain drove a net named scan_out[0],
+# which sign-off read as a second driver of the port and a loop through the
+# port's buffer.
+set block [ord::get_db_block]
+foreach bterm [$block getBTerms] {
+  set net [$block findNet [$bterm getName]]
+  if {$net ne "NULL" && [$net getName] ne [[$bterm getNet] getName]} {
+    $net rename [string map {[ _ ] {}} [$bterm getName]]_driver
+  }
+}
+
 # Outputs
 # The database and DEF are written ahead of extraction, which drops the
 # router's patches.
