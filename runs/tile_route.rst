@@ -1,0 +1,64 @@
+Tile through clock tree and routing
+===================================
+
+Run 0f2e8094 is the B = 4 tile with the three-rotator lane and the whitening
+scale of the sample covariance: 56,003 cells after synthesis and 5,769 flops.
+An earlier run of the same lane without the scale (in a scratch folder, core
+85.536 x 171.180 um from 16% of growth) showed two things before this one
+started.
+
+First, the core was too large for the specification's 58%: the cells grew 9%
+from the scan netlist to the tree, and utilization after the tree was 54%.
+Global routing had M2 at 44% and M3 at 41%, with no overflow. The growth
+allowance is now 11%, which gave a core of 83.808 x 167.400 um and 58% after
+the tree.
+
+Second, repair after global routing spent itself on ``scan_en``: with the
+flow SDC leaving the scan controls free, the worst of 797 failing endpoints
+was an SE pin at -48 ps::
+
+    0* | ... | -48.046 | -2912.4 | -8350.3 | 797 | u_invroot/ring\[138\]$_DFF_P_/SE
+
+In func the controls are held at 0 and in shift the clock is 10 ns, so the
+flow SDC now gives paths from the scan controls and chain ports ten cycles,
+as the top's already did. Their hold checks stay.
+
+====================================  ================  ===========  ===========
+stage (flow SDC, SS, FF for hold)     WNS               TNS          hold
+====================================  ================  ===========  ===========
+placement, ideal clocks               0.0 ps            0            not run
+clock tree and repair                 -14.9 ps          -15 ps       +14.7 ps
+global route and repair               -9.9 ps           -30 ps       +9.5 ps
+====================================  ================  ===========  ===========
+
+The tree has about 280 ps of insertion at SS. Global routing after repair:
+
+::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2              361551        133739           36.99%             0 /  0 /  0
+    M3              503027        280617           55.79%             0 /  0 /  0
+    M4              383008         38237            9.98%             0 /  0 /  0
+    M5              371306         88320           23.79%             0 /  0 /  0
+    M6              235389          6365            2.70%             0 /  0 /  0
+
+The worst path after global routing runs inside the complex multiplier
+(``u_cmul/ai[3]`` to ``u_cmul/k3_high[28]``, -9.9 ps); seven endpoints fail.
+
+Detailed routing is slow to converge. On eight threads the first pass took
+24 minutes and left 17,892 violations, most of them end-of-line keep-out and
+spacing on M2 and M3; the next passes took about 36, 31 and 18 minutes and
+left 2,853, 2,229 and (half-way through the fourth) 1,637::
+
+    Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6
+    EOL                  0      0    905      0    265      0     64      0      3      0      0
+    Metal Spacing      110      0    453      0   1256      0     70      0    117      0     11
+    Short                0      1   1335     59    497     11     48     18     88      0      8
+    eolKeepOut           0      0   6033      0    852      0    315      0     24      0      0
+
+A partial sign-off run on the globally routed database (``--only
+size,structure,crossings``) passed size and crossings. Structure found two
+drivers and a loop on scan_out[0], [1] and [3]: after ``buffer_ports`` the
+last flop of each chain drove an internal net still named ``scan_out[N]``,
+which the netlist reader took for the port's bit. ``final.tcl`` now renames
+such nets, and the tile's unread test_mode is listed with its reason.
