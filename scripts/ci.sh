@@ -65,8 +65,8 @@ tile_and_top_flow() {
 
 start model make model
 start xprop make xprop
-start function_tile signoff_job "$logs/function_tile.out" signoff/nce_tile.toml --only lock,design,bench,mutants -j 3 --out build/ci/so_function_tile
-start function_top signoff_job "$logs/function_top.out" signoff/nce_top.toml --only lock,design,bench,mutants -j 3 --out build/ci/so_function_top
+start function_tile signoff_job "$logs/function_tile.out" signoff/nce_tile.toml --only lock,design,bench,mutants,coverage -j 3 --out build/ci/so_function_tile
+start function_top signoff_job "$logs/function_top.out" signoff/nce_top.toml --only lock,design,bench,mutants,coverage -j 3 --out build/ci/so_function_top
 start flow tile_and_top_flow
 
 passed=0

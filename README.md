@@ -78,7 +78,7 @@ The project needs these installed tools, and uses each where it lies:
 
 The test command is `make ci` (`.ci/run` calls it). It runs, side by side,
 the model's self-checks, the four-state check, `signoff run --only
-lock,design,bench,mutants` at both levels, the tile's flow through global
+lock,design,bench,mutants,coverage` at both levels, the tile's flow through global
 placement with `signoff run --early` and the floorplan checks on it, and the
 top's synthesis with `signoff run --early` on its netlist. It ends with a line
 `N passed, M failed`.
