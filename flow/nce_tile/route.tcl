@@ -11,9 +11,14 @@ set_propagated_clock [all_clocks]
 set_thread_count 8
 set reports $build/reports
 set_routing_layers -signal M2-M6 -clock M5-M6
+
+# Passes are capped at 12. On the tile the router was down to 9 violations
+# after two hours on eight threads, and its first stubborn-tile pass then ran
+# for more than 13 minutes without removing one, so what remains after the
+# cap is left to a repair stage on the routed database.
 detailed_route \
   -output_drc $reports/5_route_drc.rpt \
-  -droute_end_iter 64 \
+  -droute_end_iter 12 \
   -drc_report_iter_step 5 \
   -save_guide_updates \
   -verbose 1

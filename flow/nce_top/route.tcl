@@ -7,9 +7,12 @@ set reports $build/reports
 # The thread count is pinned by the caller, since the router repeats exactly
 # only at a fixed count.
 set_routing_layers -signal M2-M7 -clock M5-M7
+
+# Passes are capped at 12, as in the tile, and what remains is left to a
+# repair stage on the routed database.
 detailed_route \
   -output_drc $reports/5_route_drc.rpt \
-  -droute_end_iter 64 \
+  -droute_end_iter 12 \
   -drc_report_iter_step 5 \
   -save_guide_updates \
   -verbose 1
