@@ -287,34 +287,22 @@ edge, it reports exactly those four misses and exits with 1.
 Placed results
 --------------
 
-These figures are for ``build/nce_top/4_place.odb``, placed from the RTL with
-B = 4 and the tile's abstract of 91.152 x 180.36 um, timed in function at SS
-with the platform's wire estimate and ideal clocks
-(``flow/nce_top/report_place.tcl``, output in
-``build/nce_top/reports/place.rpt``).
+These figures are for run top-hier (``build/nce_top/4_place.odb``), placed
+from the RTL with B = 4 and the abstract of the placed tile 0f2e8094
+(85.968 x 169.560 um), timed in function at SS with the platform's wire
+estimate and ideal clocks (``flow/nce_top/report_place.tcl``).
 
 ===========================================  ==============================
 figure                                       value
 ===========================================  ==============================
-die                                          819.2 x 409.6 um, aspect 2.00
+die                                          776.0 x 388.0 um, aspect 2.00
 channels between tiles                       8.98 to 9.02 um
 spine                                        40.0 um
-own cells after synthesis                    12,157 (3,379 flops, 41 clock gates)
-own cells after placement (taps left out)    17,533, 2,539 um2
-setup WNS, TNS                               +11.4 ps, 0 ps
-stage A to stage B (``chest_*[269]``)        +89.7 ps
-global route                                 no overflow, 3.8% of all tracks
+own cells after synthesis                    12,270
+own cells after placement (taps left out)    18,556, 2,617 um2
+setup WNS, TNS                               +12.4 ps, 0 ps
+stage A to stage B of the bus                +99.1 ps
 ===========================================  ==============================
-
-The worst path runs from ``u_out_buffer.read_odd``, which selects the SRAM
-that a ring read came from, over a long wire and a 64-way fan-out to the
-FIFO entries of the output stream (+11.4 ps). The stream's port register
-``out_data`` follows at +12.2 ps. The worst crossing is the core register
-read from pclk at +192.5 ps against its 904 ps bound. Of the 5,400 cells
-that placement adds, about 3,500 repeat the channel-estimate bus (seven a
-bit) and 1,253 buffer the ports. ``build/nce_top/4_place.png`` shows the
-placement (tiles and SRAMs blue, flops red, buffers orange, other logic
-green).
 
 Placement runs
 --------------
@@ -357,20 +345,20 @@ of the floorplan, which keeps the output side together by the SRAMs.
 Open items
 ----------
 
-* The tile's abstract comes from its placement, before its clock tree: its
-  clk pin shows 1,993 fF and 1,349 ps of insertion, and its port timing will
-  move with the tree. Only the slow view exists yet, so the fast corner, hold
-  and the derate check on the tile's views have not been run at the top.
-* Clock tree, routing and hold repair are not done. The SRAMs' clock pins
-  should hang on the register tree, and the tree must balance against the
-  tiles' insertion delay.
-* The static IR drop has not been computed. It needs the tiles' and the
-  top's power from the workload, the SRAMs at 5 mW each, and the feed points
-  in ``power_sources.toml``. ``check_grid.tcl`` only proves connectivity.
+* The clock tree must be balanced much more tightly. With interim tile views
+  (from the tile's globally routed database) the tree builder's tree put the
+  top's registers between about 640 and 1,070 ps, the port registers 700 to
+  770 ps, and the tiles' pins at 400 to 434 ps. Sign-off wants the registers
+  on port paths within 30 ps of the mean arrival or 5% of the period. Hold
+  repair after that tree stopped at its buffer limit with -68 ps left on the
+  bus's stage A, whose input has no minimum delay.
+* Routing, GDS and the final views have not been run on the final tile views;
+  the tile's own routing is in progress.
+* The static IR drop has not been computed. The feed points are committed in
+  ``signoff/nce_top.power.toml`` (``make top-power-sources`` writes them and
+  ``make top-power-check`` compares them with the build).
 * The status and event signals of the output side reach the core registers
-  in the west column in one cycle across 700 um. A register near the core
-  registers on each of them would take the pressure off the placement.
+  in the west column in one cycle across about 650 um.
 * ``scan_stitch`` takes one segment for each instance and shares free flops
   only among chains that hold nothing else, hence the splicing in
-  ``place.tcl``. The chains have not been flushed in simulation.
-
+  ``place.tcl``. The scan shift check has run on an earlier placed top only.
