@@ -122,6 +122,17 @@ from the clock tree on. No run has been judged by a whole ``signoff run`` yet.
      - not run
      - 62,781 cells
      - :doc:`tile_route`
+   * - 0f2e8094
+     - nce_tile
+     - 4, three rotators, W scaled
+     - detailed route, fill, extraction, GDS
+     - -9.0 (extracted)
+     - -12
+     - +9.2 (SS and FF)
+     - 0, router 0 violations after 7 passes
+     - 0 (router); sign-off's deck below
+     - 8,136 um2, 58%
+     - :doc:`tile_route`
    * - top-flat
      - nce_top
      - 4, discarded records

@@ -45,16 +45,31 @@ The tree has about 280 ps of insertion at SS. Global routing after repair:
 The worst path after global routing runs inside the complex multiplier
 (``u_cmul/ai[3]`` to ``u_cmul/k3_high[28]``, -9.9 ps); seven endpoints fail.
 
-Detailed routing is slow to converge. On eight threads the first pass took
+Detailed routing converged, slowly. On eight threads the first pass took
 24 minutes and left 17,892 violations, most of them end-of-line keep-out and
-spacing on M2 and M3; the next passes took about 36, 31 and 18 minutes and
-left 2,853, 2,229 and (half-way through the fourth) 1,637::
+spacing on M2 and M3. The passes after it left 2,853, 2,229, 72, 9 and 9, and
+the first stubborn-tile pass (15 minutes) removed the last nine. The whole
+router took 2 h 23 min (16 h 26 min of CPU, 20 GB at its peak)::
 
     Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6
     EOL                  0      0    905      0    265      0     64      0      3      0      0
     Metal Spacing      110      0    453      0   1256      0     70      0    117      0     11
     Short                0      1   1335     59    497     11     48     18     88      0      8
     eolKeepOut           0      0   6033      0    852      0    315      0     24      0      0
+
+    Total wire length = 318463 um.   M2 62864, M3 163406, M4 38172, M5 50908, M6 3110
+
+The passes are now capped at 12, and what remains after them is to go to a
+repair stage on the routed database. The fill stage first stopped with
+DPL-0050 (no filler for the SLVT implant) and now fills each flavour with its
+own cells. After fill and extraction, with the flow's SDC at SS and FF: WNS
+-9.0 ps, TNS -12.3 ps, hold +9.2 ps, 58% utilization (8,136 um2 of cells in
+the core). ``runs/tile_route.png`` shows the metal layers of the final GDS
+(``flow/scripts/layout_png.py``): the M6 straps across, and the tree's M5 wires
+in the middle of the upper half, under the clk pin.
+
+.. image:: tile_route.png
+   :width: 200
 
 A partial sign-off run on the globally routed database (``--only
 size,structure,crossings``) passed size and crossings. Structure found two
