@@ -349,11 +349,14 @@ Open items
   (from the tile's globally routed database) the tree builder's tree put the
   top's registers between about 640 and 1,070 ps, the port registers 700 to
   770 ps, and the tiles' pins at 400 to 434 ps. Sign-off wants the registers
-  on port paths within 30 ps of the mean arrival or 5% of the period. Hold
-  repair after that tree stopped at its buffer limit with -68 ps left on the
-  bus's stage A, whose input has no minimum delay.
-* Routing, GDS and the final views have not been run on the final tile views;
-  the tile's own routing is in progress.
+  on port paths within 30 ps of the mean arrival or 5% of the period. With
+  the routed tile's views (before its ECO) the repair after the tree found
+  -112.7 ps of setup on scan_en to the SE pins of the pclk flops, which only
+  the flow's SDC times (its clk-to-pclk bound of 904 ps takes the scan enable
+  as clk data), and -137.6 ps of hold on a scan path
+  (``u_dispatch/g_tile[3].seq[9]`` SI). Hold repair stopped at its buffer
+  limit after 9,005 buffers with -34 ps left.
+* Routing, GDS and the final views of the top have not been run.
 * The static IR drop has not been computed. The feed points are committed in
   ``signoff/nce_top.power.toml`` (``make top-power-sources`` writes them and
   ``make top-power-check`` compares them with the build).

@@ -188,3 +188,14 @@ from the clock tree on. No run has been judged by a whole ``signoff run`` yet.
      - not run
      - clock arrival 505 to 1,066 ps
      - :doc:`top_clock_tree`
+   * - top-routed-views
+     - nce_top
+     - 4, views of the routed tile
+     - placement, clock tree, repair
+     - +9.9 at placement; -112.7 after the tree (scan enable to pclk SE, flow SDC only)
+     - -240
+     - -137.6 before repair, -34.0 after 9,005 buffers (RSZ-0060)
+     - not run
+     - not run
+     - die 776.0 x 388.0 um
+     - :doc:`top_clock_tree`
