@@ -21,15 +21,32 @@ report_wns
 report_tns
 
 # Flavour swaps only
-# A swap between LVT and SLVT keeps the cell's footprint and pins, so the
-# routing stays as it is. Buffering, cloning, pin swaps and other sizes
-# would need the router again.
+# A swap between LVT and SLVT keeps the cell's size and pins, so the routing
+# stays as it is. Every other move would need the router again, and
+# -match_cell_footprint alone still let repair change drive strengths, which
+# left overlaps for the fill stage. The widths are compared afterwards.
+set widths {}
+foreach inst [[ord::get_db_block] getInsts] {
+  dict set widths [$inst getName] [[$inst getMaster] getWidth]
+}
+
 # The global router must be open for changes, or the swap crashes in its
 # callback (addDirtyNet).
 global_route -start_incremental
-repair_timing -setup -setup_margin 3 -match_cell_footprint -skip_buffering -skip_gate_cloning \
-  -skip_pin_swap -skip_buffer_removal -skip_last_gasp -verbose
+repair_timing -setup -setup_margin 3 -sequence vt_swap -skip_pin_swap -skip_gate_cloning \
+  -skip_buffering -skip_buffer_removal -skip_size_down -skip_last_gasp -verbose
 global_route -end_incremental
+
+set resized {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![dict exists $widths [$inst getName]]
+      || [dict get $widths [$inst getName]] != [[$inst getMaster] getWidth]} {
+    lappend resized [$inst getName]
+  }
+}
+if {[llength $resized]} {
+  error "ECO changed the size of [llength $resized] cells: [lrange $resized 0 9]"
+}
 report_wns
 report_tns
 report_worst_slack -min
