@@ -77,3 +77,43 @@ drivers and a loop on scan_out[0], [1] and [3]: after ``buffer_ports`` the
 last flop of each chain drove an internal net still named ``scan_out[N]``,
 which the netlist reader took for the port's bit. ``final.tcl`` now renames
 such nets, and the tile's unread test_mode is listed with its reason.
+
+Sign-off
+--------
+
+The first whole ``signoff run signoff/nce_tile.toml`` on this database passed
+25 checks and failed two (SIGNOFF FAIL): slack and record.
+
+::
+
+    FAIL  slack        29 of 30 items passed, 269 s
+          fail setup/func/SS: -0.008966 ns (at least 0), u_regfile/rd_addr0_q[0]$_DFF_P_/QN to
+          u_sweep/u_lane/c1_feed_x[19]$_DFF_P_/D; 3 of 11574 endpoints miss, by 0.01225 ns in all
+    PASS  drc          3 of 3 items passed    (12925 markers in 15 rules that stock blocks break too)
+    PASS  lvs, routing, grid, ir, power, equiv, gatesim, mutants, coverage, clocks, sdc, ...
+    ERROR record       runs/signoff.csv has no row for nce_tile: run once with --record
+    figures: synth_cells=56039 die_area_um2=14577 core_area_um2=14029 cell_area_um2=8072.5
+             wire_length_um=3.1846e+05 power_mw=16.273 setup_slack_ns=-0.008966
+             hold_slack_ns=0.002704
+
+Before the first run, a partial run on the globally routed database had found
+two drivers and a loop on scan_out[0], [1] and [3] (see above); with the
+rename in ``final.tcl`` structure passes.
+
+An ECO stage then swapped cells between LVT and SLVT on the routed database,
+which keeps footprints and wires. With ``-match_cell_footprint`` repair also
+changed drive strengths, and the fill stage stopped on overlaps (DPL-0033).
+With the ``vt_swap`` move alone, nine swaps took setup from -9.0 ps to
+-0.17 ps on one endpoint (``u_cmul/k2_high[27]``), but the faster cells took
+hold at FF from +9.2 ps to -10.6 ps after extraction. The stage was taken out
+of the flow, and the database above is the one that stands. The next ECO must
+check hold on every swapped cell's paths, or size on the failing paths with
+incremental routing.
+
+=======================================  =============  =============
+figure (flow SDC, extracted)             routed         flavour ECO
+=======================================  =============  =============
+setup WNS at SS                          -9.0 ps        -0.15 ps
+setup TNS                                -12.3 ps       -0.15 ps
+hold at SS and FF                        +9.2 ps        -10.6 ps
+=======================================  =============  =============
