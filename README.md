@@ -11,35 +11,40 @@ SRAMs.
 
 ![Placed top level](runs/top_place.png)
 
-The placed top (run top-seeded in `runs/`): eight tiles in two rows of four
-around a west-to-east spine, the input SRAMs in the west column and the output
-SRAMs in the east column.
+The placed top (run top-routed-views in `runs/runs.rst`): eight tiles (blue)
+in two rows of four around a west-to-east spine that holds the dispatcher,
+the collector's link and the bus repeaters (orange), the input SRAMs in the
+west column and the output SRAMs in the east column, flops in red. The
+routed tile's metal layers are in `runs/tile_route.png`.
 
 ## Targets and results
 
-The design is not signed off. The tile runs through detailed routing, fill,
-extraction and GDS; the top runs through placement with the tile's views, and
-its clock tree and routing stages were tried on interim tile views only.
-Figures name the run or bench run that made them (`runs/runs.rst`); tile run
-0f2e8094 and top run top-hier are the current ones.
+The design is not signed off. The tile runs from RTL to GDS, and its first
+whole `signoff run` passed 25 checks and failed two: setup by 9.0 ps on 3
+endpoints, and the run record (SIGNOFF FAIL; both are in `signoff/pending`).
+The top runs through placement with the routed tile's views; its clock tree
+stops in hold repair at the buffer limit. Figures name the run that made them
+(`runs/runs.rst`); tile run 0f2e8094 and top run top-hier are the current
+ones.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| core clock, setup at SS | 904 ps, met | tile WNS -9.9 ps (TNS -30 ps) at global route with the tree; top WNS +12.4 ps at placement, ideal clocks | tile 0f2e8094, top top-hier |
-| hold at SS, TT, FF | met | tile +9.5 ps at global route (SS and FF together, 15 ps repair margin); top not run | tile 0f2e8094 |
+| core clock, setup at SS | 904 ps, met | tile WNS -9.0 ps on 3 of 11,574 endpoints (TNS -12.3 ps), routed and extracted; top +9.9 ps at placement, ideal clocks | tile 0f2e8094 sign-off run, top top-routed-views |
+| hold at SS, TT, FF | met | tile +2.7 ps (sign-off, every corner); top -137.6 ps before repair, repair stops at the buffer limit | tile 0f2e8094 sign-off run, top top-routed-views |
 | rate | one RB per 1,000 cycles | one RB per 768 cycles (set by the input stream) | top bench, run `test=workload` |
 | latency, last beat to last word | at most 4,800 cycles | 2,986 cycles (cap 5, threshold 0) | top bench, run `test=workload` |
 | cycles per rotation R | at most about 140 at B = 4 | 82 (three rotators) | top bench, run `test=workload` |
 | B | 4 to 6, nearest 28,000 cells a tile | 4 | doc/specification.rst, "Choice of B" |
-| tile cells | 28,000 estimate, 56,000 in the limits | 56,003 after synthesis, 59,008 after placement | tile 0f2e8094 |
+| tile cells | 28,000 estimate, 56,000 in the limits | 56,039 after synthesis (sign-off's size check passes) | tile 0f2e8094 sign-off run |
 | top's own cells | 11,000 estimate, 22,000 in the limits | 12,270 after synthesis, 18,556 after placement | top top-hier |
 | SLVT share | at most 35% | tile 14.8% of 62,781 cells at global route, top 9.4% of 18,573 at placement | tile 0f2e8094, top top-hier (`flow/scripts/vt_share.py`) |
-| tile utilization, aspect | 58% after routing, 1:2 | 58% after the tree, core 83.808 x 167.400 um | tile 0f2e8094 |
+| tile utilization, aspect | 58% after routing, 1:2 | 58% (8,072 um2 of cells in 14,029 um2 of core), die 85.968 x 169.560 um (1:1.97) | tile 0f2e8094 sign-off run |
 | top outline, channels | about 2:1, at most 10 um | 776.0 x 388.0 um (2.00:1), 8.98 to 9.02 um | top top-hier |
-| routing layers | tile M1 to M6, top M7, M8/M9 power | tile routed on M2 to M6 with the tree on M5 and M6 | tile 0f2e8094 |
-| static IR drop | tile 0.5%, top 2.5% | not run | |
+| routing layers | tile M1 to M6, top M7, M8/M9 power | tile routed on M2 to M6, 0 router violations, sign-off routing, DRC and LVS pass | tile 0f2e8094 sign-off run |
+| static IR drop | tile 0.5%, top 2.5% | tile passes sign-off's ir check; top not run | tile 0f2e8094 sign-off run |
+| power | (for IR) | tile 16.3 mW in the workload | tile 0f2e8094 sign-off run |
 | coverage | 90% of lines and branches | tile 98.0% and 97.8%, top 98.6% and 98.2% | `signoff run --only coverage` |
-| sign-off | SIGNOFF PASS at both levels | not run whole; lock, design, bench, mutants and coverage pass at both levels, and `--early` passes on the placed tile and the top's netlist | `make ci` |
+| sign-off | SIGNOFF PASS at both levels | tile SIGNOFF FAIL (slack, record); top not run whole; lock, design, bench, mutants and coverage pass at both levels in `make ci` | tile 0f2e8094 sign-off run, `make ci` |
 
 The whitening matrix is scaled to the sample covariance (the accumulated
 matrix divided by the 24 REs), and every discarded RB leaves a placeholder
@@ -51,13 +56,14 @@ The RTL of both levels is complete at B = 4 and matches the reference model
 bit for bit on every case of both benches. The RTL is not frozen. Open, in
 `signoff/pending`, `runs/` and the flow pages:
 
+* the tile misses setup by 9.0 ps after routing; a flavour-swap ECO reached
+  -0.17 ps but broke hold and was taken out (`runs/tile_route.rst`);
+* the top's clock tree is far from balanced (registers 640 to 1,070 ps) and
+  its hold repair stops at the buffer limit (`runs/top_clock_tree.rst`), so
+  the top has no routing, GDS, IR-drop or sign-off run yet;
 * the tile is about twice the 28,000-cell estimate, so the die is 776 x 388 um
   against the planned 570 x 285 um;
-* the top's clock tree, routing and GDS have been run only on interim tile
-  views, and its own trunk gave the gated branches 760 ps of skew
-  (`runs/top_clock_tree.rst`), so the tree builder makes the whole tree;
-* IR drop, DRC, LVS, gate-level simulation, flat timing and a whole sign-off
-  run at either level are not done yet.
+* flat timing and the scan shift simulation have not run on final netlists.
 
 ## Tools
 
