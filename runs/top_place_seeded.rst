@@ -15,8 +15,7 @@ global placement: the feeder at the input SRAMs, the ring reader and the
 collector at the output SRAMs, the APB block and the core registers under the
 APB pins, and the dispatcher at the spine's west end.
 
-.. image:: top_place.png
-   :width: 600
+``top_place.png`` now shows a later placement (run top-routed-views).
 
 =======================================  =============  =============
 figure                                   run 6          run 7
