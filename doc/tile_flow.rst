@@ -52,17 +52,22 @@ Core size
 
 The core is sized from the synthesized area with every plain flop already
 counted as its scan twin (``DFFHQNx1`` is 0.292 um2, ``SDFHx1`` 0.365 um2). We
-allow 16% of growth from the scan netlist to routing (timing repair, port
-buffers, the clock tree and hold buffers, in the middle of the 8 to 24% seen on
-ASAP7) and aim at 58% utilization after routing::
+allow 11% of growth from the scan netlist to routing (timing repair, port
+buffers, the clock tree and hold buffers) and aim at 58% utilization after
+routing::
 
-    core area = scan area x 1.16 / 0.58
+    core area = scan area x 1.11 / 0.58
+
+The allowance was 16% until a run of the three-rotator tile grew only 9% to
+its clock tree and ended at 54%. With 11%, run 0f2e8094 (7,350.7 um2 with
+scan) got a core of 83.808 x 167.400 um and 58% after routing.
 
 The width is rounded to 0.432 um (sites and the M3 to M5 tracks) and the height
 to pairs of rows, at a height of twice the width. Once the top's floorplan
 fixes the tile, ``TILE_CORE_SIZE="W H"`` (in um) overrides the computed size.
 
-For the tile of run fe073728 the numbers are:
+For the earlier tile of run fe073728 (B = 5, one rotator, 16% growth) the
+numbers were:
 
 =======================================  ==================
 synthesized cells                        57,595
@@ -250,6 +255,10 @@ SLVT cells exceed 35% of the logic cells of a netlist or database.
 
 Results at placement
 --------------------
+
+The results of run 0f2e8094 (B = 4, three rotators) through routing and its
+first sign-off run are in ``runs/tile_route.rst``. The figures below are from
+the earlier run fe073728.
 
 Figures are from run fe073728 at SS in mode func (``nce_tile_func.sdc``), with
 the scan flops, clock gates, 5% OCV and 27 ps of setup uncertainty, after
