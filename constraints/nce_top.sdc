@@ -108,6 +108,12 @@ if {$top_mode eq "flow"} {
   set_multicycle_path 9 -hold -from $scan_inputs
   set_multicycle_path 10 -setup -to [get_ports {scan_out[*]}]
   set_multicycle_path 9 -hold -to [get_ports {scan_out[*]}]
+  # scan_en and test_mode are budgeted on clk, so their paths into the pclk
+  # flops fall under the clk-to-pclk bound below, which outranks the
+  # multicycle. They get the same ten core cycles; in the sign-off modes they
+  # are held by case analysis.
+  set_max_delay [expr {10 * $core_period}] -ignore_clock_latency \
+    -from [get_ports {scan_en test_mode}] -to [get_clocks pclk]
 }
 
 # resets

@@ -25,7 +25,7 @@ TILE_ORFS := $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(TILE_FLOW)/config.mk \
   DONT_USE_CELLS="$(TILE_DONT_USE)"
 TILE_ORFS_NETLIST := $(TILE_BUILD)/orfs/results/asap7/nce_tile/base/1_2_yosys.v
 
-.PHONY: tile-synth tile-floorplan tile-pdn tile-scan tile-gpl tile-place tile-tree tile-cts tile-grt tile-route \
+.PHONY: tile-synth tile-floorplan tile-pdn tile-scan tile-gpl tile-place tile-tree tile-cts tile-grt tile-route tile-eco \
   tile-final tile-gds tile-abstract tile-report tile-check tile-check-gpl
 
 # OpenSTA's reader refuses "signed" on the ports of the kept modules, so it
@@ -84,9 +84,16 @@ tile-route: tile-grt
 	  $(TILE_STAMPS)/grt.stamp $(TILE_FLOW)/route.tcl $(TILE_COMMON) -- \
 	  $(TILE_STAGE) $(TILE_FLOW)/route.tcl
 
-tile-final: tile-route
+# Timing ECO on the routed database (flavour swaps checked for hold, then, if
+# still needed, repair and the router on what changed)
+tile-eco: tile-route
+	$(TILE_CHANGED) $(TILE_STAMPS)/eco.stamp $(TILE_BUILD)/5_eco.odb -- \
+	  $(TILE_STAMPS)/route.stamp $(TILE_FLOW)/eco.tcl $(TILE_COMMON) -- \
+	  $(TILE_STAGE) $(TILE_FLOW)/eco.tcl
+
+tile-final: tile-eco
 	$(TILE_CHANGED) $(TILE_STAMPS)/final.stamp $(TILE_BUILD)/final.odb $(TILE_BUILD)/final.spef -- \
-	  $(TILE_STAMPS)/route.stamp $(TILE_FLOW)/final.tcl $(TILE_COMMON) -- \
+	  $(TILE_STAMPS)/eco.stamp $(TILE_FLOW)/final.tcl $(TILE_COMMON) -- \
 	  $(TILE_STAGE) $(TILE_FLOW)/final.tcl
 
 tile-gds: tile-final
