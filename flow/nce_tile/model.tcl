@@ -6,20 +6,29 @@ source $::env(TILE_ROOT)/flow/nce_tile/setup.tcl
 # because write_timing_model would count the clock driver into every arc.
 set corner $::env(TILE_CORNER)
 set stage $::env(TILE_VIEW_STAGE)
-set source [dict get {place 4_place.odb final final.odb} $stage]
+set source [dict get {place 4_place.odb cts 5_cts.odb final final.odb} $stage]
 read_db $build/$source
 tile_read_libraries $corner
 set tile_drivers 0
 tile_read_sdc $sdc_file
 
 # Parasitics
-# The routed tile is read with its extracted SPEF and its built tree. The
-# placed one is estimated with ideal clocks.
+# The routed tile is read with its extracted SPEF and its built tree, the
+# tile after its clock tree with the tree and placement estimates. The placed
+# one is estimated with ideal clocks: its clock pin then carries every flop's
+# clock pin (about 1.5 pF) and its tree path is the unbuffered net's delay,
+# so the top's tree builder can't balance against it.
 if {$stage eq "final"} {
   set_propagated_clock [all_clocks]
   set ::clock_tree_built 1
   tile_read_sdc $sdc_file
   read_spef $build/final.spef
+} elseif {$stage eq "cts"} {
+  set_propagated_clock [all_clocks]
+  set ::clock_tree_built 1
+  tile_read_sdc $sdc_file
+  tile_parasitics
+  estimate_parasitics -placement
 } else {
   tile_parasitics
   estimate_parasitics -placement

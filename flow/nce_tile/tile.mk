@@ -102,12 +102,13 @@ tile-gds: tile-final
 	  env FLOW_HOME=$(FLOW_HOME) $(TILE_ROOT)/flow/scripts/stream_gds.sh nce_tile $(TILE_BUILD)
 
 # Views for the top: abstract LEF, and one timing view a corner, each corner
-# in its own session. They come from the final database, or from the placed
-# one (TILE_VIEW_STAGE=place) so that the top can start before the tile is
-# routed.
+# in its own session. They come from the final database, or so that the top
+# can start before the tile is routed, from the tile after its clock tree
+# (TILE_VIEW_STAGE=cts) or after placement (TILE_VIEW_STAGE=place, whose
+# ideal clock suits placement only).
 TILE_VIEW_STAGE ?= final
-TILE_VIEW_TARGET := $(if $(filter place,$(TILE_VIEW_STAGE)),tile-place,tile-gds)
-TILE_VIEW_STAMP := $(TILE_STAMPS)/$(if $(filter place,$(TILE_VIEW_STAGE)),place,gds).stamp
+TILE_VIEW_TARGET := $(if $(filter place cts,$(TILE_VIEW_STAGE)),tile-$(TILE_VIEW_STAGE),tile-gds)
+TILE_VIEW_STAMP := $(TILE_STAMPS)/$(if $(filter place cts,$(TILE_VIEW_STAGE)),$(TILE_VIEW_STAGE),gds).stamp
 tile-abstract: $(TILE_VIEW_TARGET)
 	$(TILE_CHANGED) $(TILE_STAMPS)/abstract.stamp $(TILE_BUILD)/nce_tile.lef -- \
 	  $(TILE_VIEW_STAMP) $(TILE_FLOW)/abstract.tcl $(TILE_COMMON) -- \

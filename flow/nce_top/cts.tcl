@@ -40,6 +40,26 @@ clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_L \
   -sink_clustering_enable \
   -repair_clock_nets
 
+# Balance
+# The builder leaves the leaves of clk between about 680 and 790 ps at SS
+# (registers behind clock gates and tiles' pins early, some free-running
+# leaves late), while sign-off wants the registers on port paths near the
+# mean. balance.tcl delays every leaf that is early against the arrival
+# below which 97% of the clock pins lie, with BUFx4f cells in front of its
+# driver, and each tile's pin by itself, counting the tile's own insertion
+# delay from its slow view.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+source $root/flow/nce_top/balance.tcl
+set view [read [set file [open $tile_views/nce_tile_slow.lib]]]
+close $file
+if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} \
+        $view -> tile_insertion]} {
+  error "no max_clock_tree_path in the tile's slow view"
+}
+puts "tile insertion delay from the slow view: $tile_insertion ps"
+balance_clock clk BUFx4f_ASAP7_75t_L 16.0 nce_tile $tile_insertion 0.97 8.0 6
+
 # SRAM clocks on the register tree
 # Each SRAM's clock pin joins the leaf net of the nearest register on the
 # free-running tree (a leaf of clk, not of a clock gate), so that it is

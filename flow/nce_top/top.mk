@@ -80,7 +80,7 @@ $(TOP_BUILD)/4_place.odb: $(call stamp,$(SCRIPTS)/place.tcl $(SCRIPTS)/setup.tcl
 # The tree and repair read the tile's slow and fast views.
 CORNER_VIEWS := $(TILE_VIEWS)/nce_tile_slow.lib $(TILE_VIEWS)/nce_tile_fast.lib
 
-$(TOP_BUILD)/5_1_tree.odb: $(call stamp,$(SCRIPTS)/cts.tcl $(SCRIPTS)/setup.tcl $(TIMING) $(TOP_BUILD)/4_place.odb)
+$(TOP_BUILD)/5_1_tree.odb: $(call stamp,$(SCRIPTS)/cts.tcl $(SCRIPTS)/balance.tcl $(SCRIPTS)/setup.tcl $(TIMING) $(TOP_BUILD)/4_place.odb)
 	$(OPENROAD) $(SCRIPTS)/cts.tcl > $(LOGS)/5_1_tree.log 2>&1
 
 $(TOP_BUILD)/5_cts.odb: $(call stamp,$(SCRIPTS)/cts_repair.tcl $(SCRIPTS)/setup.tcl $(TIMING) $(CORNER_VIEWS) \
