@@ -36,3 +36,81 @@ the top's registers and keeps the gated branches within about 300 ps, so the
 flow now uses it. Stage A and stage B of the bus are within 70 ps of each
 other in both. The trunk of our own is kept out of the flow until its branches
 can be balanced across the clock gates.
+
+Balanced tree (run top-balanced)
+--------------------------------
+
+The top was synthesized and placed again with tile views written from the
+tile's clock-tree stage of run 0f2e8094 (``TILE_VIEW_STAGE=cts``: tree built,
+placement parasitics; clk pin 15.5 fF, tree path 195 to 271 ps at SS). The
+first try used the placed tile's views, whose ideal clock pin carried every
+flop's clock pin (1.5 pF) and a tree path of 903 ps; against those the tree
+builder strung about 2,000 delay buffers into the top's tree and clocked the
+registers at about 9.6 ns. Placement met setup by +6.3 ps with the new views.
+
+The builder's own tree (``-sink_clustering_enable``, BUFx24 root, BUFx12f
+and BUFx16f) splits at the clk pin into a tree for the registers and one for
+the tiles and the 41 clock gates, and adds 91 delay buffers to balance them.
+``balance.tcl`` then delays every early leaf with BUFx4f cells in front of
+its driver, and each tile's pin by itself, counting the tile's insertion
+delay of 246.5 ps from its slow view, towards the arrival below which 97% of
+the clock pins lie (781 ps). Four rounds added 749 cells. Figures from
+``flow/nce_top/tree_report.tcl`` (late rising arrival, placement parasitics,
+func SDC):
+
+======================================  ==================  ==================  ==================
+clock pins of clk (ps)                  builder, SS         balanced, SS        balanced, FF
+======================================  ==================  ==================  ==================
+registers                               685 to 788          774 to 819          491 to 529
+mean of all registers                   744                 786                 512
+registers on port paths                 686 to 787          780 to 806          500 to 529
+tile clock pins (plus 246.5 inside)     439 to 514          532 to 557          342 to 375
+SRAM clock pins                         732 to 740          810 to 819          516 to 528
+======================================  ==================  ==================  ==================
+
+(The builder column leaves out the tiles' pins, which ``all_registers``
+counts as registers; its registers' minimum of 685 ps is read from the
+per-unit rows.) The SRAMs are hung on leaf nets after balancing, and their
+load makes those two leaves the latest. Taking the builder's 72 delay
+buffers out before balancing brought the registers to 667 to 724 ps (mean
+688) but needed 2,065 balance cells, so it was not adopted.
+
+Hold and setup after the tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the tree balanced, 3,338 of 3,341 endpoints were still below the 15 ps
+hold margin. Two causes, read from the paths at SS and FF:
+
+* The registers' clock arrives after about 780 ps at SS and 510 ps at FF, and
+  the SDC's 5% derates take 5% of it early and add 5% late. Between the
+  register tree and the gate-and-tile tree the only common clock path is the
+  clk pin, so no reconvergence credit comes back: about 78 ps at SS and 51 ps
+  at FF go to every such check.
+* The inputs are budgeted from the mean arrival with -min 0, through a
+  reference pin behind a clock gate, so every data input has the same gap.
+  ``chest_in[231]`` missed hold by 112 ps at SS and 81 ps at FF before repair.
+
+Each input's path must then take at least about 70 ps at FF and at most
+about 280 ps at SS (904 ps less the 495 ps input budget, uncertainty, setup
+time and the derate gap). The flow's hold margin at the top is now 5 ps (the
+tiles keep theirs for flat timing) and hold repair may use up to 60% more
+buffers than cells.
+
+=========================================  ===================  ===================
+repair after the tree (flow SDC)           BUFx2 only           HB1xp67 to HB4xp67 free
+=========================================  ===================  ===================
+hold buffers                               8,412                3,405
+hold, SS and FF                            +4.8 ps              +4.6 ps
+setup WNS at SS                            -95.4 ps             -121.5 ps
+setup TNS                                  -5,606 ps            -24,827 ps
+worst path                                 ``chest_in[421]``,   ``chest_in[113]``,
+                                           10 BUFx2, 357 ps     3 HB4xp67, 330 ps
+=========================================  ===================  ===================
+
+Hold repair now completes, where it stopped at the buffer limit before. Both
+repairs overran the inputs' window at SS: a BUFx2 is about three times
+faster at FF than at SS, and an HB4xp67 (about 1.8 times) was placed before
+and after the port buffer on long wires, where it took 94 to 128 ps at SS.
+The flow keeps the delay cells free. What is left is to size each input's
+delay to its window (or shorten the tree, whose split at the pin gives no
+common path), and the top is not routed yet.

@@ -7,6 +7,12 @@ set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 read_sdc $root/constraints/nce_top.sdc
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+# The delay cells HB1xp67 to HB4xp67 are free for hold repair. An input's
+# hold window is narrow (about 280 ps of path at SS for setup, about 70 ps
+# at FF for hold), and a chain of BUFx2 sized for FF, about three times
+# faster there, overran it at SS; HB4xp67 is about 1.8 times slower at SS
+# than at FF.
+unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
 
 # Layers
 # Signals on M2 to M7 and the tree on M5 to M7. M8 and M9 carry the grid
@@ -22,10 +28,25 @@ global_route -congestion_iterations 50 -congestion_report_file $reports/5_grt_co
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin 5 -repair_tns 100
-repair_timing -hold -hold_margin 15
+# Hold: the clock reaches the registers after about 780 ps at SS, and the
+# 5% derates then take about 80 ps from every hold check that has no common
+# clock path: the inputs (-min 0 from the mean arrival) and scan hops
+# between leaves. Every input and most hops need delay, which is more than
+# the resizer's default share of buffers (RSZ-0060 at 9,141). The margin is
+# the top's own: the tiles keep theirs for flat timing. The data inputs get
+# their delay first, sized and placed at each capturing pin (hold_inputs.tcl).
+source $root/flow/nce_top/hold_inputs.tcl
+hold_inputs holdgr [get_ports {chest_in[*] s_axis_tdata[*] s_axis_tvalid s_axis_tlast m_axis_tready}] 5 10 6
+repair_timing -hold -hold_margin 5 -max_buffer_percent 60
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_grt_congestion_repair.rpt
+estimate_parasitics -global_routing
+global_route -start_incremental
+if {[hold_inputs_trim [get_ports {chest_in[*] s_axis_tdata[*] s_axis_tvalid s_axis_tlast m_axis_tready}] 5]} {
+  detailed_placement
+}
+global_route -end_incremental
 repair_antennas -iterations 5 -ratio_margin 20
 check_placement -verbose
 global_connect
