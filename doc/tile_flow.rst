@@ -239,7 +239,18 @@ layouts, with its layer file written beside the DEF so that the vias keep
 their LEF. The views for the top come from the final database and its SPEF,
 one corner a session, from the SDC without driving cells. CI makes them from
 the placed database instead (``TILE_VIEW_STAGE=place``), so that the top's
-synthesis does not wait for the router.
+synthesis does not wait for the router; those views have an ideal clock pin
+and serve synthesis and placement only. ``TILE_VIEW_STAGE=cts`` writes them
+from the tile after its clock tree, with placement parasitics, for the top's
+clock tree before the tile is routed.
+
+``eco.tcl`` (``make tile-eco``) runs between routing and fill. It extracts the
+routed wires, then swaps LVT cells on the worst path of each failing endpoint
+to SLVT one at a time, keeping a swap only where TNS or WNS improves and hold
+at SS and FF stays at or above 8 ps (or where it was, if lower). A swap keeps
+the cell's footprint, so the wires stay. If setup or hold still misses after
+the swaps, the stage repairs with every move, legalizes, and routes again the
+nets whose pins changed or moved.
 
 Checks
 ------

@@ -221,12 +221,48 @@ of the top's registers. A trunk of our own (a root under the pin, a buffer
 down the channel, a west and an east branch in the spine) was tried first
 and left the gated branches up to 760 ps late (``runs/top_clock_tree.rst``).
 
+The builder splits the tree at the pin into one tree for the registers and
+one for the tiles and the 41 clock gates, and adds delay buffers to balance
+the two. Its leaves still spread from about 680 to 790 ps at SS, the
+registers behind some gates and the tiles' pins (counted with their own
+insertion delay) being early. ``balance.tcl`` then delays every early leaf
+with BUFx4f cells in front of its driver, and each tile's pin by itself,
+towards the arrival below which 97% of the clock pins lie, counting each
+tile's insertion delay from its slow view (``max_clock_tree_path``). A leaf
+whose upstream leaf is being delayed waits for the next round.
+
 The SRAMs' clock pins are taken off before the tree is built, because the
 builder would put them on its macro tree, apart from the registers that read
-them. After the tree each joins the leaf net of the nearest register on the
-free-running tree (a leaf of either branch, not of a clock gate). The tree
-is built at SS alone, like the tile's, and ``cts_repair.tcl`` reads the SDC
-again with the tree built and repairs setup and hold at SS and FF.
+them. After the tree and the balancing each joins the leaf net of the
+nearest register on the free-running tree (a leaf of either branch, not of a
+clock gate). The tree is built at SS alone, like the tile's, and
+``cts_repair.tcl`` reads the SDC again with the tree built and repairs setup
+and hold at SS and FF. ``tree_report.tcl`` prints the arrivals by group
+(registers, gated, on port paths, each unit, tiles, SRAMs) at SS or FF.
+
+The tree must be built against tile views with a built tree
+(``TILE_VIEW_STAGE=cts`` or the final views): the placed tile's view has an
+ideal clock pin of 1.5 pF and a tree path of 903 ps, against which the builder
+strung about 2,000 delay buffers into the top's tree.
+
+Hold at the top
+~~~~~~~~~~~~~~~
+
+The registers' clock arrives after about 780 ps at SS and 510 ps at FF, and
+between the register tree and the gate-and-tile tree the only common clock
+path is the pin. The SDC's 5% derates then take about 78 ps at SS and 51 ps
+at FF from every hold check between the two trees, with no reconvergence
+credit. The inputs are budgeted from the mean arrival with -min 0 through a
+reference pin, so every data input sees that gap: its path must take at least
+about 120 ps at SS (85 at FF) and at most about 280 ps at SS. The resizer's
+hold repair met hold there by putting delay on the wire from the die's edge,
+and overran setup by up to 121 ps. ``hold_inputs.tcl`` therefore puts
+HB4xp67 cells (or smaller ones where setup would suffer) right in front of
+each input's capturing pin, before the resizer repairs the rest, and after
+legalization makes the delay cells on any input path that misses setup as
+fast as hold allows. The delay cells HB1xp67 to HB4xp67 are free for hold
+repair at the top; the hold margin there is 5 ps and the resizer may add up
+to 60% more buffers than cells.
 
 Routing
 -------
@@ -345,18 +381,10 @@ of the floorplan, which keeps the output side together by the SRAMs.
 Open items
 ----------
 
-* The clock tree must be balanced much more tightly. With interim tile views
-  (from the tile's globally routed database) the tree builder's tree put the
-  top's registers between about 640 and 1,070 ps, the port registers 700 to
-  770 ps, and the tiles' pins at 400 to 434 ps. Sign-off wants the registers
-  on port paths within 30 ps of the mean arrival or 5% of the period. With
-  the routed tile's views (before its ECO) the repair after the tree found
-  -112.7 ps of setup on scan_en to the SE pins of the pclk flops, which only
-  the flow's SDC times (its clk-to-pclk bound of 904 ps takes the scan enable
-  as clk data), and -137.6 ps of hold on a scan path
-  (``u_dispatch/g_tile[3].seq[9]`` SI). Hold repair stopped at its buffer
-  limit after 9,005 buffers with -34 ps left.
-* Routing, GDS and the final views of the top have not been run.
+* Setup after the tree and hold repair still misses by about 10 ps
+  (``runs/top_clock_tree.rst``), and the top has not been judged with the
+  routed tile's views.
+* Detailed routing, GDS and the final views of the top have not been run.
 * The static IR drop has not been computed. The feed points are committed in
   ``signoff/nce_top.power.toml`` (``make top-power-sources`` writes them and
   ``make top-power-check`` compares them with the build).

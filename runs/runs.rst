@@ -199,3 +199,25 @@ from the clock tree on. No run has been judged by a whole ``signoff run`` yet.
      - not run
      - die 776.0 x 388.0 um
      - :doc:`top_clock_tree`
+   * - top-balanced
+     - nce_top
+     - 4, tile views from the tile's clock-tree stage (0f2e8094)
+     - placement
+     - +6.3
+     - 0
+     - not run
+     - not read
+     - not run
+     - die 776.0 x 388.0 um
+     - :doc:`top_clock_tree`
+   * - top-balanced
+     - nce_top
+     - 4, tile views from the tile's clock-tree stage (0f2e8094)
+     - clock tree, balancing, repair
+     - -10.4
+     - -41
+     - +4.8 (SS and FF), 3,464 hold cells
+     - not run
+     - not run
+     - registers 774 to 819 ps at SS, 491 to 529 ps at FF
+     - :doc:`top_clock_tree`

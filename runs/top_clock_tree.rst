@@ -109,8 +109,27 @@ worst path                                 ``chest_in[421]``,   ``chest_in[113]`
 
 Hold repair now completes, where it stopped at the buffer limit before. Both
 repairs overran the inputs' window at SS: a BUFx2 is about three times
-faster at FF than at SS, and an HB4xp67 (about 1.8 times) was placed before
-and after the port buffer on long wires, where it took 94 to 128 ps at SS.
-The flow keeps the delay cells free. What is left is to size each input's
-delay to its window (or shorten the tree, whose split at the pin gives no
-common path), and the top is not routed yet.
+faster at FF than at SS, and an HB4xp67 was placed before and after the port
+buffer on long wires, where it took 94 to 128 ps at SS.
+
+``hold_inputs.tcl`` now gives the 576 input endpoints their delay before the
+resizer runs: HB4xp67 cells in front of each capturing pin, at the pin, one
+at a time until hold reaches the margin (1,727 cells, three on nearly every
+input). After legalization the three cells on ``chest_in[402]`` took 73 to
+79 ps each at SS and 38 to 41 at FF: hold +145 ps at SS and +58 ps at FF,
+setup -59 ps. The trim that follows legalization makes the cells on every
+input path that misses setup as fast as hold allows (444 cells on 336
+endpoints). The resizer then needed 1,737 more for the rest:
+
+=========================================  ===================
+repair after the tree (flow SDC)           input delay at the pin, trimmed
+=========================================  ===================
+hold cells                                 1,727 + 1,737
+hold, SS and FF                            +4.8 ps
+setup WNS at SS                            -10.4 ps
+setup TNS                                  -41 ps
+worst path                                 ``u_core_regs/access_rdata[2]``, status read mux
+=========================================  ===================
+
+The top's tree could still be shorter: its split at the pin gives no common
+path between the two trees. The top is not routed yet.
