@@ -221,3 +221,14 @@ from the clock tree on. No run has been judged by a whole ``signoff run`` yet.
      - not run
      - registers 774 to 819 ps at SS, 491 to 529 ps at FF
      - :doc:`top_clock_tree`
+   * - top-balanced
+     - nce_top
+     - 4, tile views from the tile's clock-tree stage (0f2e8094)
+     - global route
+     - not reached (stopped with overflow)
+     - not read
+     - not read
+     - 6,246 (GRT-0116), all at the west edge by the bus pins
+     - not run
+     - 4.6% of routing resources used
+     - :doc:`top_clock_tree`

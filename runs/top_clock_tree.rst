@@ -132,4 +132,29 @@ worst path                                 ``u_core_regs/access_rdata[2]``, stat
 =========================================  ===================
 
 The top's tree could still be shorter: its split at the pin gives no common
-path between the two trees. The top is not routed yet.
+path between the two trees.
+
+Global routing (same run)
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``grt.tcl`` on this database stopped after its 50 congestion iterations with
+overflow (GRT-0116), although the layers are only 0.2% to 11% used::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2             5127403        556001           10.84%            18 /  2 / 1218
+    M3             6413647        149428            2.33%             2 / 31 / 1000
+    M4             4925313        372543            7.56%            17 /  1 / 1673
+    M5             4752085         51394            1.08%             1 / 24 / 752
+    M6             3065135        126179            4.12%            14 /  2 / 1306
+    M7             3081212          6593            0.21%             1 /  8 / 297
+    Total         27364795       1262138            4.61%            53 / 68 / 6246
+
+All 588 congested cells of the report lie at the west edge, within 10 um of
+it and between y = 150 and 250 um: the 512 ``chest_in`` pins (33 um of the
+edge), stage A of the bus fixed 2.16 um inside them (about four flops a row),
+and the three delay cells that ``hold_inputs.tcl`` put at each flop's D pin.
+About 2,500 cells crowd a strip of about 10 x 33 um. The tile views here
+come from the tile's clock-tree stage, whose abstract leaves the tiles' lower
+layers open, so the router's figures over the tiles will change with the
+final views. Stage A and its delay need a wider strip than the pins' before
+the top can route.
