@@ -117,3 +117,45 @@ setup WNS at SS                          -9.0 ps        -0.15 ps
 setup TNS                                -12.3 ps       -0.15 ps
 hold at SS and FF                        +9.2 ps        -10.6 ps
 =======================================  =============  =============
+
+ECO stage, checked for hold
+---------------------------
+
+The build folder was lost between sessions, and the flow was run again from
+synthesis with the committed scripts. Every stage repeated run 0f2e8094
+exactly (56,039 cells, -14.9 ps after the tree, 17,892 violations after the
+router's first pass, 0 after the first stubborn-tile pass, -8.97 ps and
++9.15 ps extracted), in 2 h 44 min of routing on eight threads beside other
+runs.
+
+``flow/nce_tile/eco.tcl`` (``make tile-eco``) now runs between routing and
+fill. It swaps one LVT cell at a time to SLVT on the worst path of each
+failing endpoint, reads the extracted SPEF again after every swap and undo,
+and keeps a swap only where TNS or WNS improves and hold at SS and FF stays at
+8 ps or more.
+
+Two faults of its first versions were found on this run:
+
+* A swap drops the extracted parasitics of the cell's nets until the SPEF is
+  read again. The first version took seven swaps, two of them clock buffers,
+  to +3.6 ps of setup and +8.4 ps of hold in its own reading, and extraction
+  after fill found -8.5 ps and -16.0 ps.
+* An incremental global route opened around the swaps rerouted the swapped
+  cells' nets when it closed and dropped their detailed wires: the DEF of the
+  second version had 16 nets without wires, three of them clock leaves
+  (-1.8 ps and +2.0 ps after extraction). The stage now opens no incremental
+  route, and fails when any net with a driver and a load has no wires; that
+  check found 22 such nets in the faulty database and none in the routed one.
+
+The stage now leaves the clock tree alone. Five swaps (an OR3x1 and an
+XOR2x2 of the lane, and the flops ``u_sweep/u_lane/sum[19]``,
+``u_sweep/u_lane/c1_feed_x[19]`` and ``u_cmul/k2_high[27]``) took setup to
++2.5 ps with hold unchanged:
+
+=======================================  =============  =============
+figure (flow SDC, extracted after fill)  routed         hold-checked ECO
+=======================================  =============  =============
+setup WNS at SS                          -9.0 ps        +2.5 ps
+setup TNS                                -12.3 ps       0
+hold at SS and FF                        +9.2 ps        +9.2 ps
+=======================================  =============  =============

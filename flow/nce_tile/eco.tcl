@@ -28,9 +28,17 @@ tile_read_sdc $sdc_file
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/5_route.spef
-foreach corner {SS FF} {
-  read_spef -corner $corner $build/5_route.spef
+# A swap drops the extracted parasitics of the cell's nets, and the timer
+# then reads them as bare (the first version of this stage saw +3.6 ps of
+# setup and +8.4 ps of hold where extraction after fill found -8.5 ps and
+# -16.0 ps). The SPEF is therefore read again after every swap and undo; the
+# wires don't change, so it stays exact.
+proc eco_annotate {} {
+  foreach corner {SS FF} {
+    read_spef -corner $corner $::build/5_route.spef
+  }
 }
+eco_annotate
 
 # Targets, in ps: setup margin at SS, and the floor for hold at SS and FF
 set setup_margin 2.0
@@ -67,6 +75,15 @@ proc eco_candidates {margin} {
       lappend seen $name
       set cell [get_name $lib_cell]
       if {![string match *_ASAP7_75t_L $cell]} continue
+      # Cells of the clock tree stay: a swap there moves the clock of every
+      # register below it.
+      set clock_cell 0
+      foreach output [get_pins -of_objects $inst -filter "direction == output"] {
+        if {[sta::is_clock $output]} {
+          set clock_cell 1
+        }
+      }
+      if {$clock_cell} continue
       dict incr count $name
     }
   }
@@ -77,9 +94,11 @@ proc eco_candidates {margin} {
   return [lsort -integer -decreasing -index 1 $ranked]
 }
 
+# No incremental global routing is opened around the swaps: closing it
+# reroutes the swapped cells' nets and drops their detailed wires (a first
+# version left 16 nets without wires, among them three clock leaves).
 set swapped {}
 set rejected {}
-global_route -start_incremental
 while {[eco_wns] < $setup_margin && [llength $swapped] < 200} {
   set accepted 0
   foreach item [eco_candidates $setup_margin] {
@@ -95,6 +114,7 @@ while {[eco_wns] < $setup_margin && [llength $swapped] < 200} {
     set tns [eco_tns]
     set wns [eco_wns]
     replace_cell $inst [lindex [get_lib_cells */$new_cell] 0]
+    eco_annotate
     set hold [eco_hold]
     set new_tns [eco_tns]
     set new_wns [eco_wns]
@@ -107,13 +127,13 @@ while {[eco_wns] < $setup_margin && [llength $swapped] < 200} {
       break
     }
     replace_cell $inst [lindex [get_lib_cells */$old_cell] 0]
+    eco_annotate
     lappend rejected $name
     puts [format "eco undo %s %s: WNS %.2f -> %.2f ps, TNS %.2f -> %.2f ps, hold %.2f ps" \
       $name $old_cell $wns $new_wns $tns $new_tns $hold]
   }
   if {!$accepted} break
 }
-global_route -end_incremental
 eco_status "after [llength $swapped] swaps"
 
 # Step 2: repair with every move, then the router on what changed
@@ -171,5 +191,16 @@ report_checks -path_delay min -group_path_count 10 -format full_clock_expanded \
 set log [open $reports/5_eco_swaps.txt w]
 puts $log [join $swapped \n]
 close $log
+# Every net with a driver and a load must still have its wires
+set bare {}
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+    lappend bare [$net getName]
+  }
+}
+if {[llength $bare]} {
+  error "[llength $bare] nets have no wires after the ECO: [lrange $bare 0 9]"
+}
 check_antennas -report_file $reports/5_eco_antenna.rpt
 write_db $build/5_eco.odb

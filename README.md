@@ -19,32 +19,34 @@ routed tile's metal layers are in `runs/tile_route.png`.
 
 ## Targets and results
 
-The design is not signed off. The tile runs from RTL to GDS, and its first
-whole `signoff run` passed 25 checks and failed two: setup by 9.0 ps on 3
-endpoints, and the run record (SIGNOFF FAIL; both are in `signoff/pending`).
-The top runs through placement with the routed tile's views; its clock tree
-stops in hold repair at the buffer limit. Figures name the run that made them
-(`runs/runs.rst`); tile run 0f2e8094 and top run top-hier are the current
-ones.
+The design is not signed off. The tile runs from RTL to GDS. After a timing
+ECO that swaps five cells to SLVT on the routed database, checked for hold
+with the extracted parasitics, its setup and hold pass in `signoff run`; its
+lvs check fails on nine shapes on M2 that the GDS lacks, which is listed in
+`signoff/pending` and not yet traced. The top runs through its clock tree,
+now balanced, and hold repair; setup misses by 10.4 ps there, and its global
+route stops with overflow at the channel-estimate inputs on the west edge.
+Figures name the run that made them (`runs/runs.rst`); tile run 0f2e8094
+and top run top-balanced are the current ones.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| core clock, setup at SS | 904 ps, met | tile WNS -9.0 ps on 3 of 11,574 endpoints (TNS -12.3 ps), routed and extracted; top +9.9 ps at placement, ideal clocks | tile 0f2e8094 sign-off run, top top-routed-views |
-| hold at SS, TT, FF | met | tile +2.7 ps (sign-off, every corner); top -137.6 ps before repair, repair stops at the buffer limit | tile 0f2e8094 sign-off run, top top-routed-views |
+| core clock, setup at SS | 904 ps, met | tile met after a hold-checked ECO of five flavour swaps (flow +2.5 ps extracted; sign-off slack passes); top -10.4 ps after its clock tree and hold repair, placement parasitics, views from the tile's clock-tree stage | tile 0f2e8094 sign-off run after the ECO, top top-balanced |
+| hold at SS, TT, FF | met | tile met (flow +9.2 ps at SS and FF; sign-off slack passes); top +4.8 ps after 3,464 hold cells, placement parasitics | tile 0f2e8094 sign-off run after the ECO, top top-balanced |
 | rate | one RB per 1,000 cycles | one RB per 768 cycles (set by the input stream) | top bench, run `test=workload` |
 | latency, last beat to last word | at most 4,800 cycles | 2,986 cycles (cap 5, threshold 0) | top bench, run `test=workload` |
 | cycles per rotation R | at most about 140 at B = 4 | 82 (three rotators) | top bench, run `test=workload` |
 | B | 4 to 6, nearest 28,000 cells a tile | 4 | doc/specification.rst, "Choice of B" |
 | tile cells | 28,000 estimate, 56,000 in the limits | 56,039 after synthesis (sign-off's size check passes) | tile 0f2e8094 sign-off run |
 | top's own cells | 11,000 estimate, 22,000 in the limits | 12,270 after synthesis, 18,556 after placement | top top-hier |
-| SLVT share | at most 35% | tile 14.8% of 62,781 cells at global route, top 9.4% of 18,573 at placement | tile 0f2e8094, top top-hier (`flow/scripts/vt_share.py`) |
-| tile utilization, aspect | 58% after routing, 1:2 | 58% (8,072 um2 of cells in 14,029 um2 of core), die 85.968 x 169.560 um (1:1.97) | tile 0f2e8094 sign-off run |
+| SLVT share | at most 35% | tile 14.8% of 62,781 cells (final database), top 9.4% of 18,573 at placement | tile 0f2e8094 after the ECO, top top-hier (`flow/scripts/vt_share.py`) |
+| tile utilization, aspect | 58% after routing, 1:2 | 58.0% (8,136 um2 of cells in 14,029 um2 of core), die 85.968 x 169.560 um (1:1.97) | tile 0f2e8094 after the ECO (`make check-tile-outline`) |
 | top outline, channels | about 2:1, at most 10 um | 776.0 x 388.0 um (2.00:1), 8.98 to 9.02 um | top top-hier |
-| routing layers | tile M1 to M6, top M7, M8/M9 power | tile routed on M2 to M6, 0 router violations, sign-off routing, DRC and LVS pass | tile 0f2e8094 sign-off run |
+| routing layers | tile M1 to M6, top M7, M8/M9 power | tile routed on M2 to M6, 0 router violations; sign-off lvs fails on 9 shapes on M2 missing from the GDS after the ECO (pending); top global route stops with overflow at the bus inputs' strip on the west edge | tile 0f2e8094 sign-off run after the ECO, top top-balanced |
 | static IR drop | tile 0.5%, top 2.5% | tile passes sign-off's ir check; top not run | tile 0f2e8094 sign-off run |
 | power | (for IR) | tile 16.3 mW in the workload | tile 0f2e8094 sign-off run |
 | coverage | 90% of lines and branches | tile 98.0% and 97.8%, top 98.6% and 98.2% | `signoff run --only coverage` |
-| sign-off | SIGNOFF PASS at both levels | tile SIGNOFF FAIL (slack, record); top not run whole; lock, design, bench, mutants and coverage pass at both levels in `make ci` | tile 0f2e8094 sign-off run, `make ci` |
+| sign-off | SIGNOFF PASS at both levels | tile: slack now passes; lvs fails (pending); see `runs/tile_route.rst` for the whole run; top not run whole; lock, design, bench, mutants and coverage pass at both levels in `make ci` | tile 0f2e8094 sign-off run after the ECO, `make ci` |
 
 The whitening matrix is scaled to the sample covariance (the accumulated
 matrix divided by the 24 REs), and every discarded RB leaves a placeholder
@@ -53,17 +55,22 @@ record in its place; both are in doc/interface.rst and doc/arithmetic.rst.
 ## Status
 
 The RTL of both levels is complete at B = 4 and matches the reference model
-bit for bit on every case of both benches. The RTL is not frozen. Open, in
+bit for bit on every case of both benches. The RTL is frozen at commit
+1bd2110 (the last change to `rtl/`): from here on an RTL change needs a
+reason from a report, a review or a failing test. Open, in
 `signoff/pending`, `runs/` and the flow pages:
 
-* the tile misses setup by 9.0 ps after routing; a flavour-swap ECO reached
-  -0.17 ps but broke hold and was taken out (`runs/tile_route.rst`);
-* the top's clock tree is far from balanced (registers 640 to 1,070 ps) and
-  its hold repair stops at the buffer limit (`runs/top_clock_tree.rst`), so
-  the top has no routing, GDS, IR-drop or sign-off run yet;
+* the tile's lvs check finds nine shapes on M2 missing from the GDS after the
+  ECO stage (`runs/tile_route.rst`);
+* the top's global route overflows where stage A of the channel-estimate bus
+  and its input delay cells crowd a strip of about 10 x 33 um at the west
+  edge; setup after its tree misses by 10.4 ps (`runs/top_clock_tree.rst`),
+  and the top has no detailed routing, GDS, IR-drop or sign-off run yet;
 * the tile is about twice the 28,000-cell estimate, so the die is 776 x 388 um
   against the planned 570 x 285 um;
-* flat timing and the scan shift simulation have not run on final netlists.
+* the scan shift simulation passes on the tile's final netlist (four chains
+  of 1,443, 1,443, 1,443 and 1,440 flops); the top's final netlist and flat
+  timing wait for the top's routing.
 
 ## Tools
 
@@ -96,7 +103,7 @@ top's synthesis with `signoff run --early` on its netlist. It ends with a line
 | `make tile-place` | tile flow through placement under `build/nce_tile/` |
 | `make top-place` | top flow through placement under `build/nce_top/` |
 | `make early` | sign-off constraint checks on the placed tile and the top's netlist |
-| `make tile-gds` | tile flow through routing, extraction and GDS |
+| `make tile-gds` | tile flow through routing, the timing ECO, extraction and GDS |
 | `make top-gds` | top flow through routing, extraction and GDS |
 | `make signoff` | both levels from committed files to GDS, `signoff run` at both and the project's own checks (hours; outside CI) |
 
