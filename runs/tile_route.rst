@@ -159,3 +159,27 @@ setup WNS at SS                          -9.0 ps        +2.5 ps
 setup TNS                                -12.3 ps       0
 hold at SS and FF                        +9.2 ps        +9.2 ps
 =======================================  =============  =============
+
+Sign-off after the ECO
+~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/nce_tile.toml --record`` on the database of the ECO
+passes slack (setup and hold in both modes at every corner), so the pending
+row for slack went. Its lvs check fails:
+
+::
+
+    FAIL  lvs          6 of 7 items passed, 565 s
+          fail gds/wires: 9 wires, vias or pins of the database are missing from the GDS: on M2 at
+          56.994 26.577 um, on M2 at 46.734 29.043 um, on M2 at 13.116 57.357 um, on M2 at 56.994
+          107.037 um, on M2 at 56.994 123.777 um and 4 more
+
+Each of the five named points lies inside an SDFHx1 flop (four LVT, one
+SLVT), none of them one of the five swapped cells, and a scan of every
+signal net's wire shapes in ``final.odb`` found none covering them; the DEF
+that the GDS is streamed from has no wire at those points either. The run
+before the ECO (last session's, same routing) passed lvs. The ECO stage
+differs from that flow in that it extracts and reads the SPEF in the session
+that writes its database; that this drops or adds M2 shapes at pin access is
+a guess that no run has tested yet. The item is listed in ``signoff/pending``.
+
