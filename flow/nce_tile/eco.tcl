@@ -11,7 +11,7 @@
 #     FF to -10.6 ps.
 #  2. If setup still misses: repair_timing with every move, hold repair,
 #     legalization, and the router again on the nets whose pins changed or
-#     moved.
+#     moved. The flow then stops at eco_apply.tcl, which takes swaps only.
 #
 # Timing is read from the routed wires, extracted here, at both corners.
 source $::env(TILE_ROOT)/flow/nce_tile/setup.tcl
@@ -139,6 +139,7 @@ eco_status "after [llength $swapped] swaps"
 # Step 2: repair with every move, then the router on what changed
 if {[eco_wns] < 0.0 || [eco_hold] < 0.0} {
   puts "eco: setup or hold still misses, repairing with every move"
+  set ::eco_repaired 1
   set block [ord::get_db_block]
   set before {}
   foreach inst [$block getInsts] {
@@ -203,4 +204,16 @@ if {[llength $bare]} {
   error "[llength $bare] nets have no wires after the ECO: [lrange $bare 0 9]"
 }
 check_antennas -report_file $reports/5_eco_antenna.rpt
-write_db $build/5_eco.odb
+# The database of this session is kept for inspection only: with it,
+# sign-off's lvs found nine shapes on M2 missing from the GDS, and the same
+# swaps made on a fresh read of the routed database passed. eco_apply.tcl
+# makes the swaps listed in 5_eco_swaps.txt that way. After the repair step
+# the swaps are not all the change, so the flow stops there.
+write_db $build/5_eco_session.odb
+set marker $reports/5_eco_repaired.txt
+file delete $marker
+if {[info exists ::eco_repaired]} {
+  set file [open $marker w]
+  puts $file "the repair step ran; its database is 5_eco_session.odb"
+  close $file
+}

@@ -86,10 +86,13 @@ tile-route: tile-grt
 
 # Timing ECO on the routed database (flavour swaps checked for hold, then, if
 # still needed, repair and the router on what changed)
+# The swaps are decided in one session and made on a fresh read of the
+# routed database in another (eco_apply.tcl).
 tile-eco: tile-route
 	$(TILE_CHANGED) $(TILE_STAMPS)/eco.stamp $(TILE_BUILD)/5_eco.odb -- \
-	  $(TILE_STAMPS)/route.stamp $(TILE_FLOW)/eco.tcl $(TILE_COMMON) -- \
-	  $(TILE_STAGE) $(TILE_FLOW)/eco.tcl
+	  $(TILE_STAMPS)/route.stamp $(TILE_FLOW)/eco.tcl $(TILE_FLOW)/eco_apply.tcl $(TILE_COMMON) -- \
+	  sh -c '$(TILE_STAGE) $(TILE_FLOW)/eco.tcl && $(TILE_STAGE) $(TILE_FLOW)/eco_apply.tcl'
+
 
 tile-final: tile-eco
 	$(TILE_CHANGED) $(TILE_STAMPS)/final.stamp $(TILE_BUILD)/final.odb $(TILE_BUILD)/final.spef -- \

@@ -1,4 +1,4 @@
-# nce_top clock arrivals by group, at SS with placement parasitics
+# nce_top clock arrivals by group, at one corner with placement parasitics
 #
 #   TREE_DB=build/nce_top/5_1_tree.odb openroad -exit -no_init tree_report.tcl
 #
@@ -9,7 +9,23 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 read_db $::env(TREE_DB)
-read_timing $root/constraints/nce_top_func.sdc
+# TREE_CORNER picks the corner (SS by default, or FF)
+set corner [expr {[info exists ::env(TREE_CORNER)] ? $::env(TREE_CORNER) : "SS"}]
+if {$corner eq "SS"} {
+  read_timing $root/constraints/nce_top_func.sdc
+} else {
+  suppress_message STA 1212
+  foreach vt {LVT SLVT} {
+    foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SEQ,SIMPLE}_${vt}_${corner}_nldm_*.lib*]] {
+      read_liberty $lib
+    }
+  }
+  read_liberty $tile_views/nce_tile_[dict get {FF fast TT typ} $corner].lib
+  read_liberty $platform/lib/NLDM/fakeram_256x64.lib
+  read_sdc $root/constraints/nce_top_func.sdc
+  source $platform/setRC.tcl
+}
+puts "corner $corner"
 set_wire_rc -clock -layer M5
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
@@ -156,7 +172,7 @@ foreach entry [concat [lrange $means 0 9] [lrange $means end-9 end]] {
   puts [format "  %-48s %4d pins  mean %7.1f" $net $count $mean]
 }
 file mkdir $build/reports
-set out [open $build/reports/tree_leaves.txt w]
+set out [open $build/reports/tree_leaves_$corner.txt w]
 foreach entry $means {
   puts $out [join $entry " "]
 }
