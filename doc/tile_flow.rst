@@ -248,9 +248,16 @@ clock tree before the tile is routed.
 routed wires, then swaps LVT cells on the worst path of each failing endpoint
 to SLVT one at a time, keeping a swap only where TNS or WNS improves and hold
 at SS and FF stays at or above 8 ps (or where it was, if lower). A swap keeps
-the cell's footprint, so the wires stay. If setup or hold still misses after
-the swaps, the stage repairs with every move, legalizes, and routes again the
-nets whose pins changed or moved.
+the cell's footprint, so the wires stay. The swaps are decided in a session
+that extracts the wires and reads the SPEF again after every swap and undo
+(a swap drops its nets' parasitics), and made by ``eco_apply.tcl`` on a fresh
+read of the routed database, by odb alone: the deciding session's database
+has lost the router's patches to extraction, and sign-off's drc, routing and
+lvs failed on it. ``eco_apply.tcl`` fails when any net with a driver and a
+load has no wires. If setup or hold still misses after the swaps, the
+deciding stage repairs with every move, legalizes and routes again the nets
+whose pins changed or moved, and the flow then stops, since the swaps alone
+are not the whole change.
 
 Checks
 ------

@@ -232,3 +232,14 @@ from the clock tree on. No run has been judged by a whole ``signoff run`` yet.
      - not run
      - 4.6% of routing resources used
      - :doc:`top_clock_tree`
+   * - 0f2e8094
+     - nce_tile
+     - 4, three rotators, W scaled
+     - hold-checked ECO (five flavour swaps), fill, extraction, GDS
+     - +2.5 (extracted; sign-off +2.5)
+     - 0
+     - +9.2 (SS and FF; sign-off +2.7)
+     - 0, router 0 violations
+     - sign-off drc, lvs and routing pass
+     - 8,136 um2, 58%
+     - :doc:`tile_route`

@@ -176,10 +176,35 @@ row for slack went. Its lvs check fails:
 
 Each of the five named points lies inside an SDFHx1 flop (four LVT, one
 SLVT), none of them one of the five swapped cells, and a scan of every
-signal net's wire shapes in ``final.odb`` found none covering them; the DEF
-that the GDS is streamed from has no wire at those points either. The run
-before the ECO (last session's, same routing) passed lvs. The ECO stage
-differs from that flow in that it extracts and reads the SPEF in the session
-that writes its database; that this drops or adds M2 shapes at pin access is
-a guess that no run has tested yet. The item is listed in ``signoff/pending``.
+signal net's wire shapes in ``final.odb`` found none covering them. The rest
+of that run then failed drc (12,736 markers aside, 13,039 V1 enclosures by
+M2, 958 M3 and 207 M2 corner spacings) and routing (12,386 M2 minimum areas,
+3,993 M3 corner spacings and more): the session that extracts and reads the
+SPEF also drops the router's patches, as the fill stage had shown before,
+and the ECO wrote its database from that session.
 
+The same five swaps were then made by odb alone (``swapMaster``) on a fresh
+read of the routed database, followed by the fill stage and the GDS: timing
+was the same (+2.5 ps, hold +9.2 ps), and ``signoff run --only lvs`` on that
+layout passed. ``eco_apply.tcl`` now makes the swaps that way, and the
+database of the deciding session is kept as ``5_eco_session.odb`` for
+inspection only. That layout is the tile's current one.
+
+Its whole ``signoff run signoff/nce_tile.toml --record`` passed 25 checks and
+ended SIGNOFF FAIL on two items only, both "nothing fails under the pending
+row": lvs and record. Both rows were then removed from ``signoff/pending``; no
+run has been made since. ``runs/signoff.csv`` is that run's record::
+
+    PASS  slack        30 of 30 items passed
+    PASS  lvs, drc (3 of 3), routing (6 of 6), ir, power, clocks, sdc, constrained, exceptions,
+          electrical, equiv, gatesim, mutants, coverage, bench, design, structure, size, grid, ...
+    FAIL  lvs          fail pending/*: nothing fails under the pending row nce_tile:lvs: remove the row
+    FAIL  record       fail pending/*: nothing fails under the pending row nce_tile:record: remove the row
+    figures: synth_cells=56039 die_area_um2=14577 core_area_um2=14029 cell_area_um2=8072.5
+             wire_length_um=3.1846e+05 power_mw=16.273 period_ns=0.904 setup_slack_ns=0.002531
+             hold_slack_ns=0.002704 timed_endpoints=23294
+
+The scan shift simulation (``make scan-tile``) passes on the final netlist:
+four chains of 1,443, 1,443, 1,443 and 1,440 flops, each flop seen with the
+right value. ``make check-tile-outline`` passes (58.0%, 1:1.97), and
+``flow/scripts/vt_share.py`` reads 14.8% SLVT (9,308 of 62,781 cells).

@@ -21,13 +21,15 @@ routed tile's metal layers are in `runs/tile_route.png`.
 
 The design is not signed off. The tile runs from RTL to GDS. After a timing
 ECO that swaps five cells to SLVT on the routed database, checked for hold
-with the extracted parasitics, its setup and hold pass in `signoff run`; its
-lvs check fails on nine shapes on M2 that the GDS lacks, which is listed in
-`signoff/pending` and not yet traced. The top runs through its clock tree,
-now balanced, and hold repair; setup misses by 10.4 ps there, and its global
-route stops with overflow at the channel-estimate inputs on the west edge.
-Figures name the run that made them (`runs/runs.rst`); tile run 0f2e8094
-and top run top-balanced are the current ones.
+with the extracted parasitics, the tile's whole `signoff run --record` passed
+25 checks (slack, drc, lvs, routing, ir, power, clocks and the rest) and
+ended SIGNOFF FAIL only on two rows of `signoff/pending` that no longer
+failed (lvs and record); both rows are removed, and no run has been made
+since (`runs/tile_route.rst`). `runs/signoff.csv` is written by that run. The top runs through its
+clock tree, now balanced, and hold repair; setup misses by 10.4 ps there, and
+its global route stops with overflow at the channel-estimate inputs on the
+west edge. Figures name the run that made them (`runs/runs.rst`); tile run
+0f2e8094 and top run top-balanced are the current ones.
 
 | target | specification | measured | from |
 |---|---|---|---|
@@ -42,11 +44,11 @@ and top run top-balanced are the current ones.
 | SLVT share | at most 35% | tile 14.8% of 62,781 cells (final database), top 9.4% of 18,573 at placement | tile 0f2e8094 after the ECO, top top-hier (`flow/scripts/vt_share.py`) |
 | tile utilization, aspect | 58% after routing, 1:2 | 58.0% (8,136 um2 of cells in 14,029 um2 of core), die 85.968 x 169.560 um (1:1.97) | tile 0f2e8094 after the ECO (`make check-tile-outline`) |
 | top outline, channels | about 2:1, at most 10 um | 776.0 x 388.0 um (2.00:1), 8.98 to 9.02 um | top top-hier |
-| routing layers | tile M1 to M6, top M7, M8/M9 power | tile routed on M2 to M6, 0 router violations; sign-off lvs fails on 9 shapes on M2 missing from the GDS after the ECO (pending); top global route stops with overflow at the bus inputs' strip on the west edge | tile 0f2e8094 sign-off run after the ECO, top top-balanced |
-| static IR drop | tile 0.5%, top 2.5% | tile passes sign-off's ir check; top not run | tile 0f2e8094 sign-off run |
-| power | (for IR) | tile 16.3 mW in the workload | tile 0f2e8094 sign-off run |
+| routing layers | tile M1 to M6, top M7, M8/M9 power | tile routed on M2 to M6, 0 router violations; sign-off routing, drc and lvs pass; top global route stops with overflow at the bus inputs' strip on the west edge | tile 0f2e8094 sign-off run after the ECO, top top-balanced |
+| static IR drop | tile 0.5%, top 2.5% | tile passes sign-off's ir check; top not run | tile 0f2e8094 sign-off run after the ECO |
+| power | (for IR) | tile 16.3 mW in the workload | tile 0f2e8094 sign-off run after the ECO |
 | coverage | 90% of lines and branches | tile 98.0% and 97.8%, top 98.6% and 98.2% | `signoff run --only coverage` |
-| sign-off | SIGNOFF PASS at both levels | tile: slack now passes; lvs fails (pending); see `runs/tile_route.rst` for the whole run; top not run whole; lock, design, bench, mutants and coverage pass at both levels in `make ci` | tile 0f2e8094 sign-off run after the ECO, `make ci` |
+| sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF FAIL on two stale pending rows only, now removed, 25 checks pass (setup +2.5 ps, hold +2.7 ps); top not run whole; lock, design, bench, mutants and coverage pass at both levels in `make ci` | tile 0f2e8094 sign-off run after the ECO, `make ci` |
 
 The whitening matrix is scaled to the sample covariance (the accumulated
 matrix divided by the 24 REs), and every discarded RB leaves a placeholder
@@ -60,8 +62,6 @@ bit for bit on every case of both benches. The RTL is frozen at commit
 reason from a report, a review or a failing test. Open, in
 `signoff/pending`, `runs/` and the flow pages:
 
-* the tile's lvs check finds nine shapes on M2 missing from the GDS after the
-  ECO stage (`runs/tile_route.rst`);
 * the top's global route overflows where stage A of the channel-estimate bus
   and its input delay cells crowd a strip of about 10 x 33 um at the west
   edge; setup after its tree misses by 10.4 ps (`runs/top_clock_tree.rst`),
