@@ -208,3 +208,29 @@ The scan shift simulation (``make scan-tile``) passes on the final netlist:
 four chains of 1,443, 1,443, 1,443 and 1,440 flops, each flop seen with the
 right value. ``make check-tile-outline`` passes (58.0%, 1:1.97), and
 ``flow/scripts/vt_share.py`` reads 14.8% SLVT (9,308 of 62,781 cells).
+
+Sign-off after the pending edit
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The whole ``signoff run signoff/nce_tile.toml -j 6 --record`` was run again
+on the same layout, with ``signoff/pending`` down to the row for the tile's
+size, and ended SIGNOFF PASS (29 minutes). Its figures equal the earlier
+run's, so ``runs/signoff.csv`` is unchanged::
+
+    PASS  slack        30 of 30 items passed
+    PASS  drc          3 of 3 items passed
+          note: the deck ran on 36 of the die's 153 windows; --seed draws others
+    PASS  lvs          7 of 7 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  ir, power, clocks, sdc, constrained, exceptions, corners, gatesim, equiv, rtl,
+          mutants, coverage, ...
+    N/A   record       12 figures were written to runs/signoff.csv, not compared
+    figures: synth_cells=56039 die_area_um2=14577 core_area_um2=14029 cell_area_um2=8072.5
+             wire_length_um=3.1846e+05 power_mw=16.273 period_ns=0.904 setup_slack_ns=0.002531
+             hold_slack_ns=0.002704 timed_endpoints=23294 exceptions=4 excepted_endpoints=0
+    SIGNOFF PASS nce_tile: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels,
+          goals, faults, record
+
+The mutant check passes with six survivors, listed in doc/verification.rst.
+The drc check ran the deck on 36 of the die's 153 windows, as sign-off draws
+them; the other windows were not run.

@@ -19,16 +19,13 @@ routed tile's metal layers are in `runs/tile_route.png`.
 
 ## Targets and results
 
-The design is not signed off. The tile runs from RTL to GDS. After a timing
-ECO that swaps five cells to SLVT on the routed database, checked for hold
-with the extracted parasitics, the tile's whole `signoff run --record` passed
-25 checks (slack, drc, lvs, routing, ir, power, clocks and the rest) and
-ended SIGNOFF FAIL only on two rows of `signoff/pending` that no longer
-failed (lvs and record); both rows are removed, and no run has been made
-since (`runs/tile_route.rst`). `runs/signoff.csv` is written by that run. The top runs through its
-clock tree, now balanced, and hold repair; setup misses by 10.4 ps there, and
-its global route stops with overflow at the channel-estimate inputs on the
-west edge. Figures name the run that made them (`runs/runs.rst`); tile run
+The tile is signed off: its whole `signoff run` on the layout of run
+0f2e8094 (routed, with a timing ECO of five SLVT swaps checked for hold on
+the extracted parasitics) ends SIGNOFF PASS, 26 checks passed, setup
++2.5 ps and hold +2.7 ps (`runs/tile_route.rst`). `runs/signoff.csv` is
+written by that run. The top is not signed off: it runs through its clock
+tree, balancing and hold repair, and has no detailed routing or sign-off run
+yet. Figures name the run that made them (`runs/runs.rst`); tile run
 0f2e8094 and top run top-balanced are the current ones.
 
 | target | specification | measured | from |
@@ -48,7 +45,7 @@ west edge. Figures name the run that made them (`runs/runs.rst`); tile run
 | static IR drop | tile 0.5%, top 2.5% | tile passes sign-off's ir check; top not run | tile 0f2e8094 sign-off run after the ECO |
 | power | (for IR) | tile 16.3 mW in the workload | tile 0f2e8094 sign-off run after the ECO |
 | coverage | 90% of lines and branches | tile 98.0% and 97.8%, top 98.6% and 98.2% | `signoff run --only coverage` |
-| sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF FAIL on two stale pending rows only, now removed, 25 checks pass (setup +2.5 ps, hold +2.7 ps); top not run whole; lock, design, bench, mutants and coverage pass at both levels in `make ci` | tile 0f2e8094 sign-off run after the ECO, `make ci` |
+| sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS, 26 checks (setup +2.5 ps, hold +2.7 ps); top not run whole; lock, design, bench, mutants and coverage pass at both levels in `make ci` | tile 0f2e8094 sign-off run after the pending edit, `make ci` |
 
 The whitening matrix is scaled to the sample covariance (the accumulated
 matrix divided by the 24 REs), and every discarded RB leaves a placeholder
