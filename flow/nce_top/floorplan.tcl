@@ -137,18 +137,24 @@ proc bus {name width} {
   return $bits
 }
 
-# channel-estimate bus, bit for bit at the same height on both edges
-# The bus keeps within the spine's height from edge to edge, because nothing
-# but M7 can cross the tiles. Two tracks a pin on each of M4 and M6 fit the
-# 512 bits into 33 um.
-set chest_step 0.064
-set chest_start [expr {$spine_middle - 256 * $chest_step}]
-spread_pins [bus chest_in 512] west {M4 M6} $chest_start $chest_step
-spread_pins [bus chest_out 512] east {M4 M6} $chest_start $chest_step
-
 # streams, level with their SRAM pairs
 set stream_step 0.384
 set stream_start [expr {$ram_y + $ram_height / 2 - 34 * $stream_step}]
+set stream_end [expr {$stream_start + 67 * $stream_step}]
+
+# channel-estimate bus, bit for bit at the same height on both edges,
+# centred on the spine, or moved north to clear the stream pins. The columns
+# carry the bus north and south to the spine, which alone leads it from edge
+# to edge, because nothing but M7 can cross the tiles. With the 512 pins in 33 um (a pin every two tracks of M4
+# and M6), stage A, its hold delay cells and the pins' wires filled a strip
+# of 10 x 33 um, and global routing overflowed there by 6,246 (run
+# top-balanced). A pin every 0.192 um spreads them over 98 um.
+set chest_step 0.192
+set chest_start [expr {max($spine_middle - 256 * $chest_step, $stream_end + 2.0)}]
+puts [format "channel-estimate pins from %.3f to %.3f um" $chest_start [expr {$chest_start + 511 * $chest_step}]]
+spread_pins [bus chest_in 512] west {M4 M6} $chest_start $chest_step
+spread_pins [bus chest_out 512] east {M4 M6} $chest_start $chest_step
+
 spread_pins [concat [bus s_axis_tdata 64] s_axis_tvalid s_axis_tlast s_axis_tready] \
   west M4 $stream_start $stream_step
 spread_pins [concat [bus m_axis_tdata 64] m_axis_tvalid m_axis_tlast m_axis_tready] \
