@@ -72,6 +72,15 @@ proc balance_leaves {clock tile_master tile_insertion} {
     set entry [dict get $leaves $key]
     dict set leaves $key [lreplace $entry 2 2 [concat [lindex $entry 2] [list [list $pin 0.0]]]]
   }
+  # A net that also clocks buffers, clock gates or tiles of other leaves is
+  # delayed at its registers instead: a chain in front of its driver delayed
+  # those leaves too, and one of them ended 170 ps above the target.
+  dict for {key entry} $leaves {
+    lassign $entry kind driver members
+    if {[balance_mixed $driver $members]} {
+      dict set leaves $key [list sinks $driver $members]
+    }
+  }
   foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] getName] ne $tile_master} continue
     set pin [get_pins [$inst getName]/$clock]
@@ -138,11 +147,53 @@ proc balance_report {label means} {
     [tcl::mathfunc::max {*}$times]]
 }
 
-# Put one cell in front of a leaf: before the driver of a leaf net, or right
-# at a tile's clock pin, placed at that driver or pin.
+# Whether a driver's net has loads other than the given members
+proc balance_mixed {driver members} {
+  set names {}
+  foreach member $members {
+    dict set names [get_full_name [lindex $member 0]] 1
+  }
+  set mixed 0
+  set others [$driver connected_pin_iterator]
+  while {[$others has_next]} {
+    set other [$others next]
+    if {[$other is_leaf] && [$other is_load] && ![dict exists $names [get_full_name $other]]} {
+      set mixed 1
+    }
+  }
+  $others finish
+  return $mixed
+}
+
+# Put one cell in front of a leaf: before the driver of a leaf net, between
+# a mixed net and its registers (placed at their centre), or right at a
+# tile's clock pin, placed at that driver or pin.
 set ::balance_count 0
 proc balance_insert {leaf cell} {
-  lassign $leaf kind object
+  lassign $leaf kind object members
+  if {$kind eq "sinks"} {
+    set pins {}
+    set x 0
+    set y 0
+    foreach member $members {
+      set pin [lindex $member 0]
+      lappend pins [get_full_name $pin]
+      set box [[sta::sta_to_db_pin $pin] getBBox]
+      incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+      incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    set count [llength $members]
+    set upstream [[lindex $members 0 0] net]
+    incr ::balance_count
+    # The newest cell of such a chain drives all of the leaf's registers: a
+    # BUFx4f there took 50 ps and its wire 40 ps more at SS, and left the leaf
+    # 48 ps above the target, so these chains are of BUFx12f.
+    set cell BUFx12f_ASAP7_75t_L
+    insert_buffer -buffer_cell $cell -net [get_full_name $upstream] -load_pins $pins \
+      -location [list [ord::dbu_to_microns [expr {$x / $count}]] [ord::dbu_to_microns [expr {$y / $count}]]] \
+      -buffer_name clkbal_$::balance_count -net_name clkbalnet_$::balance_count
+    return
+  }
   if {$kind eq "net"} {
     set input [balance_clock_input $object]
     set inst [sta::sta_to_db_inst [$object instance]]
@@ -168,7 +219,7 @@ proc balance_ancestors {leaves} {
   dict for {key leaf} $leaves {
     lassign $leaf kind object
     set found {}
-    if {$kind eq "net"} {
+    if {$kind ne "pin"} {
       set driver $object
     } else {
       set driver [balance_flat_driver $object]
@@ -190,6 +241,64 @@ proc balance_ancestors {leaves} {
   return $ancestors
 }
 
+# Clock gates whose leaves are all early are delayed in front of the gate,
+# by the least deficit of their leaves: a delay behind the gate clocks the
+# gate itself earlier against the registers that drive its enable, and a gate
+# so left 260 ps ahead of them missed its check by 57 ps at SS. A gate inside
+# another's tree comes after it, with the means read again.
+proc balance_gates {leaves} {
+  set gates {}
+  dict for {key leaf} $leaves {
+    lassign $leaf kind object
+    if {$kind eq "pin"} continue
+    set driver $object
+    for {set depth 0} {$depth < 64 && $driver ne ""} {incr depth} {
+      set cell [[$driver instance] liberty_cell]
+      if {$cell ne "NULL" && [string match ICG* [get_name $cell]]} {
+        set inst [$driver instance]
+        dict lappend gates [get_full_name $inst] $key
+      }
+      set input [balance_clock_input $driver]
+      if {$input eq ""} break
+      set driver [balance_flat_driver $input]
+    }
+  }
+  return $gates
+}
+
+proc balance_gate_delays {leaves gates target tolerance cell cell_delay} {
+  set added 0
+  # outer gates first: they have more leaves
+  set order {}
+  dict for {gate keys} $gates {
+    lappend order [list $gate [llength $keys]]
+  }
+  set means [balance_means $leaves]
+  foreach entry [lsort -integer -decreasing -index 1 $order] {
+    set gate [lindex $entry 0]
+    set least ""
+    foreach key [dict get $gates $gate] {
+      if {![dict exists $means $key]} continue
+      set deficit [expr {$target - [lindex [dict get $means $key] 0]}]
+      if {$least eq "" || $deficit < $least} {
+        set least $deficit
+      }
+    }
+    if {$least eq "" || $least <= $tolerance} continue
+    set cells [expr {int(floor($least / $cell_delay))}]
+    set pin [get_pins $gate/CLK]
+    for {set i 0} {$i < $cells} {incr i} {
+      balance_insert [list pin $pin] $cell
+      incr added
+    }
+    if {$cells} {
+      estimate_parasitics -placement
+      set means [balance_means $leaves]
+    }
+  }
+  return $added
+}
+
 # Rounds: each leaf below the target by more than the tolerance gets as many
 # cells as its deficit over the cell's delay, rounded down, at least one. A
 # leaf waits for the next round when a leaf upstream of it got cells in this
@@ -201,12 +310,17 @@ proc balance_clock {clock cell cell_delay tile_master tile_insertion share toler
   set target [balance_target $means $share]
   puts [format "balance target %.1f ps (%.0f%% of clock pins at or below it), tolerance %.1f ps" \
     $target [expr {100 * $share}] $tolerance]
+  set gates [balance_gates $leaves]
+  set added [balance_gate_delays $leaves $gates $target $tolerance $cell $cell_delay]
+  set means [balance_means $leaves]
+  balance_report "gates ([dict size $gates], +$added)" $means
   set ancestors [balance_ancestors $leaves]
   for {set round 1} {$round <= $rounds} {incr round} {
     set added 0
     set late {}
     dict for {net entry} $means {
-      if {$target - [lindex $entry 0] > $tolerance} {
+      # A leaf delayed at its registers delays nothing downstream
+      if {$target - [lindex $entry 0] > $tolerance && [lindex [dict get $leaves $net] 0] ne "sinks"} {
         dict set late $net 1
       }
     }

@@ -61,31 +61,46 @@ puts "tile insertion delay from the slow view: $tile_insertion ps"
 balance_clock clk BUFx4f_ASAP7_75t_L 16.0 nce_tile $tile_insertion 0.97 8.0 6
 
 # SRAM clocks on the register tree
-# Each SRAM's clock pin joins the leaf net of the nearest register on the
-# free-running tree (a leaf of clk, not of a clock gate), so that it is
-# clocked with the registers that drive and capture it.
+# Each SRAM's clock pin gets a buffer of its own at the pin, driven from the
+# net that feeds the nearest leaf buffer of the free-running register tree,
+# so that it is clocked level with that leaf's registers. Hung straight on
+# the nearest register's leaf net, the output SRAMs' pins were 106 and
+# 126 um away, and that wire alone took 180 ps at SS, which the hold repair
+# then made up on the SRAMs' inputs and on the counters that feed them.
+set ram_count 0
 foreach name $rams {
   set inst [$block findInst $name]
-  set ram_box [$inst getBBox]
   set pin_box [[$inst findITerm clk] getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
   set best ""
   set best_distance 0
   foreach other [$block getInsts] {
-    if {![string match SDF* [[$other getMaster] getName]]} continue
-    set clock [[$other findITerm CLK] getNet]
-    if {$clock eq "NULL" || ![regexp {^clknet_[0-9_]*_?leaf_[0-9_]*clk(_regs)?$} [$clock getName]]} continue
+    if {![string match clkbuf_leaf_* [$other getName]]} continue
+    set output [$other findITerm Y]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+    if {![regexp {^clknet_[0-9_]*_?leaf_[0-9_]*clk(_regs)?$} [[$output getNet] getName]]} continue
     set box [$other getBBox]
-    set distance [expr {abs([$box xMin] - [$pin_box xMin]) + abs([$box yMin] - [$pin_box yMin])}]
+    set distance [expr {abs([$box xMin] - $pin_x) + abs([$box yMin] - $pin_y)}]
     if {$best eq "" || $distance < $best_distance} {
-      set best $clock
+      set best $other
       set best_distance $distance
     }
   }
   if {$best eq ""} {
-    error "no register on the free-running tree for the clock of $name"
+    error "no leaf buffer of the free-running tree for the clock of $name"
   }
-  [$inst findITerm clk] connect $best
-  puts "SRAM $name clocked from [$best getName], [microns $best_distance] um away"
+  set feed [[$best findITerm A] getNet]
+  incr ram_count
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L] clkram_$ram_count]
+  set net [odb::dbNet_create $block clkramnet_$ram_count]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  [$inst findITerm clk] connect $net
+  $buffer setLocation [expr {$pin_x - [[$buffer getMaster] getWidth]}] $pin_y
+  $buffer setPlacementStatus PLACED
+  puts "SRAM $name clocked by clkram_$ram_count beside its pin, fed like [$best getName], [microns $best_distance] um away"
 }
 detailed_placement
 
