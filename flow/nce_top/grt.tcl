@@ -22,7 +22,13 @@ set_global_routing_layer_adjustment M2-M7 0.25
 set reports $build/reports
 file mkdir $reports
 pin_access
-global_route -congestion_iterations 50 -congestion_report_file $reports/5_grt_congestion.rpt -verbose
+# Resistance-aware: the 512 nets from stage A to stage B cross the die
+# (about 800 um), and routed mostly on M2 and M3 (46 and 36 ohm/um) they
+# missed setup by 164 ps at SS, 152 ps even with a buffer every 80 um. Routed
+# this way, on the same database, the worst of them missed by 68 ps before
+# repair (run top-sinks).
+global_route -congestion_iterations 50 -resistance_aware \
+  -congestion_report_file $reports/5_grt_congestion.rpt -verbose
 
 # Repair with global-route parasitics
 estimate_parasitics -global_routing

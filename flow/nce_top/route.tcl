@@ -4,8 +4,9 @@ source [file join [file dirname [info script]] setup.tcl]
 read_db $build/5_grt.odb
 set reports $build/reports
 
-# The thread count is pinned by the caller, since the router repeats exactly
-# only at a fixed count.
+# The router runs on eight threads, pinned, since it repeats exactly only
+# at a fixed count.
+set_thread_count 8
 set_routing_layers -signal M2-M7 -clock M5-M7
 
 # Passes are capped at 12, as in the tile, and what remains is left to a

@@ -13,6 +13,9 @@ export NCE_BUILD := $(TOP_BUILD)
 
 SCRIPTS := $(NCE_ROOT)/flow/nce_top
 OPENROAD := taskset -c $(TOP_CPUS) openroad -exit -no_init -threads 4
+# Detailed routing runs on eight threads, pinned (route.tcl).
+TOP_ROUTE_CPUS ?= 0-7
+OPENROAD_ROUTE := taskset -c $(TOP_ROUTE_CPUS) openroad -exit -no_init -threads 8
 STAMPS := $(TOP_BUILD)/stamps
 LOGS := $(TOP_BUILD)/logs
 
@@ -92,7 +95,7 @@ $(TOP_BUILD)/5_grt.odb: $(call stamp,$(SCRIPTS)/grt.tcl $(SCRIPTS)/hold_inputs.t
 	$(OPENROAD) $(SCRIPTS)/grt.tcl > $(LOGS)/5_grt.log 2>&1
 
 $(TOP_BUILD)/5_route.odb: $(call stamp,$(SCRIPTS)/route.tcl $(SCRIPTS)/setup.tcl $(TOP_BUILD)/5_grt.odb)
-	$(OPENROAD) $(SCRIPTS)/route.tcl > $(LOGS)/5_route.log 2>&1
+	$(OPENROAD_ROUTE) $(SCRIPTS)/route.tcl > $(LOGS)/5_route.log 2>&1
 
 $(TOP_BUILD)/final.odb: $(call stamp,$(SCRIPTS)/final.tcl $(SCRIPTS)/setup.tcl $(TIMING) $(CORNER_VIEWS) \
   $(TOP_BUILD)/5_route.odb)
