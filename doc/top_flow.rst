@@ -91,9 +91,9 @@ Pins
 =======  =====================================================  ======  ====================
 edge     ports                                                  layers  where
 =======  =====================================================  ======  ====================
-west     ``chest_in[511:0]``                                    M4, M6  spine's height
+west     ``chest_in[511:0]``                                    M4, M6  98 um about the spine
 west     ``s_axis_tdata``, ``tvalid``, ``tlast``, ``tready``     M4      level with the SRAMs
-east     ``chest_out[511:0]``                                   M4, M6  spine's height
+east     ``chest_out[511:0]``                                   M4, M6  98 um about the spine
 east     ``m_axis_tdata``, ``tvalid``, ``tlast``, ``tready``     M4      level with the SRAMs
 north    ``pclk``, ``presetn``, ``apb_*``, ``rst_n``            M5      west column
 north    ``scan_en``, ``test_mode``, chain 16                   M5      west column
@@ -101,17 +101,22 @@ north    chains 2t, 2t+1, 2t+8, 2t+9                            M5      over til
 north    ``clk``                                                M7      die's centre
 =======  =====================================================  ======  ====================
 
-The bus pins alternate between M4 and M6 at 0.064 um a bit, two tracks of
-each layer, so that all 512 bits fit in 33 um and the bus runs straight from
-edge to edge inside the spine's height. Bit i of ``chest_in`` and of
-``chest_out`` stand at the same height. No pin is on the south edge.
+The bus pins alternate between M4 and M6 at 0.192 um a bit, over 98 um
+centred on the spine, or moved north so that they clear the stream pins
+(147.5 to 245.6 um with the current tile). The columns lead the bus north
+and south to the spine, which alone carries it from edge to edge. Bit i of
+``chest_in`` and of ``chest_out`` stand at the same height. No pin is on the
+south edge. At 0.064 um a bit (33 um for the bus), stage A, its hold delay
+cells and the pins' wires crowded a strip of about 10 x 33 um, and global
+routing stopped there with 6,246 overflow (run top-balanced); spread over
+98 um, it routed with none (run top-spread).
 
 Channel-estimate bus
 --------------------
 
 Stage A (``u_chest_a``) and stage B (``u_chest_b``) are placed by the
 floorplan script and kept there: each flop sits in the row of its pin,
-2.16 um inside the core, about four flops (SDFHx1, 1.35 um wide) to a row.
+2.16 um inside the core, one or two flops (SDFHx1, 1.35 um wide) to a row.
 Left to itself, the placer put both stages in the spine, since a flop on a
 two-pin line adds the same wire wherever it sits, and the port paths then
 failed.
@@ -229,13 +234,25 @@ insertion delay) being early. ``balance.tcl`` then delays every early leaf
 with BUFx4f cells in front of its driver, and each tile's pin by itself,
 towards the arrival below which 97% of the clock pins lie, counting each
 tile's insertion delay from its slow view (``max_clock_tree_path``). A leaf
-whose upstream leaf is being delayed waits for the next round.
+whose upstream leaf is being delayed waits for the next round. A leaf net
+that also clocks buffers, gates or tiles of other leaves is delayed at its
+registers instead, with BUFx12f cells between the net and them: delayed in
+front of its driver, such a net once took a later leaf 170 ps past the
+target (run top-balanced with the final views). Before the leaves, every
+clock gate whose leaves are all early is delayed in front of the gate by the
+least deficit of its leaves, outer gates first; delayed behind it, a gate
+was clocked 260 ps ahead of the registers that drive its enable and missed
+its check by 57 ps at SS (run top-sram).
 
 The SRAMs' clock pins are taken off before the tree is built, because the
 builder would put them on its macro tree, apart from the registers that read
-them. After the tree and the balancing each joins the leaf net of the
-nearest register on the free-running tree (a leaf of either branch, not of a
-clock gate). The tree is built at SS alone, like the tile's, and
+them. After the tree and the balancing each gets a BUFx16f of its own
+beside its clock pin, fed from the net that feeds the nearest leaf buffer
+of the free-running register tree, so that it is clocked level with that
+leaf. Hung straight on the nearest register's leaf net, the output SRAMs'
+pins were 106 and 126 um from it, that wire took 180 ps at SS, and the hold
+repair made it up on the SRAMs' inputs and on the counters behind them,
+which then missed setup by 308 ps at global route (run top-spread). The tree is built at SS alone, like the tile's, and
 ``cts_repair.tcl`` reads the SDC again with the tree built and repairs setup
 and hold at SS and FF. ``tree_report.tcl`` prints the arrivals by group
 (registers, gated, on port paths, each unit, tiles, SRAMs) at SS or FF.

@@ -7,7 +7,8 @@ a digest of the RTL and the synthesis settings) where it has one. Slack is at
 SS with ideal clocks before the clock tree and propagated after it, with 27 ps
 of uncertainty and 5% derates, as the flow reports it (mode func before the
 clock tree, the flow's own SDC after it). Hold is read at SS and FF together
-from the clock tree on. No run has been judged by a whole ``signoff run`` yet.
+from the clock tree on. Tile run 0f2e8094 is the only one judged by a whole
+``signoff run`` (SIGNOFF PASS).
 
 .. list-table::
    :header-rows: 1
@@ -243,3 +244,47 @@ from the clock tree on. No run has been judged by a whole ``signoff run`` yet.
      - sign-off drc, lvs and routing pass
      - 8,136 um2, 58%
      - :doc:`tile_route`
+   * - top-spread
+     - nce_top
+     - 4, final tile views (0f2e8094)
+     - global route, repair stopped by hand
+     - -71.8 after the tree; -308 at global route before repair
+     - -4,523 after the tree
+     - -4.3 after the tree
+     - 0
+     - not run
+     - 4.5% of routing resources used
+     - :doc:`top_clock_tree`
+   * - top-sram
+     - nce_top
+     - 4, final tile views (0f2e8094)
+     - clock tree, balancing, repair (global route stopped by hand)
+     - -71.1
+     - -2,934
+     - -4.3
+     - not run
+     - not run
+     - SRAM clocks buffered at their pins
+     - :doc:`top_clock_tree`
+   * - top-sinks
+     - nce_top
+     - 4, final tile views (0f2e8094)
+     - global route and repair (database lost: the script was edited while it ran)
+     - -49.6 after the tree; -179 at global route before repair, -145 after
+     - -2,091 after the tree; -5,573 after global-route repair
+     - -8.2 after the tree; -14.5 after global-route repair
+     - 0
+     - not run
+     - 4.5% of routing resources used
+     - :doc:`top_clock_tree`
+   * - top-gates
+     - nce_top
+     - 4, final tile views (0f2e8094)
+     - clock tree, balancing, repair (global route stopped by hand)
+     - -48.6
+     - -2,029
+     - -9.0
+     - not run
+     - not run
+     - clock gates delayed in front; leaves 817.5 to 840.7 ps at SS
+     - :doc:`top_clock_tree`

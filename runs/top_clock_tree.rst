@@ -158,3 +158,55 @@ come from the tile's clock-tree stage, whose abstract leaves the tiles' lower
 layers open, so the router's figures over the tiles will change with the
 final views. Stage A and its delay need a wider strip than the pins' before
 the top can route.
+
+Spread bus pins and final tile views
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The runs below read the tile's final views (run 0f2e8094 after its ECO)
+and start from the same synthesis.
+
+*top-spread.* With the ``chest_in`` and ``chest_out`` pins every 0.192 um
+(98 um of each edge), placement ended at -4.0 ps (TNS -34 ps) and global
+routing had no overflow (4.5% of the routing resources used). The
+repair after global routing started at -308 ps, at the clock-enable pin of
+an output SRAM: each SRAM's clock pin hung on the nearest register's leaf
+net, 106 and 126 um away for the output SRAMs, and that wire took 180 ps at
+SS. The SRAMs' 50 ps hold time then drew hold cells onto their inputs and
+onto the counters that feed them, which missed setup.
+
+*top-sram.* Each SRAM now has a BUFx16f beside its clock pin, fed from the
+net that feeds the nearest leaf buffer of the register tree (7 to 17 um
+away). After the tree: -71.1 ps, TNS -2,934 ps, hold -4.3 ps. The worst
+paths were a status read (``u_axis_out/count[0]`` to
+``u_core_regs/access_rdata[2]``), launched 48 ps above the balancing target
+from a leaf delayed at its registers by a BUFx4f that drove them all, and a
+clock-gate check (-57 ps) whose gate was clocked 260 ps ahead of the
+registers that drive its enable, the balancing delay having gone in behind
+the gate.
+
+*top-sinks* (BUFx12f for delays at the registers) and *top-gates* (gates
+delayed in front by their leaves' least deficit: 45 gates, 122 cells) both
+end the balancing with leaves from 817.5 to 840.7 ps at SS, against 1,017 ps
+before these changes. After the tree, top-gates is at -48.6 ps (TNS
+-2,029 ps, hold -9.0 ps); the gate check no longer misses, and the status
+read is the worst path. Its inputs from ``chest_in`` miss setup by up to
+19.6 ps: the reference register of the input budget is on the gate-and-tile
+tree, so the 5% derates act on both whole clock paths, and the three delay
+cells that hold needs at FF take 227 ps at SS.
+
+Global routing of top-sinks put the stage-A-to-stage-B nets (about 800 um)
+mostly on M2 and M3, at 46 and 36 ohm/um: -179 ps before repair, -117 ps
+after setup repair and -145 ps after hold repair. Trials on the same
+database, with global-route parasitics and no repair:
+
+=========================================  ==============================
+global route                               worst stage-A-to-stage-B path
+=========================================  ==============================
+as in the flow                             -164 ps
+a buffer every 80 um first (4,843 added)   -152 ps
+``-resistance_aware``                      -68 ps (bit 508: +121 ps)
+=========================================  ==============================
+
+``grt.tcl`` now routes resistance-aware. The database of top-sinks was
+lost: its script was edited while the run was reading it, and the run
+stopped before writing its database.
