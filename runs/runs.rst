@@ -288,3 +288,25 @@ from the clock tree on. Tile run 0f2e8094 is the only one judged by a whole
      - not run
      - clock gates delayed in front; leaves 817.5 to 840.7 ps at SS
      - :doc:`top_clock_tree`
+   * - top-resist
+     - nce_top
+     - 4, final tile views (0f2e8094); global route of commit 922aeca
+     - global route and repair, detailed route
+     - +4.9 after setup repair at global route; -118.1 after hold repair
+     - -359 after hold repair
+     - +5.0 (SS and FF)
+     - 0
+     - router: 7,809 violations after its first pass (see :doc:`top_clock_tree`)
+     - 4.4% of routing resources used, M6 9.2%
+     - :doc:`top_clock_tree`
+   * - top-resist-incr
+     - nce_top
+     - 4, final tile views (0f2e8094)
+     - global route and repair, every incremental route resistance-aware
+     - +0.3
+     - 0
+     - +5.0 (SS and FF)
+     - 0
+     - not run
+     - 4.4% of routing resources used
+     - :doc:`top_clock_tree`

@@ -210,3 +210,30 @@ a buffer every 80 um first (4,843 added)   -152 ps
 ``grt.tcl`` now routes resistance-aware. The database of top-sinks was
 lost: its script was edited while the run was reading it, and the run
 stopped before writing its database.
+
+Resistance-aware global route
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+*top-resist* starts from the database of top-gates after its tree. The
+resistance-aware global route had no overflow and used M6 for 9.2% of its
+resources (M2 10.2%). Repair with global-route parasitics started at
+-62.9 ps (TNS -8,868 ps, all on the bus) and ended at +4.9 ps, TNS 0. The
+hold repair then added 212 input delay cells and 76 hold buffers, and the
+incremental route after it, made without ``-resistance_aware`` (each
+``global_route`` call sets the mode anew), put rerouted bus nets back on
+the lower layers: setup ended at -118.1 ps (TNS -359 ps, ten bus bits),
+hold at +5.0 ps. Its last stage-B input was a 296 ps wire from a
+CKINVDCx8, with a setup time of 110 ps for the slow edge.
+
+*top-resist-incr* repeats that stage on the same database with every
+incremental route resistance-aware: setup +0.3 ps, TNS 0, hold +5.0 ps at
+SS and FF, after the same repairs. That is the current ``grt.tcl``.
+
+In top-resist, the registers' clock arrives from 818 to 862 ps at SS (mean
+829.7 ps) and 519 to 587 ps at FF (mean 545.6 ps); the registers on port
+paths span 820 to 862 ps at SS and 532 to 587 ps at FF. The SRAMs' clock
+pins arrive at 693 to 734 ps at SS, about 115 ps before the registers: their
+buffers are fed ahead of the leaf buffers, and the balancing delay of those
+leaves lies behind them (``tree_report.tcl`` on the globally routed
+database). The tiles' pins arrive at 561 to 580 ps, which with the tile's
+264 ps insertion puts the tiles' registers level with the top's.

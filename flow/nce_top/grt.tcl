@@ -31,6 +31,10 @@ global_route -congestion_iterations 50 -resistance_aware \
   -congestion_report_file $reports/5_grt_congestion.rpt -verbose
 
 # Repair with global-route parasitics
+# Every incremental route below is resistance-aware too: global_route sets
+# the mode at each call, and the reroute after hold repair, made without it,
+# put nets of the bus back on M2 and took setup from +4.9 to -118 ps (run
+# top-resist).
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin 5 -repair_tns 100
@@ -44,15 +48,15 @@ repair_timing -setup -setup_margin 5 -repair_tns 100
 source $root/flow/nce_top/hold_inputs.tcl
 hold_inputs holdgr [get_ports {chest_in[*] s_axis_tdata[*] s_axis_tvalid s_axis_tlast m_axis_tready}] 5 10 6
 repair_timing -hold -hold_margin 5 -max_buffer_percent 60
-global_route -start_incremental
+global_route -start_incremental -resistance_aware
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports/5_grt_congestion_repair.rpt
+global_route -end_incremental -resistance_aware -congestion_report_file $reports/5_grt_congestion_repair.rpt
 estimate_parasitics -global_routing
-global_route -start_incremental
+global_route -start_incremental -resistance_aware
 if {[hold_inputs_trim [get_ports {chest_in[*] s_axis_tdata[*] s_axis_tvalid s_axis_tlast m_axis_tready}] 5]} {
   detailed_placement
 }
-global_route -end_incremental
+global_route -end_incremental -resistance_aware
 repair_antennas -iterations 5 -ratio_margin 20
 check_placement -verbose
 global_connect
