@@ -286,7 +286,11 @@ Routing
 
 Signals route on M2 to M7 and the tree on M5 to M7, M8 and M9 carry the grid
 alone. ``grt.tcl``, ``route.tcl`` and ``final.tcl`` follow the tile's stages.
-The GDS takes the tile's own GDS, and the SRAM cells stay empty because the
+Global routing is resistance-aware, the incremental routes after each repair
+too: the stage-A-to-stage-B nets cross about 800 um of die, and on M2 and M3
+(46 and 36 ohm/um) they missed setup by up to 179 ps, where on M4 and M6
+they meet it (``runs/top_clock_tree.rst``). Detailed routing runs on eight
+pinned threads, with at most 12 passes. The GDS takes the tile's own GDS, and the SRAM cells stay empty because the
 kit has no layout for them (``GDS_ALLOW_EMPTY``).
 
 Constraints
