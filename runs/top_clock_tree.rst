@@ -237,3 +237,12 @@ buffers are fed ahead of the leaf buffers, and the balancing delay of those
 leaves lies behind them (``tree_report.tcl`` on the globally routed
 database). The tiles' pins arrive at 561 to 580 ps, which with the tile's
 264 ps insertion puts the tiles' registers level with the top's.
+
+.. figure:: top_grt.png
+
+   The top after global routing and repair (run top-resist-incr, drawn by
+   ``flow/nce_top/render.tcl`` and ``render.py`` from ``5_grt.odb``): tiles
+   and SRAMs in blue (the SRAMs in the columns), flops in red, buffers and
+   delay cells in orange, other logic in green, soft blockages in pale
+   yellow. Stage A and stage B stand at the west and east edges over the
+   98 um of their pins; the bus's repeaters fill the columns and the spine.
