@@ -246,3 +246,32 @@ database). The tiles' pins arrive at 561 to 580 ps, which with the tile's
    delay cells in orange, other logic in green, soft blockages in pale
    yellow. Stage A and stage B stand at the west and east edges over the
    98 um of their pins; the bus's repeaters fill the columns and the spine.
+
+Constraints on the globally routed top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/nce_top.toml --early build/nce_top_f/5_grt.odb``
+(the database of top-resist-incr, in its own build folder) ended SIGNOFF
+PARTIAL with lock, placement (taps), exceptions, constrained (19 items) and
+sdc (23 items) passed; 17,118 endpoints timed, 12 exceptions covering 1,290
+endpoints. An early run times with ideal clocks and no parasitics, so it
+says nothing of slack.
+
+Detailed routing (top-resist)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``route.tcl`` on the database of top-resist (the run before the
+incremental routes were made resistance-aware), eight pinned threads:
+
+==========================  ==========  ===========  =========
+router pass                 elapsed     violations   peak memory
+==========================  ==========  ===========  =========
+first (0th)                 44 min      7,809        22.0 GB
+second (1st)                51 min      798          23.0 GB
+==========================  ==========  ===========  =========
+
+After the first pass the wires were 277 mm on M2, 70 on M3, 138 on M4,
+17 on M5, 167 on M6 and 19 on M7 (687 mm in all, twice the tile's 318 mm);
+the 512 bus nets of about 800 um each make most of it. After the second
+pass, most of the 798 violations were end-of-line keep-outs and rechecks on
+M2 and spacings on M3.

@@ -23,15 +23,19 @@ The tile is signed off: its whole `signoff run` on the layout of run
 0f2e8094 (routed, with a timing ECO of five SLVT swaps checked for hold on
 the extracted parasitics) ends SIGNOFF PASS, 26 checks passed, setup
 +2.5 ps and hold +2.7 ps (`runs/tile_route.rst`). `runs/signoff.csv` is
-written by that run. The top is not signed off: it runs through its clock
-tree, balancing and hold repair, and has no detailed routing or sign-off run
-yet. Figures name the run that made them (`runs/runs.rst`); tile run
-0f2e8094 and top run top-balanced are the current ones.
+written by that run. The top is not signed off: with the bus pins spread,
+its SRAMs clocked at their pins, a balanced tree and a resistance-aware
+global route, it meets setup (+0.3 ps) and hold (+5.0 ps) at global route
+with no overflow (run top-resist-incr). Its detailed routing has been
+started once, on the database of the run before (top-resist), and had not
+ended within the session (`runs/top_clock_tree.rst`); it has no GDS or
+sign-off run yet. Figures name the run that made them (`runs/runs.rst`);
+tile run 0f2e8094 and top run top-resist-incr are the current ones.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| core clock, setup at SS | 904 ps, met | tile met after a hold-checked ECO of five flavour swaps (flow +2.5 ps extracted; sign-off slack passes); top -10.4 ps after its clock tree and hold repair, placement parasitics, views from the tile's clock-tree stage | tile 0f2e8094 sign-off run after the ECO, top top-balanced |
-| hold at SS, TT, FF | met | tile met (flow +9.2 ps at SS and FF; sign-off slack passes); top +4.8 ps after 3,464 hold cells, placement parasitics | tile 0f2e8094 sign-off run after the ECO, top top-balanced |
+| core clock, setup at SS | 904 ps, met | tile met after a hold-checked ECO of five flavour swaps (flow +2.5 ps extracted; sign-off slack passes); top +0.3 ps after repair at global route, global-route parasitics, final tile views | tile 0f2e8094 sign-off run after the ECO, top top-resist-incr |
+| hold at SS, TT, FF | met | tile met (flow +9.2 ps at SS and FF; sign-off slack passes); top +5.0 ps at SS and FF after repair at global route, global-route parasitics | tile 0f2e8094 sign-off run after the ECO, top top-resist-incr |
 | rate | one RB per 1,000 cycles | one RB per 768 cycles (set by the input stream) | top bench, run `test=workload` |
 | latency, last beat to last word | at most 4,800 cycles | 2,986 cycles (cap 5, threshold 0) | top bench, run `test=workload` |
 | cycles per rotation R | at most about 140 at B = 4 | 82 (three rotators) | top bench, run `test=workload` |
@@ -41,7 +45,7 @@ yet. Figures name the run that made them (`runs/runs.rst`); tile run
 | SLVT share | at most 35% | tile 14.8% of 62,781 cells (final database), top 9.4% of 18,573 at placement | tile 0f2e8094 after the ECO, top top-hier (`flow/scripts/vt_share.py`) |
 | tile utilization, aspect | 58% after routing, 1:2 | 58.0% (8,136 um2 of cells in 14,029 um2 of core), die 85.968 x 169.560 um (1:1.97) | tile 0f2e8094 after the ECO (`make check-tile-outline`) |
 | top outline, channels | about 2:1, at most 10 um | 776.0 x 388.0 um (2.00:1), 8.98 to 9.02 um | top top-hier |
-| routing layers | tile M1 to M6, top M7, M8/M9 power | tile routed on M2 to M6, 0 router violations; sign-off routing, drc and lvs pass; top global route stops with overflow at the bus inputs' strip on the west edge | tile 0f2e8094 sign-off run after the ECO, top top-balanced |
+| routing layers | tile M1 to M6, top M7, M8/M9 power | tile routed on M2 to M6, 0 router violations; sign-off routing, drc and lvs pass; top global route on M2 to M7 without overflow; detailed route not finished (see Status) | tile 0f2e8094 sign-off run after the ECO, top top-resist-incr and top-resist |
 | static IR drop | tile 0.5%, top 2.5% | tile passes sign-off's ir check; top not run | tile 0f2e8094 sign-off run after the ECO |
 | power | (for IR) | tile 16.3 mW in the workload | tile 0f2e8094 sign-off run after the ECO |
 | coverage | 90% of lines and branches | tile 98.0% and 97.8%, top 98.6% and 98.2% | `signoff run --only coverage` |
@@ -59,10 +63,11 @@ bit for bit on every case of both benches. The RTL is frozen at commit
 reason from a report, a review or a failing test. Open, in
 `signoff/pending`, `runs/` and the flow pages:
 
-* the top's global route overflows where stage A of the channel-estimate bus
-  and its input delay cells crowd a strip of about 10 x 33 um at the west
-  edge; setup after its tree misses by 10.4 ps (`runs/top_clock_tree.rst`),
-  and the top has no detailed routing, GDS, IR-drop or sign-off run yet;
+* the top meets timing at global route but has no detailed routing, GDS,
+  IR-drop or sign-off run yet: its detailed route took 44 minutes on eight
+  threads for the router's first pass (7,809 violations) and did not end
+  within the session (`runs/top_clock_tree.rst`); the SRAMs' clock pins
+  arrive about 115 ps before the registers at SS;
 * the tile is about twice the 28,000-cell estimate, so the die is 776 x 388 um
   against the planned 570 x 285 um;
 * the scan shift simulation passes on the tile's final netlist (four chains
