@@ -274,4 +274,29 @@ After the first pass the wires were 277 mm on M2, 70 on M3, 138 on M4,
 17 on M5, 167 on M6 and 19 on M7 (687 mm in all, twice the tile's 318 mm);
 the 512 bus nets of about 800 um each make most of it. After the second
 pass, most of the 798 violations were end-of-line keep-outs and rechecks on
-M2 and spacings on M3.
+M2 and spacings on M3. The third pass left 469, the fourth 16 and the fifth
+none; the router ended after 2 h 0 min with 0 violations and 0 antenna
+violations (``check_antennas``).
+
+``final.tcl`` (fill, extraction, reports) and the GDS were then run on that
+routed database by hand, with the stage commands of ``top.mk``, because
+``make`` would first have rerun global routing for the changed ``grt.tcl``.
+Flow timing after extraction (one SPEF read at SS and FF; 62 lines of the
+SPEF name cloned nets that the reader did not find, so those nets are not
+annotated in this report):
+
+=========================================  ==============================
+setup WNS at SS                            -10.3 ps (TNS -17.8 ps), three
+                                           stage-A-to-stage-B bits
+hold at FF                                 -20.7 ps, ``s_axis_tlast`` and
+                                           ``s_axis_tvalid`` into
+                                           ``u_axis_in``; -8.2 ps into an
+                                           input SRAM's data pins
+=========================================  ==============================
+
+.. figure:: top_route.png
+
+   The routed top's metal layers, M1 to M9, from ``final.gds`` (run
+   top-resist, ``flow/scripts/layout_png.py``). The grid on M8 and M9
+   covers most of the die; the bus band runs from edge to edge through the
+   spine.
