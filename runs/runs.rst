@@ -291,12 +291,12 @@ from the clock tree on. Tile run 0f2e8094 is the only one judged by a whole
    * - top-resist
      - nce_top
      - 4, final tile views (0f2e8094); global route of commit 922aeca
-     - global route and repair, detailed route
-     - +4.9 after setup repair at global route; -118.1 after hold repair
-     - -359 after hold repair
-     - +5.0 (SS and FF)
+     - global route and repair, detailed route, fill, extraction, GDS
+     - -118.1 at global route after hold repair; -10.3 extracted
+     - -359 at global route; -17.8 extracted
+     - +5.0 at global route; -20.7 extracted (FF, stream inputs)
      - 0
-     - router: 7,809 violations after its first pass (see :doc:`top_clock_tree`)
+     - router 0 violations after five passes (2 h on eight threads)
      - 4.4% of routing resources used, M6 9.2%
      - :doc:`top_clock_tree`
    * - top-resist-incr
