@@ -402,10 +402,16 @@ of the floorplan, which keeps the output side together by the SRAMs.
 Open items
 ----------
 
-* Setup after the tree and hold repair still misses by about 10 ps
-  (``runs/top_clock_tree.rst``), and the top has not been judged with the
-  routed tile's views.
-* Detailed routing, GDS and the final views of the top have not been run.
+* The current flow meets setup (+0.3 ps) and hold (+5.0 ps) at global
+  route (run top-resist-incr) but has not been routed. The routed top of the
+  run before (top-resist) misses setup by 10.3 ps and hold by 14.1 ps in
+  sign-off, and its bus nets into stage B break the slew limit
+  (``runs/top_signoff.rst``).
+* The SRAMs' clock pins arrive about 115 ps before the registers at SS: each
+  SRAM's buffer is fed ahead of its leaf's balancing delay.
+* The top's configuration lists no clock-domain crossings yet, and the
+  top's gate-level runs stop at assertions of the tile's RTL
+  (``signoff/pending``).
 * The static IR drop has not been computed. The feed points are committed in
   ``signoff/nce_top.power.toml`` (``make top-power-sources`` writes them and
   ``make top-power-check`` compares them with the build).
@@ -413,4 +419,5 @@ Open items
   in the west column in one cycle across about 650 um.
 * ``scan_stitch`` takes one segment for each instance and shares free flops
   only among chains that hold nothing else, hence the splicing in
-  ``place.tcl``. The scan shift check has run on an earlier placed top only.
+  ``place.tcl``. The scan shift check passes on the final netlist of run
+  top-resist (17 chains).

@@ -296,9 +296,9 @@ from the clock tree on. Tile run 0f2e8094 is the only one judged by a whole
      - -359 at global route; -17.8 extracted
      - +5.0 at global route; -20.7 extracted (FF, stream inputs)
      - 0
-     - router 0 violations after five passes (2 h on eight threads)
+     - router 0 violations after five passes (2 h on eight threads); sign-off drc not ended
      - 4.4% of routing resources used, M6 9.2%
-     - :doc:`top_clock_tree`
+     - :doc:`top_signoff`
    * - top-resist-incr
      - nce_top
      - 4, final tile views (0f2e8094)

@@ -23,19 +23,22 @@ The tile is signed off: its whole `signoff run` on the layout of run
 0f2e8094 (routed, with a timing ECO of five SLVT swaps checked for hold on
 the extracted parasitics) ends SIGNOFF PASS, 26 checks passed, setup
 +2.5 ps and hold +2.7 ps (`runs/tile_route.rst`). `runs/signoff.csv` is
-written by that run. The top is not signed off: with the bus pins spread,
+written by that run. The top is not signed off. With the bus pins spread,
 its SRAMs clocked at their pins, a balanced tree and a resistance-aware
 global route, it meets setup (+0.3 ps) and hold (+5.0 ps) at global route
-with no overflow (run top-resist-incr). Its detailed routing has been
-started once, on the database of the run before (top-resist), and had not
-ended within the session (`runs/top_clock_tree.rst`); it has no GDS or
-sign-off run yet. Figures name the run that made them (`runs/runs.rst`);
-tile run 0f2e8094 and top run top-resist-incr are the current ones.
+with no overflow (run top-resist-incr); that database has not been routed
+yet. The run before (top-resist) was routed with 0 router violations,
+streamed to GDS and put through a first whole `signoff run`, which had not
+ended when these results were written: 17 checks passed, slack, electrical,
+gatesim, equiv, rtl and crossings failed, and drc, lvs, routing, ir and
+levels were still running (`runs/top_signoff.rst`). Figures name the run
+that made them (`runs/runs.rst`); tile run 0f2e8094 and top runs
+top-resist-incr and top-resist are the current ones.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| core clock, setup at SS | 904 ps, met | tile met after a hold-checked ECO of five flavour swaps (flow +2.5 ps extracted; sign-off slack passes); top +0.3 ps after repair at global route, global-route parasitics, final tile views | tile 0f2e8094 sign-off run after the ECO, top top-resist-incr |
-| hold at SS, TT, FF | met | tile met (flow +9.2 ps at SS and FF; sign-off slack passes); top +5.0 ps at SS and FF after repair at global route, global-route parasitics | tile 0f2e8094 sign-off run after the ECO, top top-resist-incr |
+| core clock, setup at SS | 904 ps, met | tile met after a hold-checked ECO of five flavour swaps (flow +2.5 ps extracted; sign-off slack passes); top +0.3 ps after repair at global route, global-route parasitics, final tile views (routed run top-resist: -10.3 ps in sign-off) | tile 0f2e8094 sign-off run after the ECO, top top-resist-incr |
+| hold at SS, TT, FF | met | tile met (flow +9.2 ps at SS and FF; sign-off slack passes); top +5.0 ps at SS and FF after repair at global route, global-route parasitics (routed run top-resist: -14.1 ps at FF in sign-off) | tile 0f2e8094 sign-off run after the ECO, top top-resist-incr |
 | rate | one RB per 1,000 cycles | one RB per 768 cycles (set by the input stream) | top bench, run `test=workload` |
 | latency, last beat to last word | at most 4,800 cycles | 2,986 cycles (cap 5, threshold 0) | top bench, run `test=workload` |
 | cycles per rotation R | at most about 140 at B = 4 | 82 (three rotators) | top bench, run `test=workload` |
@@ -45,11 +48,11 @@ tile run 0f2e8094 and top run top-resist-incr are the current ones.
 | SLVT share | at most 35% | tile 14.8% of 62,781 cells (final database), top 9.4% of 18,573 at placement | tile 0f2e8094 after the ECO, top top-hier (`flow/scripts/vt_share.py`) |
 | tile utilization, aspect | 58% after routing, 1:2 | 58.0% (8,136 um2 of cells in 14,029 um2 of core), die 85.968 x 169.560 um (1:1.97) | tile 0f2e8094 after the ECO (`make check-tile-outline`) |
 | top outline, channels | about 2:1, at most 10 um | 776.0 x 388.0 um (2.00:1), 8.98 to 9.02 um | top top-hier |
-| routing layers | tile M1 to M6, top M7, M8/M9 power | tile routed on M2 to M6, 0 router violations; sign-off routing, drc and lvs pass; top global route on M2 to M7 without overflow; detailed route not finished (see Status) | tile 0f2e8094 sign-off run after the ECO, top top-resist-incr and top-resist |
+| routing layers | tile M1 to M6, top M7, M8/M9 power | tile routed on M2 to M6, 0 router violations; sign-off routing, drc and lvs pass; top global route on M2 to M7 without overflow; top-resist routed with 0 router violations in 2 h on eight threads | tile 0f2e8094 sign-off run after the ECO, top top-resist-incr and top-resist |
 | static IR drop | tile 0.5%, top 2.5% | tile passes sign-off's ir check; top not run | tile 0f2e8094 sign-off run after the ECO |
 | power | (for IR) | tile 16.3 mW in the workload | tile 0f2e8094 sign-off run after the ECO |
 | coverage | 90% of lines and branches | tile 98.0% and 97.8%, top 98.6% and 98.2% | `signoff run --only coverage` |
-| sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS, 26 checks (setup +2.5 ps, hold +2.7 ps); top not run whole; lock, design, bench, mutants and coverage pass at both levels in `make ci` | tile 0f2e8094 sign-off run after the pending edit, `make ci` |
+| sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS, 26 checks (setup +2.5 ps, hold +2.7 ps); top (top-resist): first whole run not ended, 17 checks passed, slack, electrical, gatesim, equiv, rtl and crossings failed (`signoff/pending`); lock, design, bench, mutants and coverage pass at both levels in `make ci` | tile 0f2e8094 sign-off run after the pending edit, `make ci` |
 
 The whitening matrix is scaled to the sample covariance (the accumulated
 matrix divided by the 24 REs), and every discarded RB leaves a placeholder
@@ -63,16 +66,19 @@ bit for bit on every case of both benches. The RTL is frozen at commit
 reason from a report, a review or a failing test. Open, in
 `signoff/pending`, `runs/` and the flow pages:
 
-* the top meets timing at global route but has no detailed routing, GDS,
-  IR-drop or sign-off run yet: its detailed route took 44 minutes on eight
-  threads for the router's first pass (7,809 violations) and did not end
-  within the session (`runs/top_clock_tree.rst`); the SRAMs' clock pins
-  arrive about 115 ps before the registers at SS;
+* the top's current flow meets timing at global route but is not routed;
+  the routed top of the run before misses setup by 10.3 ps and hold by
+  14.1 ps and breaks the slew limit on bus nets into stage B; its whole
+  sign-off run had not ended (drc, lvs, routing, ir and levels were still
+  running), and it also fails gatesim (the tile's RTL assertions inside the
+  top's netlists), equiv and rtl (the tiles' scan inputs that the top's
+  chains drive) and crossings (none listed yet) (`runs/top_signoff.rst`);
+  the SRAMs' clock pins arrive about 115 ps before the registers at SS;
 * the tile is about twice the 28,000-cell estimate, so the die is 776 x 388 um
   against the planned 570 x 285 um;
 * the scan shift simulation passes on the tile's final netlist (four chains
-  of 1,443, 1,443, 1,443 and 1,440 flops); the top's final netlist and flat
-  timing wait for the top's routing.
+  of 1,443, 1,443, 1,443 and 1,440 flops) and on the routed top's (17
+  chains); flat timing across the levels has not been run.
 
 ## Tools
 
