@@ -5,8 +5,9 @@ Top sign-off, first whole run
 run top-resist (its database, GDS and final netlist; the tile's layout and
 views of run 0f2e8094, whose own run is SIGNOFF PASS). The run was started
 at 21:59 and these are the checks that had ended when the session's
-results were written; drc, lvs, routing, ir, levels and record were still
-running, so the run has no verdict and wrote no record.
+results were written. lvs ended after 38 minutes and passed; drc,
+routing, ir, levels and record had not ended by 22:52, so the run has no
+verdict and wrote no record.
 
 =============  ==========  =====================================================
 check          result      figure
@@ -28,6 +29,7 @@ constrained    pass        19 of 19
 sdc            pass        23 of 23
 macros         pass        11 of 11
 mutants        pass        2 of 2
+lvs            pass        7 of 7
 slack          fail        29 of 36: setup -10.3 ps at SS (6 endpoints, three
                            stage-A-to-stage-B bits); hold -11.3 ps at SS,
                            -11.6 ps at TT, -14.1 ps at FF (103 endpoints at FF),

@@ -29,9 +29,9 @@ global route, it meets setup (+0.3 ps) and hold (+5.0 ps) at global route
 with no overflow (run top-resist-incr); that database has not been routed
 yet. The run before (top-resist) was routed with 0 router violations,
 streamed to GDS and put through a first whole `signoff run`, which had not
-ended when these results were written: 17 checks passed, slack, electrical,
-gatesim, equiv, rtl and crossings failed, and drc, lvs, routing, ir and
-levels were still running (`runs/top_signoff.rst`). Figures name the run
+ended when these results were written: 18 checks passed (lvs among them),
+slack, electrical, gatesim, equiv, rtl and crossings failed, and drc,
+routing, ir and levels were still running (`runs/top_signoff.rst`). Figures name the run
 that made them (`runs/runs.rst`); tile run 0f2e8094 and top runs
 top-resist-incr and top-resist are the current ones.
 
@@ -52,7 +52,7 @@ top-resist-incr and top-resist are the current ones.
 | static IR drop | tile 0.5%, top 2.5% | tile passes sign-off's ir check; top not run | tile 0f2e8094 sign-off run after the ECO |
 | power | (for IR) | tile 16.3 mW in the workload | tile 0f2e8094 sign-off run after the ECO |
 | coverage | 90% of lines and branches | tile 98.0% and 97.8%, top 98.6% and 98.2% | `signoff run --only coverage` |
-| sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS, 26 checks (setup +2.5 ps, hold +2.7 ps); top (top-resist): first whole run not ended, 17 checks passed, slack, electrical, gatesim, equiv, rtl and crossings failed (`signoff/pending`); lock, design, bench, mutants and coverage pass at both levels in `make ci` | tile 0f2e8094 sign-off run after the pending edit, `make ci` |
+| sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS, 26 checks (setup +2.5 ps, hold +2.7 ps); top (top-resist): first whole run not ended, 18 checks passed (lvs among them), slack, electrical, gatesim, equiv, rtl and crossings failed (`signoff/pending`); lock, design, bench, mutants and coverage pass at both levels in `make ci` | tile 0f2e8094 sign-off run after the pending edit, `make ci` |
 
 The whitening matrix is scaled to the sample covariance (the accumulated
 matrix divided by the 24 REs), and every discarded RB leaves a placeholder
@@ -69,8 +69,8 @@ reason from a report, a review or a failing test. Open, in
 * the top's current flow meets timing at global route but is not routed;
   the routed top of the run before misses setup by 10.3 ps and hold by
   14.1 ps and breaks the slew limit on bus nets into stage B; its whole
-  sign-off run had not ended (drc, lvs, routing, ir and levels were still
-  running), and it also fails gatesim (the tile's RTL assertions inside the
+  sign-off run had not ended (lvs passed; drc, routing, ir and levels were
+  still running), and it also fails gatesim (the tile's RTL assertions inside the
   top's netlists), equiv and rtl (the tiles' scan inputs that the top's
   chains drive) and crossings (none listed yet) (`runs/top_signoff.rst`);
   the SRAMs' clock pins arrive about 115 ps before the registers at SS;
