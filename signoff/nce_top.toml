@@ -29,3 +29,39 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in and stitched by location after placement"
+
+# clock-domain crossings (Interface, "Resets", "Configuration" and "APB")
+# clk and pclk are asynchronous. Every crossing goes through one of the two
+# four-phase handshakes (nce_cdc_handshake), the core reset state into the APB
+# domain, or data that one of those handshakes qualifies.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "reset pins, asynchronous, each sampled only by its own domain's nce_reset_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apply_cdc.request", "u_apply_cdc.ack", "u_access_cdc.request", "u_access_cdc.ack"]
+reason = "request and acknowledge levels of the apply and core-access handshakes, each into a two-flop nce_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["reset_tree"]
+reason = "the core reset state (first stage of the tile reset tree) into the APB domain for STATUS.CORE_RESET and CORE_IN_RESET, through a two-flop nce_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.hold_enable", "u_apb.hold_threshold", "u_apb.hold_cap", "u_apb.hold_beam", "u_apb.hold_clear"]
+reason = "the holding set, stable from the apply request until its acknowledge; the core takes it only in the cycle in which the apply handshake fires"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.access_select", "u_apb.access_write", "u_apb.access_wdata"]
+reason = "a core access's select, direction and write data, stable from the access request until its acknowledge; the core takes them only in the cycle in which the access handshake fires"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core_regs.access_rdata"]
+to = ["u_apb.apb_prdata"]
+reason = "a core access's read data, held in the core until the next access; the APB side takes it in the cycle in which the access handshake's acknowledge is seen"
