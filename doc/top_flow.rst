@@ -31,6 +31,8 @@ target             script                     result in ``build/nce_top/``
 ``top-cts``        ``cts_repair.tcl``         ``5_cts.odb``
 ``top-grt``        ``grt.tcl``                ``5_grt.odb``
 ``top-route``      ``route.tcl``              ``5_route.odb``
+``top-eco``        ``eco_extract.tcl``,       ``5_route.spef``, ``5_eco.odb``,
+                   ``eco.tcl``                ``reports/5_eco_swaps.txt``
 ``top-final``      ``final.tcl``              ``final.{odb,def,v,spef}``
 ``top-gds``        ``stream_gds.sh``          ``final.gds``
 ``top-check``      ``check_floorplan.tcl``    exit status
@@ -170,8 +172,8 @@ first global placement (``scan_stitch``). There are 17 chains:
 ==========  =======  ===============================================
 chains      clock    contents
 ==========  =======  ===============================================
-0 to 15     clk      a share of the top's own flops, then two chains
-                     of one tile
+0 to 15     clk      two chains of one tile, then a share of the top's
+                     own flops
 16          pclk     every pclk flop
 ==========  =======  ===============================================
 
@@ -182,9 +184,13 @@ equal numbers, west to east over the four tile columns and, within a column,
 south to north over the four chains of its two tiles. ``scan_stitch`` orders
 each share from the north edge and back and moves a synchronizer's first
 stage away from a chain's end. It takes only one segment for each instance,
-so ``place.tcl`` splices the tile pairs in behind the top's flops and adds
-them, with their inversions from the tile's own chain list, to
-``build/nce_top/scan_chains.txt``.
+so ``place.tcl`` splices the tile pairs in between the chain's input port and
+the top's flops, and adds them as the chain's first element, with their
+inversions from the tile's own chain list, to
+``build/nce_top/scan_chains.txt``. The tiles' chain inputs then stay on the
+ports' nets, as in the RTL. Spliced behind the top's flops (up to run
+top-resist), the 16 tile inputs were driven by the last flop of each share,
+and sign-off's equiv and rtl found them differing from the RTL.
 
 Placement
 ---------
@@ -289,8 +295,23 @@ alone. ``grt.tcl``, ``route.tcl`` and ``final.tcl`` follow the tile's stages.
 Global routing is resistance-aware, the incremental routes after each repair
 too: the stage-A-to-stage-B nets cross about 800 um of die, and on M2 and M3
 (46 and 36 ohm/um) they missed setup by up to 179 ps, where on M4 and M6
-they meet it (``runs/top_clock_tree.rst``). Detailed routing runs on eight
-pinned threads, with at most 12 passes. The GDS takes the tile's own GDS, and the SRAM cells stay empty because the
+they meet it (``runs/top_clock_tree.rst``). Setup repair at global route
+takes no buffers off (``-skip_buffer_removal``): in run top-resist-incr it
+took 373 off, and the bus nets into stage B were left with slews of up to
+894 ps against the 320 ps limit. Detailed routing runs on eight pinned
+threads, with at most 12 passes.
+
+The timing ECO (``top-eco``) works on the routed database. ``eco_extract.tcl``
+extracts the routed wires in a session of its own, since a database that has
+been through extraction loses the router's patches. ``eco.tcl`` reads that
+SPEF into a fresh read of the routed database and first swaps flavours, which
+keeps every wire: LVT to SLVT on the worst setup paths, SLVT to LVT on the
+worst hold paths, each swap kept only if it improves its own check and keeps
+the other at its target (setup 2 ps, hold 5 ps). Only if setup, hold, slew or
+capacitance still miss does it repair with the resizer, legalize the new and
+resized cells alone and route again every net whose pins changed or moved.
+The router then visits the whole die, which takes about as long as the first
+route, so ``TOP_ECO_REPAIR=0`` stops the stage after the swaps. The GDS takes the tile's own GDS, and the SRAM cells stay empty because the
 kit has no layout for them (``GDS_ALLOW_EMPTY``).
 
 Constraints

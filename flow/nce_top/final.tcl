@@ -1,7 +1,7 @@
 # nce_top fill, final database, parasitics and reports
 
 source [file join [file dirname [info script]] setup.tcl]
-read_db $build/5_route.odb
+read_db $build/5_eco.odb
 read_corners $root/constraints/nce_top.sdc
 
 # Fill

@@ -37,7 +37,12 @@ global_route -congestion_iterations 50 -resistance_aware \
 # top-resist).
 estimate_parasitics -global_routing
 repair_design
-repair_timing -setup -setup_margin 5 -repair_tns 100
+# Buffer removal is left out: in run top-resist-incr it took 373 buffers
+# off, among them those on bus nets into stage B, whose last legs then had
+# slews of up to 894 ps against the 320 ps limit (5_grt_electrical.txt).
+# A second repair_design catches what sizing changed.
+repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal
+repair_design
 # Hold: the clock reaches the registers after about 780 ps at SS, and the
 # 5% derates then take about 80 ps from every hold check that has no common
 # clock path: the inputs (-min 0 from the mean arrival) and scan hops
@@ -46,14 +51,25 @@ repair_timing -setup -setup_margin 5 -repair_tns 100
 # the top's own: the tiles keep theirs for flat timing. The data inputs get
 # their delay first, sized and placed at each capturing pin (hold_inputs.tcl).
 source $root/flow/nce_top/hold_inputs.tcl
-hold_inputs holdgr [get_ports {chest_in[*] s_axis_tdata[*] s_axis_tvalid s_axis_tlast m_axis_tready}] 5 10 6
-repair_timing -hold -hold_margin 5 -max_buffer_percent 60
+# The margins are wider than at the tree stage where the window allows: on
+# the routed top of run top-resist, sign-off's hold at FF was 19 ps below
+# this stage's on the s_axis inputs (-14.1 against +5.0) and 8 ps short at
+# the input SRAM's data pins (50 ps hold time). The channel-estimate inputs
+# keep 5 ps: their setup budget leaves no room for a second delay cell, and
+# with 20 ps 157 of them ended up to 36.5 ps short of setup (run
+# top-margins).
+set stream_inputs [get_ports {s_axis_tdata[*] s_axis_tvalid s_axis_tlast m_axis_tready}]
+hold_inputs holdgr $stream_inputs 20 10 6
+hold_inputs holdgc [get_ports {chest_in[*]}] 5 10 6
+repair_timing -hold -hold_margin 12 -max_buffer_percent 60
 global_route -start_incremental -resistance_aware
 detailed_placement
 global_route -end_incremental -resistance_aware -congestion_report_file $reports/5_grt_congestion_repair.rpt
 estimate_parasitics -global_routing
 global_route -start_incremental -resistance_aware
-if {[hold_inputs_trim [get_ports {chest_in[*] s_axis_tdata[*] s_axis_tvalid s_axis_tlast m_axis_tready}] 5]} {
+set trimmed [hold_inputs_trim $stream_inputs 20]
+incr trimmed [hold_inputs_trim [get_ports {chest_in[*]}] 5]
+if {$trimmed} {
   detailed_placement
 }
 global_route -end_incremental -resistance_aware

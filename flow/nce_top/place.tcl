@@ -139,8 +139,11 @@ scan_stitch -chains 17 -edge north -assign $assign -domains {pclk 16} \
 # The RTL joins each tile's four chains in two pairs and ties them to the
 # ports: chain 2t enters tile t at scan_in[0] and leaves at scan_out[1], chain
 # 2t+1 runs from scan_in[2] to scan_out[3]. scan_stitch takes one segment an
-# instance, so the pairs are spliced in here, behind the top's own flops, and
-# added to the chain list.
+# instance, so the pairs are spliced in here, between the chain's input port
+# and the top's own flops, and added to the chain list as position 0. The
+# tile's inputs then stay on the nets that the RTL gives them (the port's),
+# which equivalence compares; behind the top's flops they differed from the
+# RTL on all 16 (run top-resist).
 set tile_inversions [dict create]
 set chain_list [open $tile_views/scan_chains.txt]
 foreach line [split [read $chain_list] \n] {
@@ -158,42 +161,56 @@ for {set chain 0} {$chain < 16} {incr chain} {
   } else {
     lassign {scan_in[2] scan_out[3] 2 3} in out first second
   }
-  set port [$block findBTerm "scan_out\[$chain\]"]
-  set chain_end [$port getNet]
+  set port [$block findBTerm "scan_in\[$chain\]"]
+  set chain_start [$port getNet]
+  # The top's first flop of the chain is the one load of the port's net that
+  # takes SI; the tile's input is already on that net (the RTL's connection).
+  set heads {}
+  foreach iterm [$chain_start getITerms] {
+    if {[$iterm getInst] ne $tile && [[$iterm getMTerm] getName] eq "SI"} {
+      lappend heads $iterm
+    }
+  }
+  if {[llength $heads] != 1} {
+    error "scan: chain $chain has [llength $heads] first flops on the net of scan_in\[$chain\]"
+  }
   set tile_in [$tile findITerm $in]
-  set tile_out [$tile findITerm $out]
-  $tile_in disconnect
-  $tile_in connect $chain_end
+  if {[$tile_in getNet] ne $chain_start} {
+    $tile_in disconnect
+    $tile_in connect $chain_start
+  }
   # The RTL leaves the tile's last chain output unread, so its pin may have
   # no net yet.
+  set tile_out [$tile findITerm $out]
   set tile_out_net [$tile_out getNet]
   if {$tile_out_net eq "NULL"} {
-    set tile_out_net [odb::dbNet_create $block "scan_chain_out_$chain"]
+    set tile_out_net [odb::dbNet_create $block "scan_chain_tile_$chain"]
     $tile_out connect $tile_out_net
   }
-  $port disconnect
-  $port connect $tile_out_net
-  dict set spliced $chain [list [$tile getName] $in $out \
-    [expr {[dict get $tile_inversions $first] + [dict get $tile_inversions $second]}]]
+  set head [lindex $heads 0]
+  $head disconnect
+  $head connect $tile_out_net
+  set flips [expr {[dict get $tile_inversions $first] + [dict get $tile_inversions $second]}]
+  dict set spliced $chain "$chain 0 [$tile getName] $in $out $flips"
 }
 
+# The chain list: each spliced chain gets one more element, the tile's pair,
+# at position 0, and its own flops move one place on.
 set chain_list [open $build/scan_chains.txt]
 set lines [split [string trimright [read $chain_list] \n] \n]
 close $chain_list
 set chain_list [open $build/scan_chains.txt w]
-set pending ""
-foreach line [concat $lines {{}}] {
-  if {$pending ne "" && ![string match "$chain *" $line]} {
-    puts $chain_list $pending
-    set pending ""
-  }
+foreach line $lines {
   if {[regexp {^chain (\d+) (\S+) (\S+) (\d+) (\d+)$} $line -> chain in out cells inversions]
       && [dict exists $spliced $chain]} {
-    lassign [dict get $spliced $chain] tile tile_in tile_out tile_flips
-    set line "chain $chain $in $out [expr {$cells + 1}] [expr {$inversions + $tile_flips}]"
-    set pending "$chain $cells $tile $tile_in $tile_out $tile_flips"
+    set tile_flips [lindex [dict get $spliced $chain] end]
+    puts $chain_list "chain $chain $in $out [expr {$cells + 1}] [expr {$inversions + $tile_flips}]"
+    puts $chain_list [dict get $spliced $chain]
+  } elseif {[regexp {^(\d+) (\d+) (.*)$} $line -> chain position rest] && [dict exists $spliced $chain]} {
+    puts $chain_list "$chain [expr {$position + 1}] $rest"
+  } else {
+    puts $chain_list $line
   }
-  if {$line ne ""} { puts $chain_list $line }
 }
 close $chain_list
 

@@ -21,7 +21,7 @@ LOGS := $(TOP_BUILD)/logs
 
 stamp = $(addprefix $(STAMPS),$(addsuffix .sha256,$(abspath $(1))))
 
-.PHONY: top-synth top-floorplan top-pdn top-place top-tree top-cts top-grt top-route top-final top-gds \
+.PHONY: top-synth top-floorplan top-pdn top-place top-tree top-cts top-grt top-route top-eco top-final top-gds \
   top-check top-grid top-image top-clean FORCE
 top-synth: $(TOP_BUILD)/1_synth.odb
 top-floorplan: $(TOP_BUILD)/2_floorplan.odb
@@ -31,6 +31,7 @@ top-tree: $(TOP_BUILD)/5_1_tree.odb
 top-cts: $(TOP_BUILD)/5_cts.odb
 top-grt: $(TOP_BUILD)/5_grt.odb
 top-route: $(TOP_BUILD)/5_route.odb
+top-eco: $(TOP_BUILD)/5_eco.odb
 top-final: $(TOP_BUILD)/final.odb
 top-gds: $(TOP_BUILD)/final.gds
 
@@ -97,8 +98,23 @@ $(TOP_BUILD)/5_grt.odb: $(call stamp,$(SCRIPTS)/grt.tcl $(SCRIPTS)/hold_inputs.t
 $(TOP_BUILD)/5_route.odb: $(call stamp,$(SCRIPTS)/route.tcl $(SCRIPTS)/setup.tcl $(TOP_BUILD)/5_grt.odb)
 	$(OPENROAD_ROUTE) $(SCRIPTS)/route.tcl > $(LOGS)/5_route.log 2>&1
 
+# The timing and slew ECO extracts the routed wires in a session of its own,
+# then swaps flavours and, where that is not enough, repairs and routes again
+# what changed (eco.tcl). TOP_ECO_REPAIR=0 stops it after the swaps: the
+# second step routes the whole die again (about two hours). The setting is
+# kept in a file of its own, as settings.txt is for synthesis.
+TOP_ECO_REPAIR ?= 1
+$(TOP_BUILD)/eco_settings.txt: FORCE
+	@mkdir -p $(@D)
+	@echo 'TOP_ECO_REPAIR=$(TOP_ECO_REPAIR)' | cmp -s - $@ || echo 'TOP_ECO_REPAIR=$(TOP_ECO_REPAIR)' > $@
+
+$(TOP_BUILD)/5_eco.odb: $(call stamp,$(SCRIPTS)/eco_extract.tcl $(SCRIPTS)/eco.tcl $(SCRIPTS)/setup.tcl $(TIMING) \
+  $(CORNER_VIEWS) $(TOP_BUILD)/5_route.odb $(TOP_BUILD)/eco_settings.txt)
+	$(OPENROAD) $(SCRIPTS)/eco_extract.tcl > $(LOGS)/5_eco_extract.log 2>&1
+	TOP_ECO_REPAIR=$(TOP_ECO_REPAIR) $(OPENROAD_ROUTE) $(SCRIPTS)/eco.tcl > $(LOGS)/5_eco.log 2>&1
+
 $(TOP_BUILD)/final.odb: $(call stamp,$(SCRIPTS)/final.tcl $(SCRIPTS)/setup.tcl $(TIMING) $(CORNER_VIEWS) \
-  $(TOP_BUILD)/5_route.odb)
+  $(TOP_BUILD)/5_eco.odb)
 	$(OPENROAD) $(SCRIPTS)/final.tcl > $(LOGS)/6_final.log 2>&1
 
 # The SRAMs have no layout in the kit, so their cells stay empty.

@@ -1,0 +1,258 @@
+# nce_top timing and slew ECO on the routed database
+#
+# The routed top can miss by a few ps where global-route parasitics were
+# optimistic, and a net can break the slew limit once its wires are real (run
+# top-resist: setup -10.3 ps, hold -20.7 ps at FF, slews up to 758 ps on the
+# bus into stage B). This stage reads the routed wires' parasitics
+# (eco_extract.tcl, a session of its own) into a fresh read of the routed
+# database and works in two steps, each only when something misses:
+#
+#  1. Flavour swaps, which keep each cell's footprint, pins and wires: LVT
+#     to SLVT on the worst setup paths, and SLVT back to LVT on the worst
+#     hold paths. A swap is kept only if it improves its own check (TNS for
+#     setup, worst slack for hold) and leaves the other check at its target
+#     or no worse than before; otherwise it is undone.
+#  2. If setup, hold, slew or capacitance still miss: the resizer's repair
+#     (slew and capacitance, setup without taking buffers off, hold) in
+#     incremental global routing, legalization of the new and resized cells
+#     alone (every other cell is locked), and the router again on every net
+#     whose pins changed or moved. The router then visits the whole die: on
+#     run top-resist its first pass took about as long as the first route's.
+#
+# The database is written without extraction, which would drop the router's
+# patches; final.tcl extracts and reports the result.
+
+source [file join [file dirname [info script]] setup.tcl]
+read_db $build/5_route.odb
+read_corners $root/constraints/nce_top.sdc
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
+set_routing_layers -signal M2-M7 -clock M5-M7
+set_propagated_clock [all_clocks]
+set ::clock_tree_built 1
+read_sdc $root/constraints/nce_top.sdc
+set reports $build/reports
+file mkdir $reports
+
+# Targets, in ps. The flow reads hold at the inputs a few ps below sign-off
+# (two corners in one session move the budgets' reference register), so the
+# floor is kept low; setup agreed with sign-off to 0.1 ps (run top-resist).
+set setup_margin 2.0
+set hold_floor 5.0
+
+# A swap drops the extracted parasitics of the cell's nets, and the timer
+# would then read them as bare; the SPEF is read again after every swap and
+# undo, which is exact, since the wires don't change.
+proc eco_annotate {} {
+  foreach corner {SS FF} {
+    read_spef -corner $corner $::build/5_route.spef
+  }
+}
+
+proc eco_status {label} {
+  puts [format "eco %-22s setup WNS %8.2f ps  TNS %9.2f ps  hold %7.2f ps  slew %d  cap %d" $label \
+    [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::total_negative_slack_cmd max] * 1e12}] \
+    [expr {[sta::worst_slack_cmd min] * 1e12}] [sta::max_slew_violation_count] \
+    [sta::max_capacitance_violation_count]]
+}
+proc eco_needed {} {
+  return [expr {[sta::worst_slack_cmd max] * 1e12 < $::setup_margin
+                || [sta::worst_slack_cmd min] * 1e12 < $::hold_floor
+                || [sta::max_slew_violation_count] > 0
+                || [sta::max_capacitance_violation_count] > 0}]
+}
+eco_annotate
+eco_status routed
+report_check_types -max_slew -max_capacitance -violators > $reports/5_eco_electrical_before.txt
+
+# Step 1: flavour swaps
+proc eco_wns {} { return [expr {[sta::worst_slack_cmd max] * 1e12}] }
+proc eco_tns {} { return [expr {[sta::total_negative_slack_cmd max] * 1e12}] }
+proc eco_hold {} { return [expr {[sta::worst_slack_cmd min] * 1e12}] }
+proc eco_hold_tns {} { return [expr {[sta::total_negative_slack_cmd min] * 1e12}] }
+
+# The cells of one flavour on the worst path to each endpoint below the
+# margin, most shared first. Cells of the clock tree stay: a swap there moves
+# the clock of every register below it.
+proc eco_candidates {side margin suffix} {
+  set count {}
+  foreach end [find_timing_paths -path_delay $side -group_path_count 1000 \
+                 -endpoint_path_count 1 -slack_max $margin] {
+    set seen {}
+    foreach pin [[$end path] pins] {
+      if {[$pin is_top_level_port]} continue
+      set inst [$pin instance]
+      set lib_cell [$inst liberty_cell]
+      if {$lib_cell eq "NULL"} continue
+      set name [get_full_name $inst]
+      if {$name in $seen} continue
+      lappend seen $name
+      if {![string match *_ASAP7_75t_$suffix [get_name $lib_cell]]} continue
+      set clock_cell 0
+      foreach output [get_pins -of_objects $inst -filter "direction == output"] {
+        if {[sta::is_clock $output]} {
+          set clock_cell 1
+        }
+      }
+      if {$clock_cell} continue
+      dict incr count $name
+    }
+  }
+  set ranked {}
+  dict for {name n} $count {
+    lappend ranked [list $name $n]
+  }
+  return [lsort -integer -decreasing -index 1 $ranked]
+}
+
+set swaps {}
+set rejected {}
+proc eco_swap_pass {side} {
+  global setup_margin hold_floor swaps rejected
+  if {$side eq "max"} {
+    lassign {L SL} from to
+    set margin $setup_margin
+  } else {
+    lassign {SL L} from to
+    set margin $hold_floor
+  }
+  set start_wns [eco_wns]
+  set start_hold [eco_hold]
+  # Each trial reads the SPEF again (about 40 s at both corners), so a pass
+  # tries at most 40 cells.
+  set tries 0
+  while {[llength $swaps] < 300 && $tries < 40} {
+    if {$side eq "max" && [eco_wns] >= $setup_margin} break
+    if {$side eq "min" && [eco_hold] >= $hold_floor} break
+    set accepted 0
+    foreach item [eco_candidates $side $margin $from] {
+      set name [lindex $item 0]
+      if {$name in $rejected || $name in [lmap swap $swaps {lindex $swap 0}]} continue
+      set inst [get_cells $name]
+      set old_cell [get_name [$inst liberty_cell]]
+      set new_cell [string range $old_cell 0 end-[string length $from]]$to
+      if {[get_lib_cells -quiet */$new_cell] eq ""} {
+        lappend rejected $name
+        continue
+      }
+      if {[incr tries] > 40} break
+      set before [list [eco_wns] [eco_tns] [eco_hold] [eco_hold_tns]]
+      replace_cell $inst [lindex [get_lib_cells */$new_cell] 0]
+      eco_annotate
+      set after [list [eco_wns] [eco_tns] [eco_hold] [eco_hold_tns]]
+      lassign $before wns tns hold hold_tns
+      lassign $after new_wns new_tns new_hold new_hold_tns
+      if {$side eq "max"} {
+        set better [expr {$new_tns > $tns + 0.01 || ($new_tns >= $tns && $new_wns > $wns + 0.01)}]
+        set kept [expr {$new_hold >= min($hold_floor, $start_hold)}]
+      } else {
+        # Hold is judged by its total: the worst endpoint may lie on a path
+        # with no SLVT cell, while others improve.
+        set better [expr {$new_hold_tns > $hold_tns + 0.01 || ($new_hold_tns >= $hold_tns && $new_hold > $hold + 0.01)}]
+        set kept [expr {$new_wns >= min($setup_margin, $start_wns) && $new_tns >= $tns - 0.01}]
+      }
+      set line [format "%s %s -> %s: WNS %.2f -> %.2f ps, TNS %.2f -> %.2f ps, hold %.2f -> %.2f ps, hold TNS %.2f -> %.2f ps" \
+        $name $old_cell $new_cell $wns $new_wns $tns $new_tns $hold $new_hold $hold_tns $new_hold_tns]
+      if {$better && $kept} {
+        lappend swaps [list $name $old_cell $new_cell]
+        puts "eco swap $line"
+        set accepted 1
+        break
+      }
+      replace_cell $inst [lindex [get_lib_cells */$old_cell] 0]
+      eco_annotate
+      lappend rejected $name
+      puts "eco undo $line"
+    }
+    if {!$accepted} break
+  }
+}
+eco_swap_pass max
+eco_swap_pass min
+eco_status "after [llength $swaps] swaps"
+set log [open $reports/5_eco_swaps.txt w]
+foreach swap $swaps {
+  puts $log [join $swap " "]
+}
+close $log
+
+# Step 2: repair and route again, unless TOP_ECO_REPAIR is 0
+set repair [expr {![info exists ::env(TOP_ECO_REPAIR)] || $::env(TOP_ECO_REPAIR) ne "0"}]
+if {[eco_needed] && !$repair} {
+  puts "eco: setup, hold, slew or capacitance still miss; TOP_ECO_REPAIR is 0, so the second step is left out"
+} elseif {[eco_needed]} {
+  set block [ord::get_db_block]
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  }
+
+  # 1. repair
+  global_route -start_incremental -resistance_aware
+  repair_design
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
+  repair_timing -hold -hold_margin $hold_floor -max_buffer_percent 10
+  eco_status repaired
+
+  # 2. legalize the new and resized cells only
+  set locked {}
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name]
+        && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    } else {
+      lappend changed $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  puts "eco: [llength $changed] cells new, resized or moved by the repair"
+
+  # 3. route again what changed
+  set touched {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name]
+        && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  foreach net [dict values $touched] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "eco: [dict size $touched] nets to route again"
+  global_route -end_incremental -resistance_aware
+  global_connect
+  set_thread_count 8
+  detailed_route -output_drc $reports/5_eco_drc.rpt -droute_end_iter 12 -verbose 1
+  check_antennas -report_file $reports/5_eco_antenna.rpt
+} else {
+  puts "eco: nothing misses, the routed database is kept as it is"
+}
+
+# Every net with a driver and a load must still have its wires
+set bare {}
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+    lappend bare [$net getName]
+  }
+}
+if {[llength $bare]} {
+  error "[llength $bare] nets have no wires after the ECO: [lrange $bare 0 9]"
+}
+write_db $build/5_eco.odb
