@@ -72,10 +72,10 @@ check-top-outline:
 	python3 flow/checks/outline.py top $(TOP_FINAL)
 
 check-tile-clocks:
-	python3 flow/checks/clock_tree.py tile $(TILE_FINAL) --spef SS=$(TILE_SPEF)/slow.spef --spef FF=$(TILE_SPEF)/fast.spef
+	python3 flow/checks/clock_tree.py tile $(TILE_FINAL) --spef SS=$(TILE_SPEF)/SS.spef --spef FF=$(TILE_SPEF)/FF.spef
 
 check-top-clocks:
-	python3 flow/checks/clock_tree.py top $(TOP_FINAL) --spef SS=$(TOP_SPEF)/slow.spef --spef FF=$(TOP_SPEF)/fast.spef
+	python3 flow/checks/clock_tree.py top $(TOP_FINAL) --spef SS=$(TOP_SPEF)/SS.spef --spef FF=$(TOP_SPEF)/FF.spef
 
 check-vt:
 	python3 flow/scripts/vt_share.py --max 35 $(TILE_FINAL)

@@ -31,7 +31,7 @@ def main():
     parser.add_argument("--tile-views", default=os.path.join(session.ROOT, "build", "nce_tile"),
                         help="folder of nce_tile_{slow,fast}.lib")
     parser.add_argument("--top-spef", action="append", metavar="CORNER=PATH",
-                        help="the top's SPEF (default: signoff's parasitics/{slow,fast}.spef)")
+                        help="the top's SPEF (default: signoff's parasitics/{SS,FF}.spef)")
     parser.add_argument("--tile-spef", action="append", metavar="CORNER[:u_tileN]=PATH",
                         help="the tile's SPEF for every copy, or for one copy")
     parser.add_argument("--no-spef", action="store_true",
@@ -53,9 +53,9 @@ def main():
         failures += 1
 
     top_spefs = corner_files(args.top_spef, {
-        corner: os.path.join(signoff, "nce_top", "parasitics", f"{name}.spef") for corner, (name, _) in CORNERS.items()})
+        corner: os.path.join(signoff, "nce_top", "parasitics", f"{corner}.spef") for corner in CORNERS})
     tile_spefs = corner_files(args.tile_spef, {
-        corner: os.path.join(signoff, "nce_tile", "parasitics", f"{name}.spef") for corner, (name, _) in CORNERS.items()})
+        corner: os.path.join(signoff, "nce_tile", "parasitics", f"{corner}.spef") for corner in CORNERS})
 
     # Inputs
     for path in (args.top_netlist, args.tile_netlist):

@@ -99,11 +99,11 @@ $(TOP_BUILD)/5_route.odb: $(call stamp,$(SCRIPTS)/route.tcl $(SCRIPTS)/setup.tcl
 	$(OPENROAD_ROUTE) $(SCRIPTS)/route.tcl > $(LOGS)/5_route.log 2>&1
 
 # The timing and slew ECO extracts the routed wires in a session of its own,
-# then swaps flavours and, where that is not enough, repairs and routes again
-# what changed (eco.tcl). TOP_ECO_REPAIR=0 stops it after the swaps: the
-# second step routes the whole die again (about two hours). The setting is
-# kept in a file of its own, as settings.txt is for synthesis.
-TOP_ECO_REPAIR ?= 1
+# then swaps flavours (eco.tcl). TOP_ECO_REPAIR=1 adds the second step where
+# the swaps are not enough: repair, and the router again on what changed,
+# which visits the whole die (about as long as the first route). The setting
+# is kept in a file of its own, as settings.txt is for synthesis.
+TOP_ECO_REPAIR ?= 0
 $(TOP_BUILD)/eco_settings.txt: FORCE
 	@mkdir -p $(@D)
 	@echo 'TOP_ECO_REPAIR=$(TOP_ECO_REPAIR)' | cmp -s - $@ || echo 'TOP_ECO_REPAIR=$(TOP_ECO_REPAIR)' > $@
