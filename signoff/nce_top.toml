@@ -65,3 +65,10 @@ scheme = "qualified"
 from = ["u_core_regs.access_rdata"]
 to = ["u_apb.apb_prdata"]
 reason = "a core access's read data, held in the core until the next access; the APB side takes it in the cycle in which the access handshake's acknowledge is seen"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_tile*.scan_in"]
+modes = ["func"]
+reason = "the chains' inputs reach the tiles' first scan flops directly; in function scan_en is 0, so no flop takes them, and the SDC has a false path from them"
