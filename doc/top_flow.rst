@@ -311,7 +311,9 @@ the other at its target (setup 2 ps, hold 5 ps). Only if setup, hold, slew or
 capacitance still miss does it repair with the resizer, legalize the new and
 resized cells alone and route again every net whose pins changed or moved.
 The router then visits the whole die, which takes about as long as the first
-route, so ``TOP_ECO_REPAIR=0`` stops the stage after the swaps. The GDS takes the tile's own GDS, and the SRAM cells stay empty because the
+route, so that second step runs only with ``TOP_ECO_REPAIR=1`` on make's
+command line; by default the stage ends after the swaps and reports what
+still misses. The GDS takes the tile's own GDS, and the SRAM cells stay empty because the
 kit has no layout for them (``GDS_ALLOW_EMPTY``).
 
 Constraints
@@ -423,16 +425,21 @@ of the floorplan, which keeps the output side together by the SRAMs.
 Open items
 ----------
 
-* The current flow meets setup (+0.3 ps) and hold (+5.0 ps) at global
-  route (run top-resist-incr) but has not been routed. The routed top of the
-  run before (top-resist) misses setup by 10.3 ps and hold by 14.1 ps in
-  sign-off, and its bus nets into stage B break the slew limit
-  (``runs/top_signoff.rst``).
+* The routed top of the current flow (run top-splice, ``runs/top_eco.rst``)
+  misses hold at FF by 17.0 ps on 72 endpoints, setup at SS by 2.5 ps on two
+  inputs, and the slew limit on 30 pins; its clock slew at TT exceeds 60 ps on
+  two clock pins. The hold misses come from a gated, balanced branch that
+  arrives 93 ps after the launching leaf at FF. The flavour swaps of
+  ``top-eco`` cannot mend them; its second step (``TOP_ECO_REPAIR=1``,
+  another pass of the router over the whole die) or a change to the tree can.
 * The SRAMs' clock pins arrive about 115 ps before the registers at SS: each
   SRAM's buffer is fed ahead of its leaf's balancing delay.
-* The top's configuration lists no clock-domain crossings yet, and the
-  top's gate-level runs stop at assertions of the tile's RTL
+* The top's gate-level runs stop at assertions of the tile's RTL at time 0,
+  before the reset has acted; the fix is in the tile's RTL
   (``signoff/pending``).
+* The flow's SPEF reader does not find the cloned clock-gate nets whose
+  names hold a slash (``clone_1_u_beam_select/u_drain_gate/u_icg``), so the
+  flow's own reports leave them unannotated; sign-off extracts on its own.
 * The static IR drop has not been computed. The feed points are committed in
   ``signoff/nce_top.power.toml`` (``make top-power-sources`` writes them and
   ``make top-power-check`` compares them with the build).
@@ -441,4 +448,4 @@ Open items
 * ``scan_stitch`` takes one segment for each instance and shares free flops
   only among chains that hold nothing else, hence the splicing in
   ``place.tcl``. The scan shift check passes on the final netlist of run
-  top-resist (17 chains).
+  top-splice (17 chains).

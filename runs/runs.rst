@@ -310,3 +310,25 @@ from the clock tree on. Tile run 0f2e8094 is the only one judged by a whole
      - not run
      - 4.4% of routing resources used
      - :doc:`top_clock_tree`
+   * - top-margins
+     - nce_top
+     - 4, final tile views (0f2e8094); tree database of top-resist-incr
+     - global route and repair: setup repair without buffer removal, hold margins 20 ps on every data input and 12 ps elsewhere
+     - -36.5 (157 ``chest_in`` endpoints)
+     - -3,500
+     - +7.5 (SS and FF)
+     - 0
+     - not run
+     - one slew miss (330 ps) left, against 46 nets up to 894 ps in top-resist-incr's report
+     - :doc:`top_eco`
+   * - top-splice
+     - nce_top
+     - 4, final tile views (0f2e8094)
+     - placement with the tile pairs at the chains' heads, tree, global route and repair (20 ps on the stream inputs, 5 ps on ``chest_in``, 12 ps elsewhere), detailed route, ECO of 47 flavour swaps, fill, extraction, GDS
+     - no miss at global route (+5.0 after setup repair); -27.7 extracted before the ECO, +6.1 after it; -2.5 in sign-off
+     - 0 at global route; -2.5 in sign-off (two endpoints)
+     - +11.2 at global route; -17.0 extracted (FF); sign-off -17.0 at FF (72 endpoints), -1.4 at TT
+     - 0
+     - router 0 violations after five passes (1 h 57 min on eight threads); sign-off lvs passes, drc not ended
+     - SLVT 11.7% of 23,955 cells; 30 slew misses after routing
+     - :doc:`top_eco`, :doc:`top_signoff`

@@ -1,5 +1,8 @@
-Top sign-off, first whole run
-=============================
+Top sign-off runs
+=================
+
+First whole run (run top-resist)
+--------------------------------
 
 ``signoff run signoff/nce_top.toml -j 12 --record`` on the routed top of
 run top-resist (its database, GDS and final netlist; the tile's layout and
@@ -54,7 +57,9 @@ rebuilt        n/a         no view is listed
 frozen         n/a         nothing is frozen
 =============  ==========  =====================================================
 
-Each failure stands in ``signoff/pending`` with its figure. The slack and
+Each failure stood in ``signoff/pending`` with its figure. With the
+``[[crossing]]`` entries written afterwards, ``signoff run --only
+crossings`` on this layout passed: 1,362 crossings, none unlisted. The slack and
 electrical misses belong to the global route of this run: the current one
 (top-resist-incr, ``runs/top_clock_tree.rst``) meets setup and hold at
 global route, and has not been routed yet.
@@ -63,3 +68,64 @@ The scan shift simulation (``make scan-top``) passed on this run's final
 netlist, with the tiles' final netlists inside it: 17 chains, 0 to 15 of
 3,077 to 3,095 flops (two tile chains and the top's share each) and chain
 16 of 184 pclk flops, every flop seen with the right value.
+
+Second whole run (run top-splice)
+---------------------------------
+
+``signoff run signoff/nce_top.toml -j 14 --record`` on the routed top of
+run top-splice (``runs/top_eco.rst``), started at 03:38. lvs ended after 37
+minutes and passed. drc had judged 181 of its 609 windows after 53 minutes
+and had not ended, with routing, ir, levels and record, when these results
+were written, so this run has no verdict and wrote no record either.
+
+=============  ==========  =====================================================
+check          result      figure
+=============  ==========  =====================================================
+lock, size,    pass        as in the first run
+structure,
+design, bench,
+coverage,
+placement,
+parasitics,
+corners,
+power, grid,
+exceptions,
+constrained,
+sdc, macros,
+mutants
+equiv          pass        the row in ``signoff/pending`` was the only failure;
+                           the tiles' scan inputs now stay on the ports' nets
+rtl            pass        the same
+lvs            pass        7 of 7
+slack          fail        31 of 36: setup -2.5 ps at SS on two endpoints
+                           (``chest_in[166]`` into stage A); hold -17.0 ps at
+                           FF on 72 endpoints and -1.4 ps at TT on 3, in both
+                           modes: ``u_axis_in``'s beat registers into
+                           ``u_beam_select``'s sample registers; hold at SS met
+electrical     fail        7 of 13: slew up to 0.428 ns against 0.32 ns on 30
+                           pins at SS, 9 at TT, 6 at FF, nets of stage A and
+                           the core registers
+clocks         fail        14 of 16: clock slew 77.3 ps at TT against 60 ps on
+                           two clock pins (``u_axis_out/event_output`` first),
+                           in both modes
+gatesim        fail        0 of 18: the tile's RTL assertion at
+                           ``nce_cordic.v`` line 310 at time 0 from all ones, on
+                           both netlists; the 27 random starts on each netlist
+                           pass
+crossings      fail        7 of 8: 16 crossings from the ``scan_in`` ports
+                           (false paths in func) into the tiles' scan inputs,
+                           unlisted; with the ``[[crossing]]`` entry added
+                           afterwards (scheme static, mode func), ``signoff run
+                           --only crossings`` on the same layout passes 9 of 9
+=============  ==========  =====================================================
+
+Flat timing (``make flat-timing``, the tiles linked as their final netlists
+with their own SPEF, on this run's sign-off netlist and SPEF): setup -3.9 ps
+at SS in func (the ``chest_in`` inputs, as at the top), hold -17.0 ps at FF
+in func (as at the top) and -2.6 ps at FF in shift (``u_apb_reset/sample``,
+a pclk chain hop). The endpoints that the check's reports list (the worst
+few of each view) all belong to the top; the reports do not list every
+endpoint, so a miss inside a tile is not ruled out. The check's own
+view with the tiles as macros reads setup -1.6 ps at SS and, in shift, hold
+-4.1 ps at SS, which sign-off's slack check does not show; the two were not
+reconciled.

@@ -1,0 +1,107 @@
+Top: slew at global route, the timing ECO and the spliced chains
+================================================================
+
+Runs of the top made after its first whole sign-off run (run top-resist,
+``runs/top_signoff.rst``), each named in ``runs/runs.rst``. Figures are the
+flow's own: SS and FF in one session, slack with the flow's SDC, the
+tile's final views of run 0f2e8094.
+
+Buffer removal and the slew on the bus (run top-margins)
+--------------------------------------------------------
+
+Global route of run top-resist-incr's tree database with two changes in
+``grt.tcl``: setup repair with ``-skip_buffer_removal``, followed by a
+second ``repair_design``, and the hold margins raised, 20 ps on every data
+input and 12 ps elsewhere.
+
+* In run top-resist-incr, setup repair had taken 373 buffers off, among them
+  buffers on the bus nets into stage B, and its own report after the stage
+  listed slews of up to 894 ps against the 320 ps limit on those nets.
+  Here repair reached the same setup slack with no buffer taken off (1,089
+  cells resized, 977 of them by flavour) and one slew miss was left,
+  330 ps on one pin.
+* The 20 ps hold margin does not fit the channel-estimate inputs: for 157 of
+  them ``hold_inputs`` found no delay cell that kept setup above its 10 ps
+  floor, and the stage ended at -36.5 ps of setup (TNS -3,500 ps) on
+  ``chest_in`` into stage A. Hold was +7.5 ps.
+
+``grt.tcl`` therefore keeps 5 ps on ``chest_in`` and 20 ps on the stream
+inputs.
+
+The ECO on run top-resist's routed database
+-------------------------------------------
+
+``eco_extract.tcl`` and ``eco.tcl`` were tried on the routed database of
+run top-resist (extracted: setup -10.26 ps, TNS -17.8 ps, hold -20.72 ps,
+71 slew misses, the same as its final stage's report).
+
+Flavour swaps (``eco.tcl`` step 1, run as a step of its own):
+
+* Setup: six LVT-to-SLVT swaps, four of them the capturing flops of bus
+  bits in stage B, took setup from -10.26 to +2.61 ps, with hold unchanged.
+* Hold: ten SLVT-to-LVT swaps on hold paths were kept, each raising the
+  total of hold misses; the worst hold stayed at -20.72 ps, on
+  ``s_axis_tlast`` into ``u_axis_in``, a path with no SLVT cell. Each trial
+  reads the SPEF again (about 40 s at both corners), so a pass tries at
+  most 40 cells.
+
+Repair and routing (step 2, tried with the first version of ``eco.tcl``,
+which had no step 1):
+
+* The resizer took setup to +2.61 ps, hold to +3.38 ps and the slew misses
+  from 71 to 2 (73 buffers on 71 nets, 131 hold buffers, five cells
+  resized); 212 cells and 418 nets changed.
+* The router's first pass then visited the whole die: 88 minutes on four
+  threads, 4,394 violations at its end (the first route's first pass: 44
+  minutes on eight threads, 7,809 violations). It was stopped there, to
+  free the memory (25.6 GB at its peak) for the next route.
+
+The second step therefore costs about as much as the first route, and the
+stage runs it only with ``TOP_ECO_REPAIR=1``.
+
+The spliced chains, routed (run top-splice)
+-------------------------------------------
+
+The current flow from placement (``make top-place`` to ``make top-gds``,
+with ``TOP_ECO_REPAIR=0``): the tile pairs at the heads of the chains, the
+hold margins of ``grt.tcl`` split by input, setup repair without buffer
+removal.
+
+=============================  ===============================================
+stage                          result
+=============================  ===============================================
+tree and repair                setup -74.7 ps, hold +4.9 ps (placement
+                               parasitics)
+global route and repair        no overflow; setup met (+5.0 ps after setup
+                               repair), hold +11.2 ps; no slew or capacitance
+                               miss; SLVT 11.9% of 23,955 cells
+detailed route                 1 h 57 min on eight threads, peak 22.0 GB;
+                               7,621, 759, 386, 2 and 0 violations after the
+                               five passes; antenna check 0
+ECO, extracted before swaps    setup -27.72 ps (TNS -37.4 ps), hold -16.99 ps
+                               (hold TNS -603.2 ps), 30 slew misses, all on
+                               nets of stage A and the core registers (up to
+                               428 ps)
+ECO, 47 swaps                  7 LVT to SLVT: setup +6.12 ps; 40 SLVT to LVT:
+                               hold TNS -560.7 ps, worst hold unchanged
+final stage (extracted)        setup met, hold -16.99 ps at FF
+=============================  ===============================================
+
+The worst hold paths at FF run from ``u_axis_in``'s beat registers into the
+sample registers of ``u_beam_select``: the launching leaf reaches its flops
+at 402 ps, and the sample registers, behind their clock gate and its
+balancing delay, at 495 ps. The tree is balanced at SS; at FF the gated
+branch comes out later, and the routed clock wires added to that. The swaps
+cannot mend these paths (they have few SLVT cells); delay cells, and so the
+ECO's second step, or a change to the tree can.
+
+The scan shift simulation (``make scan-top``) passes on this run's final
+netlist: 17 chains, 0 to 15 of 3,077 to 3,095 flops (the tile pair first)
+and chain 16 of 184 pclk flops.
+
+.. figure:: top_route_splice.png
+
+   The routed top of run top-splice, metal layers M1 to M9 from
+   ``final.gds`` (``flow/scripts/layout_png.py``). As in run top-resist,
+   the grid on M8 and M9 covers most of the die and the bus band runs
+   through the spine.

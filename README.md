@@ -23,36 +23,38 @@ The tile is signed off: its whole `signoff run` on the layout of run
 0f2e8094 (routed, with a timing ECO of five SLVT swaps checked for hold on
 the extracted parasitics) ends SIGNOFF PASS, 26 checks passed, setup
 +2.5 ps and hold +2.7 ps (`runs/tile_route.rst`). `runs/signoff.csv` is
-written by that run. The top is not signed off. With the bus pins spread,
-its SRAMs clocked at their pins, a balanced tree and a resistance-aware
-global route, it meets setup (+0.3 ps) and hold (+5.0 ps) at global route
-with no overflow (run top-resist-incr); that database has not been routed
-yet. The run before (top-resist) was routed with 0 router violations,
-streamed to GDS and put through a first whole `signoff run`, which had not
-ended when these results were written: 18 checks passed (lvs among them),
-slack, electrical, gatesim, equiv, rtl and crossings failed, and drc,
-routing, ir and levels were still running (`runs/top_signoff.rst`). Figures name the run
-that made them (`runs/runs.rst`); tile run 0f2e8094 and top runs
-top-resist-incr and top-resist are the current ones.
+written by that run. The top is not signed off. Its current flow (run
+top-splice: the tiles' scan pairs at the heads of the chains, setup repair
+that keeps its buffers, a timing ECO of flavour swaps on the routed
+database) was routed with 0 router violations in 1 h 57 min, streamed to GDS
+and put through a whole `signoff run` (`runs/top_eco.rst`,
+`runs/top_signoff.rst`): lvs and 16 other checks pass, equiv and rtl
+find the tiles' scan inputs as the RTL has them (they failed only on their
+stale pending rows); slack
+(hold -17.0 ps at FF on 72 endpoints, setup -2.5 ps at SS on two inputs),
+electrical (30 slew misses), clocks (clock slew at TT on two pins), gatesim
+(the tile's RTL assertions at time 0) and crossings (the tiles' scan inputs,
+listed since) fail. Figures name the run that made them (`runs/runs.rst`);
+tile run 0f2e8094 and top run top-splice are the current ones.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| core clock, setup at SS | 904 ps, met | tile met after a hold-checked ECO of five flavour swaps (flow +2.5 ps extracted; sign-off slack passes); top +0.3 ps after repair at global route, global-route parasitics, final tile views (routed run top-resist: -10.3 ps in sign-off) | tile 0f2e8094 sign-off run after the ECO, top top-resist-incr |
-| hold at SS, TT, FF | met | tile met (flow +9.2 ps at SS and FF; sign-off slack passes); top +5.0 ps at SS and FF after repair at global route, global-route parasitics (routed run top-resist: -14.1 ps at FF in sign-off) | tile 0f2e8094 sign-off run after the ECO, top top-resist-incr |
+| core clock, setup at SS | 904 ps, met | tile met after a hold-checked ECO of five flavour swaps (flow +2.5 ps extracted; sign-off slack passes); top -2.5 ps in sign-off on two `chest_in` inputs after an ECO of 47 flavour swaps (flow +6.1 ps) | tile 0f2e8094 sign-off run after the ECO, top top-splice sign-off run |
+| hold at SS, TT, FF | met | tile met (flow +9.2 ps at SS and FF; sign-off slack passes); top met at SS, -1.4 ps at TT, -17.0 ps at FF (72 endpoints) in sign-off | tile 0f2e8094 sign-off run after the ECO, top top-splice sign-off run |
 | rate | one RB per 1,000 cycles | one RB per 768 cycles (set by the input stream) | top bench, run `test=workload` |
 | latency, last beat to last word | at most 4,800 cycles | 2,986 cycles (cap 5, threshold 0) | top bench, run `test=workload` |
 | cycles per rotation R | at most about 140 at B = 4 | 82 (three rotators) | top bench, run `test=workload` |
 | B | 4 to 6, nearest 28,000 cells a tile | 4 | doc/specification.rst, "Choice of B" |
 | tile cells | 28,000 estimate, 56,000 in the limits | 56,039 after synthesis (sign-off's size check passes) | tile 0f2e8094 sign-off run |
 | top's own cells | 11,000 estimate, 22,000 in the limits | 12,270 after synthesis, 18,556 after placement | top top-hier |
-| SLVT share | at most 35% | tile 14.8% of 62,781 cells (final database), top 9.4% of 18,573 at placement | tile 0f2e8094 after the ECO, top top-hier (`flow/scripts/vt_share.py`) |
+| SLVT share | at most 35% | tile 14.8% of 62,781 cells (final database), top 11.7% of 23,955 (final database) | tile 0f2e8094 after the ECO, top top-splice (`flow/scripts/vt_share.py`) |
 | tile utilization, aspect | 58% after routing, 1:2 | 58.0% (8,136 um2 of cells in 14,029 um2 of core), die 85.968 x 169.560 um (1:1.97) | tile 0f2e8094 after the ECO (`make check-tile-outline`) |
-| top outline, channels | about 2:1, at most 10 um | 776.0 x 388.0 um (2.00:1), 8.98 to 9.02 um | top top-hier |
-| routing layers | tile M1 to M6, top M7, M8/M9 power | tile routed on M2 to M6, 0 router violations; sign-off routing, drc and lvs pass; top global route on M2 to M7 without overflow; top-resist routed with 0 router violations in 2 h on eight threads | tile 0f2e8094 sign-off run after the ECO, top top-resist-incr and top-resist |
-| static IR drop | tile 0.5%, top 2.5% | tile passes sign-off's ir check; top not run | tile 0f2e8094 sign-off run after the ECO |
+| top outline, channels | about 2:1, at most 10 um | 775.98 x 387.99 um (2.00:1), 8.976 to 9.024 um | top top-splice (`make check-top-outline`) |
+| routing layers | tile M1 to M6, top M7, M8/M9 power | tile routed on M2 to M6, 0 router violations; sign-off routing, drc and lvs pass; top routed on M2 to M7 with 0 router violations in 1 h 57 min on eight threads, sign-off lvs passes, drc and routing not ended | tile 0f2e8094 sign-off run after the ECO, top top-splice |
+| static IR drop | tile 0.5%, top 2.5% | tile passes sign-off's ir check; top: sign-off's ir check had not ended | tile 0f2e8094 sign-off run after the ECO, top top-splice sign-off run |
 | power | (for IR) | tile 16.3 mW in the workload | tile 0f2e8094 sign-off run after the ECO |
 | coverage | 90% of lines and branches | tile 98.0% and 97.8%, top 98.6% and 98.2% | `signoff run --only coverage` |
-| sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS, 26 checks (setup +2.5 ps, hold +2.7 ps); top (top-resist): first whole run not ended, 18 checks passed (lvs among them), slack, electrical, gatesim, equiv, rtl and crossings failed (`signoff/pending`); lock, design, bench, mutants and coverage pass at both levels in `make ci` | tile 0f2e8094 sign-off run after the pending edit, `make ci` |
+| sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS, 26 checks (setup +2.5 ps, hold +2.7 ps); top (top-splice): whole run not ended (drc, routing, ir, levels), 17 checks passed (lvs among them), equiv and rtl failed only on their stale pending rows (removed since), slack, electrical, clocks, gatesim and crossings failed (crossings passes with the entry added since; the rest in `signoff/pending`); lock, design, bench, mutants and coverage pass at both levels in `make ci` | tile 0f2e8094 sign-off run after the pending edit, top top-splice sign-off run, `make ci` |
 
 The whitening matrix is scaled to the sample covariance (the accumulated
 matrix divided by the 24 REs), and every discarded RB leaves a placeholder
@@ -66,19 +68,24 @@ bit for bit on every case of both benches. The RTL is frozen at commit
 reason from a report, a review or a failing test. Open, in
 `signoff/pending`, `runs/` and the flow pages:
 
-* the top's current flow meets timing at global route but is not routed;
-  the routed top of the run before misses setup by 10.3 ps and hold by
-  14.1 ps and breaks the slew limit on bus nets into stage B; its whole
-  sign-off run had not ended (lvs passed; drc, routing, ir and levels were
-  still running), and it also fails gatesim (the tile's RTL assertions inside the
-  top's netlists), equiv and rtl (the tiles' scan inputs that the top's
-  chains drive) and crossings (none listed yet) (`runs/top_signoff.rst`);
-  the SRAMs' clock pins arrive about 115 ps before the registers at SS;
+* the routed top of the current flow (run top-splice) misses hold at FF by
+  17.0 ps on 72 endpoints (a gated, balanced branch arrives 93 ps after the
+  launching leaf at FF), setup at SS by 2.5 ps on two inputs, the slew limit
+  on 30 pins and the clock slew limit at TT on two pins; the ECO's flavour
+  swaps cannot mend these, its second step (a new route pass) or a change
+  to the tree can; its whole sign-off run had not ended (drc, routing, ir
+  and levels), and its gate-level runs stop at the tile's RTL assertions at
+  time 0, before the reset has acted (`runs/top_signoff.rst`,
+  `runs/top_eco.rst`); the SRAMs' clock pins arrive about 115 ps before the
+  registers at SS;
 * the tile is about twice the 28,000-cell estimate, so the die is 776 x 388 um
   against the planned 570 x 285 um;
 * the scan shift simulation passes on the tile's final netlist (four chains
   of 1,443, 1,443, 1,443 and 1,440 flops) and on the routed top's (17
-  chains); flat timing across the levels has not been run.
+  chains); flat timing across the levels (`make flat-timing`, run
+  top-splice) shows the top's own misses (setup -3.9 ps at SS on the
+  `chest_in` inputs, hold -17.0 ps at FF) and a 2.6 ps hold miss at FF in
+  shift on a pclk chain hop (`runs/top_signoff.rst`).
 
 ## Tools
 
@@ -112,7 +119,7 @@ top's synthesis with `signoff run --early` on its netlist. It ends with a line
 | `make top-place` | top flow through placement under `build/nce_top/` |
 | `make early` | sign-off constraint checks on the placed tile and the top's netlist |
 | `make tile-gds` | tile flow through routing, the timing ECO, extraction and GDS |
-| `make top-gds` | top flow through routing, extraction and GDS |
+| `make top-gds` | top flow through routing, the timing ECO (flavour swaps; `TOP_ECO_REPAIR=1` adds repair and a new route pass), extraction and GDS |
 | `make signoff` | both levels from committed files to GDS, `signoff run` at both and the project's own checks (hours; outside CI) |
 
 `build/` is made from committed files only. Each flow stage reruns when the
