@@ -440,9 +440,10 @@ Open items
 * The flow's SPEF reader does not find the cloned clock-gate nets whose
   names hold a slash (``clone_1_u_beam_select/u_drain_gate/u_icg``), so the
   flow's own reports leave them unannotated; sign-off extracts on its own.
-* The static IR drop has not been computed. The feed points are committed in
-  ``signoff/nce_top.power.toml`` (``make top-power-sources`` writes them and
-  ``make top-power-check`` compares them with the build).
+* Sign-off's analysis of VDD on run top-splice read a worst drop of 1.22%
+  (8.57 mV at 188 mW); its ir check had not reported. The feed points are
+  committed in ``signoff/nce_top.power.toml`` (``make top-power-sources``
+  writes them and ``make top-power-check`` compares them with the build).
 * The status and event signals of the output side reach the core registers
   in the west column in one cycle across about 650 um.
 * ``scan_stitch`` takes one segment for each instance and shares free flops

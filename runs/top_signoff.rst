@@ -119,6 +119,10 @@ crossings      fail        7 of 8: 16 crossings from the ``scan_in`` ports
                            --only crossings`` on the same layout passes 9 of 9
 =============  ==========  =====================================================
 
+The ir check's analysis of VDD had ended (``ir/VDD.log``): 188 mW in
+all, worst drop 8.57 mV (1.22% of 0.7 V), all shapes connected; the check
+itself had not reported when these results were written.
+
 Flat timing (``make flat-timing``, the tiles linked as their final netlists
 with their own SPEF, on this run's sign-off netlist and SPEF): setup -3.9 ps
 at SS in func (the ``chest_in`` inputs, as at the top), hold -17.0 ps at FF

@@ -51,8 +51,8 @@ tile run 0f2e8094 and top run top-splice are the current ones.
 | tile utilization, aspect | 58% after routing, 1:2 | 58.0% (8,136 um2 of cells in 14,029 um2 of core), die 85.968 x 169.560 um (1:1.97) | tile 0f2e8094 after the ECO (`make check-tile-outline`) |
 | top outline, channels | about 2:1, at most 10 um | 775.98 x 387.99 um (2.00:1), 8.976 to 9.024 um | top top-splice (`make check-top-outline`) |
 | routing layers | tile M1 to M6, top M7, M8/M9 power | tile routed on M2 to M6, 0 router violations; sign-off routing, drc and lvs pass; top routed on M2 to M7 with 0 router violations in 1 h 57 min on eight threads, sign-off lvs passes, drc and routing not ended | tile 0f2e8094 sign-off run after the ECO, top top-splice |
-| static IR drop | tile 0.5%, top 2.5% | tile passes sign-off's ir check; top: sign-off's ir check had not ended | tile 0f2e8094 sign-off run after the ECO, top top-splice sign-off run |
-| power | (for IR) | tile 16.3 mW in the workload | tile 0f2e8094 sign-off run after the ECO |
+| static IR drop | tile 0.5%, top 2.5% | tile passes sign-off's ir check; top: sign-off's analysis of VDD read a worst drop of 1.22% (8.57 mV at 188 mW), the check had not reported | tile 0f2e8094 sign-off run after the ECO, top top-splice sign-off run |
+| power | (for IR) | tile 16.3 mW in the workload; top 188 mW in sign-off's IR analysis (eight tiles at their own figure, SRAMs from Liberty) | tile 0f2e8094 sign-off run after the ECO, top top-splice sign-off run |
 | coverage | 90% of lines and branches | tile 98.0% and 97.8%, top 98.6% and 98.2% | `signoff run --only coverage` |
 | sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS, 26 checks (setup +2.5 ps, hold +2.7 ps); top (top-splice): whole run not ended (drc, routing, ir, levels), 17 checks passed (lvs among them), equiv and rtl failed only on their stale pending rows (removed since), slack, electrical, clocks, gatesim and crossings failed (crossings passes with the entry added since; the rest in `signoff/pending`); lock, design, bench, mutants and coverage pass at both levels in `make ci` | tile 0f2e8094 sign-off run after the pending edit, top top-splice sign-off run, `make ci` |
 
