@@ -228,7 +228,7 @@ Whitening matrix and exponent
 W whitens the sample covariance R = (sum x x^H) / 24 after shrinkage. The
 normalized matrix is the accumulated sum scaled by 2^-e, so its eigenvalue
 lambda stands for lambda 2^e / 24 in R, and the row gain is
-sqrt(24) lambda^(-1/2) 2^(-e/2). We write sqrt(24) as 4 sqrt(1.5). The factor
+sqrt(24) lambda^(-1/2) 2^(-e/2). sqrt(24) is written as 4 sqrt(1.5). The factor
 sqrt(1.5) is applied to y as a 17-bit constant, and the 4 goes into the
 exponent.
 

@@ -3,8 +3,8 @@ Tile physical design
 
 The tile (``nce_tile``) is hardened once and placed eight times at the top:
 four tiles in R0 in the south row and four mirrored (MX) in the north row, each
-with its pins on the edge that faces the central spine. We synthesize it in
-ORFS and run floorplan, power grid, scan and placement in our own OpenROAD
+with its pins on the edge that faces the central spine. It is synthesized in
+ORFS, and floorplan, power grid, scan and placement run in the project's own OpenROAD
 scripts under ``flow/nce_tile/``. Every figure below names the run that made
 it, by the first eight hex digits of the synthesis stamp
 (``build/nce_tile/stamps/synth.stamp``, a digest of the RTL and the ORFS
@@ -103,7 +103,7 @@ top flop setup                                            7
 tile's share, between pin and boundary flop               100
 ========================================================  ========
 
-Against 877 ps (904 ps less the 27 ps of setup uncertainty) we give the top
+Against 877 ps (904 ps less the 27 ps of setup uncertainty) the top gets
 600 ps and keep 277 ps in the tile, so that both sides keep a similar margin.
 An even half-period split would have left the top only about 20 ps on the
 result bus. Reset and scan enable reach thousands of flops in the tile, so
@@ -315,7 +315,7 @@ u_sweep/u_lane/u_cordic/angle[20], angle[22]          u_sweep/u_lane/step[2], z_
                                                       then the 24-bit angle add or subtract
 ====================================================  ========================================  ========
 
-We also ran the same RTL with flat synthesis (run b7d9cba3 in
+The same RTL was also run with flat synthesis (run b7d9cba3 in
 ``build/nce_tile_flat``, with ``SYNTH_HIERARCHICAL=0`` on make's command line). It
 has 15% fewer cells (49,150) and a WNS of -49 ps, but more than 500 failing
 endpoints and a TNS of -23 ns, because ABC then relaxes every path to the

@@ -74,6 +74,16 @@ Assertions in the RTL fail on two register-file writes to one entry in a cycle,
 on a read of an entry whose write is still pending in the lane, and on a
 vectoring item that follows the previous one too closely.
 
+The assertions of the tile's modules that have a reset (the rotators, the
+sweep controller, the FIFO and the accumulator) check only once a reset has
+been seen: each module has a register ``checking``, set by the first cycle
+with rst_n low and read by nothing but the assertions. Before that the
+registers hold what they powered up with. Sign-off's gate-level runs of the
+top start from all ones, where the top's reset flops hold the tiles' rst_n
+high from time 0, and the rotators' assertion on a new item entering stage 0
+fired before any reset (run top-splice). The register-file assertion has no
+reset to wait for and is unchanged.
+
 Mutants
 -------
 
@@ -108,7 +118,7 @@ at 1 in the hit of entry 28 (V[1][0])       with its enable low, so no extra
                                             write takes place
 ==========================================  ====================================
 
-We checked the last one on a scratch copy of the RTL with the mutant in all
+The last one was run on a scratch copy of the RTL with the mutant in all
 eight tiles and a count of the writes it adds. Over every top run there were
 none among about 2,400 writes of entry 28. Outside its write slots the lane
 presents a triangle address, the whitening presents entry 28 only with its

@@ -49,9 +49,18 @@ module nce_acc #(
 
   assign word_pop = take && half;
 
+  // The checks start once a reset has been seen: until then the registers
+  // hold whatever they powered up with. Only the checks read this register,
+  // so synthesis removes it together with them.
+  reg checking = 1'b0;
+  always @(posedge clk) begin
+    if (!rst_n)
+      checking <= 1'b1;
+  end
+
   // last flag check
   always @(posedge clk) begin
-    if (word_pop)
+    if (checking && word_pop)
       assert (word_last == (taken == SAMPLES - 1));
   end
 

@@ -32,6 +32,15 @@ module nce_cordic #(
   output wire [23:0] z_out
 );
 
+  // The checks start once a reset has been seen: until then the registers
+  // hold whatever they powered up with. Only the checks read this register,
+  // so synthesis removes it together with them.
+  reg checking = 1'b0;
+  always @(posedge clk) begin
+    if (!rst_n)
+      checking <= 1'b1;
+  end
+
   localparam W = 28;
   localparam STEPS = 18;
   localparam PASSES = STEPS / RING;
@@ -173,9 +182,9 @@ module nce_cordic #(
       // One angle at a time, and a rotation's items two cycles behind its angle, because a stage
       // needs the turn of the iteration after its own.
       always @(posedge clk) begin
-        if (rst_n && begin_angle)
+        if (checking && rst_n && begin_angle)
           assert (!tracking);
-        if (rst_n && enter && !vectoring && tracking && !vector_mode)
+        if (checking && rst_n && enter && !vectoring && tracking && !vector_mode)
           assert (iteration >= 5'd2);
       end
     end else begin : g_partner
@@ -306,7 +315,7 @@ module nce_cordic #(
 
   // A new item may not take stage 0 from one that comes round for another pass.
   always @(posedge clk) begin
-    if (rst_n && enter)
+    if (checking && rst_n && enter)
       assert (!again);
   end
 
@@ -333,7 +342,7 @@ module nce_cordic #(
 
       // a partner's item never finishes beside one of the ring's own
       always @(posedge clk) begin
-        if (rst_n && finish)
+        if (checking && rst_n && finish)
           assert (!partner);
       end
     end else begin : g_handoff

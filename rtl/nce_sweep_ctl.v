@@ -209,6 +209,15 @@ module nce_sweep_ctl #(
   assign rd_addr1 = state == CHECK ? check_addr1 : lane_rd_addr1;
   assign rd_addr2 = state == CHECK ? check_addr2 : lane_rd_addr2;
 
+  // The checks start once a reset has been seen: until then the registers
+  // hold whatever they powered up with. Only the checks read this register,
+  // so synthesis removes it together with them.
+  reg checking = 1'b0;
+  always @(posedge clk) begin
+    if (!rst_n)
+      checking <= 1'b1;
+  end
+
   // Entries read for an update and not yet written back. The set only feeds the
   // assertions, so synthesis removes it together with them.
   reg [63:0] pending;
@@ -227,13 +236,13 @@ module nce_sweep_ctl #(
   end
 
   always @(posedge clk) begin
-    if (rst_n && issuing)
+    if (checking && rst_n && issuing)
       assert (!outstanding[check_addr0] && !outstanding[check_addr1] && !outstanding[check_addr2]);
-    if (rst_n && lane_update0)
+    if (checking && rst_n && lane_update0)
       assert (!outstanding[lane_rd_addr0]);
-    if (rst_n && lane_update1)
+    if (checking && rst_n && lane_update1)
       assert (!outstanding[lane_rd_addr1]);
-    if (rst_n && lane_update2)
+    if (checking && rst_n && lane_update2)
       assert (!outstanding[lane_rd_addr2]);
   end
 

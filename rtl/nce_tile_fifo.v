@@ -34,11 +34,20 @@ module nce_tile_fifo #(
     end
   end
 
+  // The checks start once a reset has been seen: until then the registers
+  // hold whatever they powered up with. Only the checks read this register,
+  // so synthesis removes it together with them.
+  reg checking = 1'b0;
+  always @(posedge clk) begin
+    if (!rst_n)
+      checking <= 1'b1;
+  end
+
   // credits keep the FIFO from overflowing
   always @(posedge clk) begin
-    if (rst_n && push && !pop)
+    if (checking && rst_n && push && !pop)
       assert (count != 3'd4);
-    if (rst_n && pop)
+    if (checking && rst_n && pop)
       assert (count != 3'd0);
   end
 

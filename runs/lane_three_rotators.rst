@@ -20,7 +20,7 @@ Rotator
 Every stage turns on a register. A rotation angle is tracked two cycles ahead
 of the first item of its burst, and the turn of each iteration is kept for all
 items (18 flip-flops). A vectoring item carries its own turn, taken from the
-sign of its Y. We hold Y inverted wherever the iteration that reads it turns
+sign of its Y. Y is held inverted wherever the iteration that reads it turns
 counterclockwise, so that both updates are plain additions with a carry-in:
 
 ::

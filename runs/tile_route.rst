@@ -234,3 +234,30 @@ run's, so ``runs/signoff.csv`` is unchanged::
 The mutant check passes with six survivors, listed in doc/verification.rst.
 The drc check ran the deck on 36 of the die's 153 windows, as sign-off draws
 them; the other windows were not run.
+
+Sign-off after the assertion guards
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tile's assertions were given a guard that lets them check only after a
+reset has been seen (doc/verification.rst, "Benches"), because the top's
+gate-level runs, which simulate the tile as its RTL, stopped at one of them
+at time 0. Synthesis of the guarded RTL (in a scratch folder) gives a
+different netlist from the one the layout of run 0f2e8094 was made from
+(ABC's result moves, by up to 314 cells in one rotator), while the RTL of
+0f2e8094 synthesizes again to the same netlist but for file names in the
+source attributes. The layout was therefore kept, and sign-off judged it
+against the guarded RTL: the whole ``signoff run signoff/nce_tile.toml -j 6``
+ended SIGNOFF PASS in 35 minutes, with rtl (the final netlist against the
+RTL, register by register) passing::
+
+    PASS  rtl          6 of 6 items passed
+          note: not a full proof: 155 of 17349 compare points rest on 20000 random cycles
+    PASS  gatesim      20 of 20 items passed
+    PASS  mutants      2 of 2 items passed  (the same six survivors)
+    PASS  record       14 of 14 items passed
+    figures: synth_cells=56039 ... setup_slack_ns=0.002531 hold_slack_ns=0.002704
+    SIGNOFF PASS nce_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt,
+          levels, goals, faults
+
+A tile flow run from a clean checkout synthesizes the guarded RTL, so its
+netlist and layout differ from run 0f2e8094's; that run has not been made.

@@ -7,7 +7,7 @@ globally routed database (insertion 285 to 312 ps at SS). Figures are at SS
 with placement parasitics (clock wires on M5); the arrival is the mean of
 early and late at each clock pin.
 
-The first tree had a trunk of our own: a BUFx24 root under the clk pin, a
+The first tree had a trunk of the project's own: a BUFx24 root under the clk pin, a
 second BUFx24 half-way down the channel between tiles 5 and 6, and a west and
 an east BUFx24 branch at the middle of the spine, each driving every clock pin
 on its side. The builder then worked below the two branches, below pclk and
@@ -34,7 +34,7 @@ adds about 300 ps inside, so tile registers would have been 100 to 200 ps late.
 The builder's own tree puts the tiles' pins about one tile insertion ahead of
 the top's registers and keeps the gated branches within about 300 ps, so the
 flow now uses it. Stage A and stage B of the bus are within 70 ps of each
-other in both. The trunk of our own is kept out of the flow until its branches
+other in both. The project's own trunk is kept out of the flow until its branches
 can be balanced across the clock gates.
 
 Balanced tree (run top-balanced)
