@@ -4,9 +4,9 @@ Top-level physical design
 The top (``nce_top``) holds about 12,000 cells of its own, the eight hardened
 tiles and four ``fakeram_256x64`` SRAMs. The tiles stand in two rows of four
 around a west-to-east spine, and the top's own logic lives in the spine and in
-a column at each end of the array. We synthesize the top in ORFS with the tile
-and the SRAM as black boxes, and run floorplan, power grid and placement in our
-own OpenROAD scripts under ``flow/nce_top/``. Every size below is derived from
+a column at each end of the array. The top is synthesized in ORFS with the tile
+and the SRAM as black boxes, and floorplan, power grid and placement run in the
+project's own OpenROAD scripts under ``flow/nce_top/``. Every size below is derived from
 the tile's abstract LEF (``build/nce_tile/nce_tile.lef``), so the floorplan
 follows the tile when it changes.
 
@@ -25,7 +25,7 @@ target             script                     result in ``build/nce_top/``
 =================  =========================  ==========================================
 ``top-synth``      ORFS, ``config.mk``        ``1_synth.odb``, ``synth.v``
 ``top-floorplan``  ``floorplan.tcl``          ``2_floorplan.odb``
-``top-pdn``        ``pdn.tcl``                ``3_pdn.odb``, ``power_sources.toml``
+``top-pdn``        ``pdn.tcl``                ``3_pdn.odb``
 ``top-place``      ``place.tcl``              ``4_place.odb``, ``scan_chains.txt``
 ``top-tree``       ``cts.tcl``                ``5_1_tree.odb``
 ``top-cts``        ``cts_repair.tcl``         ``5_cts.odb``
@@ -157,9 +157,15 @@ directions, VDD where column and row add up to an even number. Each pad is
 centred 2 um east of a VDD strap on M9, so that it covers two straps of
 either net whatever pdngen's offsets are. The feed points for sign-off are
 the centres of the pad's own straps at the pad's centre line and 6 um either
-side of it. ``pdn.tcl`` writes them to ``build/nce_top/power_sources.toml``
-as a ``[power]`` table with ``sources.VDD`` and ``sources.VSS``, ready to be
-included in the sign-off configuration. The top's share of the static drop
+side of it, wherever the strap reaches: the VSS straps on M9 end at 379.88 um
+and the VDD straps at 383.88 um, so the top row of VSS pads keeps two of its
+three points on each strap (550 VSS and 570 VDD points). A point past a
+strap's end lies on no wire of its net, and sign-off's ir check stops there
+(the whole run on top-splice reported it for ``["M9", 19.08, 379.995]``).
+``power_sources.tcl`` reads ``3_pdn.odb`` and writes the points to
+``build/nce_top/power_sources.toml`` as a ``[power]`` table with
+``sources.VDD`` and ``sources.VSS``, ready to be included in the sign-off
+configuration; it stops on a pad that reaches no strap of its net. The top's share of the static drop
 is 2.5%, and each SRAM counts 5 mW.
 
 Scan chains
@@ -228,7 +234,7 @@ tiles 1 and 2. ``cts.tcl`` lets the tree builder make the whole tree from the
 pin, with a BUFx24 root and BUFx12f and BUFx16f buffers on M5 to M7. It
 balances the tiles' clock pins against their insertion delay from the tile's
 timing view, so that a tile's pin is clocked about one tile insertion ahead
-of the top's registers. A trunk of our own (a root under the pin, a buffer
+of the top's registers. A trunk of the project's own (a root under the pin, a buffer
 down the channel, a west and an east branch in the spine) was tried first
 and left the gated branches up to 760 ps late (``runs/top_clock_tree.rst``).
 

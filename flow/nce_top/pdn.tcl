@@ -47,55 +47,7 @@ add_pdn_connect -grid rams -layers {M5 M6}
 
 pdngen
 
-# bumps
-# A checkerboard of 16 um pads at a pitch of 40 um, VDD where column and row
-# add up to an even number. Each pad is centred 2 um east of a VDD strap, so
-# that it covers two M9 straps of either net. The feed points for sign-off lie
-# on the pad's own straps, at its centre line and 6 um either side of it.
-proc m9_straps {net} {
-  set straps {}
-  foreach swire [[[ord::get_db_block] findNet $net] getSWires] {
-    foreach wire [$swire getWires] {
-      if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M9"} continue
-      lappend straps [ord::dbu_to_microns [expr {([$wire xMin] + [$wire xMax]) / 2}]]
-    }
-  }
-  return [lsort -real -unique $straps]
-}
-set bump_pitch 40.0
-set bump_size 16.0
-set bump_columns [expr {int(($die_width - $bump_size) / $bump_pitch) + 1}]
-set bump_rows [expr {int(($die_height - $bump_size) / $bump_pitch) + 1}]
-set centred_x [expr {($die_width - ($bump_columns - 1) * $bump_pitch) / 2}]
-set bump_x0 ""
-foreach strap [m9_straps VDD] {
-  if {$bump_x0 eq "" || abs($strap + 2.0 - $centred_x) < abs($bump_x0 - $centred_x)} {
-    set bump_x0 [expr {$strap + 2.0}]
-  }
-}
-set bump_y0 [expr {($die_height - ($bump_rows - 1) * $bump_pitch) / 2}]
-
-set sources [open $build/power_sources.toml w]
-puts $sources "\[power\]"
-foreach net {VDD VSS} {
-  set straps [m9_straps $net]
-  set points {}
-  for {set column 0} {$column < $bump_columns} {incr column} {
-    for {set row 0} {$row < $bump_rows} {incr row} {
-      if {(($column + $row) % 2 == 0) != ($net eq "VDD")} continue
-      set x [expr {$bump_x0 + $column * $bump_pitch}]
-      set y [expr {$bump_y0 + $row * $bump_pitch}]
-      foreach strap $straps {
-        if {abs($strap - $x) > $bump_size / 2} continue
-        foreach offset {-6.0 0.0 6.0} {
-          lappend points [format {["M9", %.3f, %.3f]} $strap [expr {$y + $offset}]]
-        }
-      }
-    }
-  }
-  puts $sources "sources.$net = \[\n  [join $points ",\n  "]\n\]"
-  puts "$net: [llength $points] feed points"
-}
-close $sources
+# The bump array and sign-off's feed points are written from this database
+# by power_sources.tcl.
 
 write_db $build/3_pdn.odb
