@@ -8,6 +8,8 @@ TILE_FLOW := $(TILE_ROOT)/flow/nce_tile
 TILE_BUILD ?= $(TILE_ROOT)/build/nce_tile
 TILE_RTL_DIR ?= $(TILE_ROOT)/rtl
 FLOW_HOME ?= /opt/orfs/flow
+# The stages' scripts read the platform's folder from the environment.
+export FLOW_HOME
 
 TILE_CHANGED := $(TILE_ROOT)/flow/scripts/if_changed.sh
 TILE_CORE_SIZE ?=
