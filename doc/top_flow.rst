@@ -313,13 +313,37 @@ been through extraction loses the router's patches. ``eco.tcl`` reads that
 SPEF into a fresh read of the routed database and first swaps flavours, which
 keeps every wire: LVT to SLVT on the worst setup paths, SLVT to LVT on the
 worst hold paths, each swap kept only if it improves its own check and keeps
-the other at its target (setup 2 ps, hold 5 ps). Only if setup, hold, slew or
-capacitance still miss does it repair with the resizer, legalize the new and
-resized cells alone and route again every net whose pins changed or moved.
-The router then visits the whole die, which takes about as long as the first
-route, so that second step runs only with ``TOP_ECO_REPAIR=1`` on make's
-command line; by default the stage ends after the swaps and reports what
-still misses. The GDS takes the tile's own GDS, and the SRAM cells stay empty because the
+the other at its target (setup 2 ps, hold 5 ps). Above 0 ps a swap gains a
+fraction of a ps: a trial with a 10 ps target went from +0.1 to +3.1 ps in
+ten swaps. The repair of the second step aims at 10 ps, which covers the
+difference between the flow's reading of the inputs and sign-off's: the port
+budgets count from the register nearest the mean clock arrival, which
+sign-off picks at each corner alone and the flow for SS and FF at once, and
+on run top-splice the flow read ``chest_in[166]`` at +6.1 ps where sign-off
+read -2.5 ps. The SDC is read again once the extracted parasitics are in, so
+that the reference register is picked on the routed clock wires.
+
+Only if setup, hold, slew or capacitance still miss does the second step
+run. Flip-flops more than 60 um from the leaf buffer that drives their clock
+pin move next to it: on run top-splice two output-side flops hung 81 and
+113 um from their leaf, and the wire to the farther one gave a clock slew of
+77 ps at TT against the 60 ps limit. The resizer then repairs slew and
+capacitance with a 10% margin, setup to 10 ps without taking
+buffers off, hold to 8 ps, and slew once more; the new, resized and moved
+cells alone are legalized, and every net whose pins changed or moved is
+routed again. With the second step to follow, the first is left out: the
+resizer's setup repair swaps flavours too. The database before the router is
+kept as ``5_eco_placed.odb``. A first trial that had made the swaps (each
+reads both corners' SPEF again) stood at 36 GB 15 minutes into the router,
+when the machine ran out of memory with a CI trial beside it; without them
+the router peaked at about 25 GB. The router visits the whole die, which
+takes about as long as the first route, so that second step runs only with
+``TOP_ECO_REPAIR=1`` on make's command line; by default the stage ends after
+the swaps and reports what still misses. On run top-splice the second step
+repaired every miss in the flow's reading (setup +10.0 ps, hold +8.7 ps, no
+slew miss), but its router stopped in the third pass on a scan input that had
+lost its access point (DRT-1231, run top-eco-repair in ``runs/top_eco.rst``),
+so it has not given a routed database yet. The GDS takes the tile's own GDS, and the SRAM cells stay empty because the
 kit has no layout for them (``GDS_ALLOW_EMPTY``).
 
 Constraints
@@ -440,16 +464,15 @@ Open items
   another pass of the router over the whole die) or a change to the tree can.
 * The SRAMs' clock pins arrive about 115 ps before the registers at SS: each
   SRAM's buffer is fed ahead of its leaf's balancing delay.
-* The top's gate-level runs stop at assertions of the tile's RTL at time 0,
-  before the reset has acted; the fix is in the tile's RTL
-  (``signoff/pending``).
 * The flow's SPEF reader does not find the cloned clock-gate nets whose
   names hold a slash (``clone_1_u_beam_select/u_drain_gate/u_icg``), so the
   flow's own reports leave them unannotated; sign-off extracts on its own.
-* Sign-off's analysis of VDD on run top-splice read a worst drop of 1.22%
-  (8.57 mV at 188 mW); its ir check had not reported. The feed points are
-  committed in ``signoff/nce_top.power.toml`` (``make top-power-sources``
-  writes them and ``make top-power-check`` compares them with the build).
+* Sign-off's ir check, run alone on the layout of run top-splice with the
+  feed points that reach their straps, passes: worst drop 1.22% on VDD
+  (8.57 mV) and 1.31% on VSS (9.14 mV) at 188 mW, against 2.5%. The feed
+  points are committed in ``signoff/nce_top.power.toml`` (``make
+  top-power-sources`` writes them and ``make top-power-check`` compares them
+  with the build).
 * The status and event signals of the output side reach the core registers
   in the west column in one cycle across about 650 um.
 * ``scan_stitch`` takes one segment for each instance and shares free flops

@@ -332,3 +332,14 @@ from the clock tree on. Tile run 0f2e8094 is the only one judged by a whole
      - router 0 violations after five passes (1 h 57 min on eight threads); sign-off lvs passes, drc not ended
      - SLVT 11.7% of 23,955 cells; 30 slew misses after routing
      - :doc:`top_eco`, :doc:`top_signoff`
+   * - top-eco-repair
+     - nce_top
+     - 4, final tile views (0f2e8094); routed database of top-splice
+     - the ECO's second step: SDC read again on the extracted parasitics, two far flip-flops moved to their leaf clock buffers, slew repair with a 10% margin, setup repair to 10 ps, hold repair to 8 ps, legalization of 313 cells, router on 625 nets
+     - -27.7 extracted before the ECO; +10.0 after the repair (flow, before routing)
+     - 0 after the repair
+     - +8.7 after the repair (SS and FF)
+     - not run
+     - router stopped in its third pass (DRT-1231, a scan input without an access point) with 498 violations after the second; no routed database
+     - no slew misses after the repair
+     - :doc:`top_eco`

@@ -105,3 +105,51 @@ and chain 16 of 184 pclk flops.
    ``final.gds`` (``flow/scripts/layout_png.py``). As in run top-resist,
    the grid on M8 and M9 covers most of the die and the bus band runs
    through the spine.
+
+The ECO's second step on run top-splice (run top-eco-repair)
+------------------------------------------------------------
+
+``eco.tcl`` with ``TOP_ECO_REPAIR=1`` on the routed database of run
+top-splice (its ``5_route.odb`` and ``5_route.spef``), from a copy of the
+scripts, in a scratch build folder, eight threads pinned. The script as run
+differs from the committed one of run top-splice in four ways: the SDC is
+read again once the SPEF is in, the setup target is 10 ps, flip-flops more
+than 60 um from their leaf clock buffer move next to it, and slew is
+repaired with a 10% margin before and after the timing repair.
+
+A first attempt made the swaps first (20 kept of 40 tried, 15 minutes,
+setup -27.7 to +3.4 ps) and then the repair. 15 minutes into the router
+it held about 36 GB, and the machine ran out of memory with a CI trial
+beside it; the kernel ended it. Each swap reads both corners' SPEF again,
+so the script now leaves the swaps out when the repair follows. The second
+attempt::
+
+    eco routed        setup WNS -27.72 ps  TNS -38.20 ps  hold -16.99 ps  slew 30  cap 0
+    eco: u_axis_out/count[0] moved next to clkbal_14420826 (80.6 um away)
+    eco: u_axis_out/event_output moved next to clkbal_4020722 (113.1 um away)
+    repair_design: 75 buffers on 80 nets; repair_timing -setup: 108 resized (107 flavour swaps);
+    repair_timing -hold: 128 hold buffers (132 endpoints)
+    eco repaired      setup WNS  10.02 ps  TNS   0.00 ps   hold   8.67 ps  slew 0   cap 0
+    eco: 313 cells new, resized or moved by the repair
+    eco: 625 nets to route again
+
+Legalization moved no cell by more than 27 um. The router, given the 625
+nets without wires, worked over the whole die: its first pass took 41
+minutes and left 4,626 violations (the first route of run top-splice left
+5,045 after its first pass), the second took about 45 minutes and left 498,
+both at a peak of 24.7 GB. Six minutes into the third pass it stopped with
+
+    [ERROR DRT-1231] Pin u_dispatch/header\[18\]$_DFF_P_/SI does not have access point
+
+The flip-flop, the hold buffer that drives its scan input and every cell
+within 2 um of it are the same, in the same places, as in run top-splice's
+routed database, where the pin was routed; what made the router lose its
+access point was not found. The database after repair and legalization,
+before the router, is kept in the scratch folder (``5_eco_placed.odb``);
+no routed database came out, so this run has no sign-off figures.
+
+A swaps-only trial of the same script (``TOP_ECO_REPAIR=0``, setup target
+10 ps) on the same database was stopped after 17 swaps, all kept: setup
+-27.7 to +0.1 ps in the first seven and +0.1 to +3.1 ps in the next ten,
+hold unchanged at -17.0 ps. The committed script keeps the swaps' target at
+2 ps, as in run top-splice, and aims at 10 ps in the repair alone.

@@ -12,12 +12,20 @@
 #     hold paths. A swap is kept only if it improves its own check (TNS for
 #     setup, worst slack for hold) and leaves the other check at its target
 #     or no worse than before; otherwise it is undone.
-#  2. If setup, hold, slew or capacitance still miss: the resizer's repair
-#     (slew and capacitance, setup without taking buffers off, hold) in
-#     incremental global routing, legalization of the new and resized cells
-#     alone (every other cell is locked), and the router again on every net
-#     whose pins changed or moved. The router then visits the whole die: on
-#     run top-resist its first pass took about as long as the first route's.
+#  2. If setup, hold, slew or capacitance still miss: registers far from
+#     the leaf buffer of their clock net are moved next to it (a wire of
+#     113 um gave a clock slew of 77 ps at TT in run top-splice), then the
+#     resizer's repair (slew and capacitance with a margin, setup without
+#     taking buffers off, hold) in incremental global routing, legalization
+#     of the new, resized and moved cells alone (every other cell is
+#     locked), and the router again on every net whose pins changed or
+#     moved. The router then visits the whole die: on run top-resist its
+#     first pass took about as long as the first route's. With this step to
+#     follow, step 1 is left out, since the resizer swaps flavours too. A
+#     session that had made the swaps (each reads both corners' SPEF
+#     again) stood at 36 GB 15 minutes into the router, when the machine
+#     ran out of memory with a CI trial beside it; without them the router
+#     peaked at about 25 GB (run top-eco, on top-splice).
 #
 # The database is written without extraction, which would drop the router's
 # patches; final.tcl extracts and reports the result.
@@ -34,11 +42,20 @@ read_sdc $root/constraints/nce_top.sdc
 set reports $build/reports
 file mkdir $reports
 
-# Targets, in ps. The flow reads hold at the inputs a few ps below sign-off
-# (two corners in one session move the budgets' reference register), so the
-# floor is kept low; setup agreed with sign-off to 0.1 ps (run top-resist).
+# Targets, in ps. The port budgets count from a reference register that
+# sign-off picks at each corner alone and the flow for both corners at once,
+# so the two read the inputs differently: the flow read chest_in[166] at
+# +6.1 ps where sign-off read -2.5 ps at SS (run top-splice). The repair's
+# setup target covers that difference. The swaps keep the 2 ps target of run
+# top-splice: they are kept only where they raise the TNS or, with none left,
+# the WNS, so above 0 ps each one gains a fraction of a ps (a trial with a
+# 10 ps target went from +0.1 to +3.1 ps in ten swaps, on run top-splice). The hold floor stays
+# low for the same reason at the inputs, and the repair asks a few ps more.
 set setup_margin 2.0
+set setup_repair_margin 10.0
 set hold_floor 5.0
+set hold_repair_margin 8.0
+set repair [expr {![info exists ::env(TOP_ECO_REPAIR)] || $::env(TOP_ECO_REPAIR) ne "0"}]
 
 # A swap drops the extracted parasitics of the cell's nets, and the timer
 # would then read them as bare; the SPEF is read again after every swap and
@@ -62,6 +79,13 @@ proc eco_needed {} {
                 || [sta::max_capacitance_violation_count] > 0}]
 }
 eco_annotate
+# The budgets' reference register is chosen again on the extracted clock
+# wires, as sign-off does.
+read_sdc $root/constraints/nce_top.sdc
+eco_annotate
+foreach name [array names ::clock_arrival::chosen] {
+  puts "eco: port budgets count from $name"
+}
 eco_status routed
 report_check_types -max_slew -max_capacitance -violators > $reports/5_eco_electrical_before.txt
 
@@ -167,8 +191,13 @@ proc eco_swap_pass {side} {
     if {!$accepted} break
   }
 }
-eco_swap_pass max
-eco_swap_pass min
+# With the second step to follow, the swaps are left to the resizer, whose
+# setup repair swaps flavours too (99 of its 100 resizes in the first trial
+# of this step, on run top-splice) and takes a fraction of the time.
+if {!$repair} {
+  eco_swap_pass max
+  eco_swap_pass min
+}
 eco_status "after [llength $swaps] swaps"
 set log [open $reports/5_eco_swaps.txt w]
 foreach swap $swaps {
@@ -177,7 +206,6 @@ foreach swap $swaps {
 close $log
 
 # Step 2: repair and route again, unless TOP_ECO_REPAIR is 0
-set repair [expr {![info exists ::env(TOP_ECO_REPAIR)] || $::env(TOP_ECO_REPAIR) ne "0"}]
 if {[eco_needed] && !$repair} {
   puts "eco: setup, hold, slew or capacitance still miss; TOP_ECO_REPAIR is 0, so the second step is left out"
 } elseif {[eco_needed]} {
@@ -187,14 +215,40 @@ if {[eco_needed] && !$repair} {
     dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
   }
 
-  # 1. repair
   global_route -start_incremental -resistance_aware
-  repair_design
-  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
-  repair_timing -hold -hold_margin $hold_floor -max_buffer_percent 10
+
+  # 1. registers far from their leaf clock buffer move next to it
+  # A clock net's wire to a lone far register sets that pin's slew; the
+  # register's data wires have the slack to be longer.
+  set far_limit 60.0
+  foreach inst [$block getInsts] {
+    # flip-flops only: the clock gates drive trees of their own
+    if {![string match *DF* [[$inst getMaster] getName]] || [$inst getPlacementStatus] ne "PLACED"} continue
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
+    set driver ""
+    foreach iterm [[$clock_pin getNet] getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq ""} continue
+    lassign [$clock_pin getAvgXY] ok x y
+    lassign [$driver getAvgXY] ok dx dy
+    set distance [ord::dbu_to_microns [expr {abs($x - $dx) + abs($y - $dy)}]]
+    if {$distance <= $far_limit} continue
+    set driver_inst [$driver getInst]
+    lassign [$driver_inst getLocation] lx ly
+    $inst setLocation $lx $ly
+    puts [format "eco: %s moved next to %s (%.1f um away)" [$inst getName] [$driver_inst getName] $distance]
+  }
+
+  # 2. repair
+  repair_design -slew_margin 10 -cap_margin 10
+  repair_timing -setup -setup_margin $setup_repair_margin -repair_tns 100 -skip_buffer_removal
+  repair_timing -hold -hold_margin $hold_repair_margin -max_buffer_percent 10
+  repair_design -slew_margin 10 -cap_margin 10
   eco_status repaired
 
-  # 2. legalize the new and resized cells only
+  # 3. legalize the new, resized and moved cells only
   set locked {}
   set changed {}
   foreach inst [$block getInsts] {
@@ -216,7 +270,7 @@ if {[eco_needed] && !$repair} {
   check_placement -verbose
   puts "eco: [llength $changed] cells new, resized or moved by the repair"
 
-  # 3. route again what changed
+  # 4. route again what changed
   set touched {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -237,6 +291,8 @@ if {[eco_needed] && !$repair} {
   puts "eco: [dict size $touched] nets to route again"
   global_route -end_incremental -resistance_aware
   global_connect
+  # The database before the router, to start again from
+  write_db $build/5_eco_placed.odb
   set_thread_count 8
   detailed_route -output_drc $reports/5_eco_drc.rpt -droute_end_iter 12 -verbose 1
   check_antennas -report_file $reports/5_eco_antenna.rpt
