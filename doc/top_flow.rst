@@ -343,7 +343,11 @@ the swaps and reports what still misses. On run top-splice the second step
 repaired every miss in the flow's reading (setup +10.0 ps, hold +8.7 ps, no
 slew miss), but its router stopped in the third pass on a scan input that had
 lost its access point (DRT-1231, run top-eco-repair in ``runs/top_eco.rst``),
-so it has not given a routed database yet. The GDS takes the tile's own GDS, and the SRAM cells stay empty because the
+so it has not given a routed database yet. The stage ends by checking that
+every net with a driver and a load still has wires (``check_bare_nets`` in
+``flow/scripts/bare_nets.tcl``); run alone, that check passes on the routed
+database of run top-splice and fails on its placed one (20,234 nets without
+wires). The GDS takes the tile's own GDS, and the SRAM cells stay empty because the
 kit has no layout for them (``GDS_ALLOW_EMPTY``).
 
 Constraints

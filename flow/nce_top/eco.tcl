@@ -301,14 +301,6 @@ if {[eco_needed] && !$repair} {
 }
 
 # Every net with a driver and a load must still have its wires
-set bare {}
-foreach net [[ord::get_db_block] getNets] {
-  if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
-  if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
-    lappend bare [$net getName]
-  }
-}
-if {[llength $bare]} {
-  error "[llength $bare] nets have no wires after the ECO: [lrange $bare 0 9]"
-}
+source $root/flow/scripts/bare_nets.tcl
+check_bare_nets "after the ECO"
 write_db $build/5_eco.odb

@@ -108,7 +108,8 @@ $(TOP_BUILD)/eco_settings.txt: FORCE
 	@mkdir -p $(@D)
 	@echo 'TOP_ECO_REPAIR=$(TOP_ECO_REPAIR)' | cmp -s - $@ || echo 'TOP_ECO_REPAIR=$(TOP_ECO_REPAIR)' > $@
 
-$(TOP_BUILD)/5_eco.odb: $(call stamp,$(SCRIPTS)/eco_extract.tcl $(SCRIPTS)/eco.tcl $(SCRIPTS)/setup.tcl $(TIMING) \
+$(TOP_BUILD)/5_eco.odb: $(call stamp,$(SCRIPTS)/eco_extract.tcl $(SCRIPTS)/eco.tcl $(NCE_ROOT)/flow/scripts/bare_nets.tcl \
+  $(SCRIPTS)/setup.tcl $(TIMING) \
   $(CORNER_VIEWS) $(TOP_BUILD)/5_route.odb $(TOP_BUILD)/eco_settings.txt)
 	$(OPENROAD) $(SCRIPTS)/eco_extract.tcl > $(LOGS)/5_eco_extract.log 2>&1
 	TOP_ECO_REPAIR=$(TOP_ECO_REPAIR) $(OPENROAD_ROUTE) $(SCRIPTS)/eco.tcl > $(LOGS)/5_eco.log 2>&1
