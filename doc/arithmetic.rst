@@ -255,7 +255,7 @@ c_k = cmax. Its true gain times the true V entry (V / 2^14) is
     4 * (z_k / 2^16) * 2^(c_k - 9) * 2^(-e/2) * V / 2^14  =  z_k V * 2^(c_k - 37 - e/2)
 
 and W 2^E = z_k V * 2^(c_k - 17 - cmax + E), so E = cmax - 20 - e/2. The
-17-bit shift keeps |W| at most 80265 * 2^15 / 2^17 = 20066 for any 16-bit V, so
+17-bit shift keeps the magnitude of W at most 80265 * 2^15 / 2^17 = 20066 for any 16-bit V, so
 the row with cmax never clamps. Rows with smaller c are shifted further.
 
 E is an integer because e is even. With c in 0..9 and e in -18..20 it lies in

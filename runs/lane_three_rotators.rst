@@ -2,7 +2,7 @@ Three-rotator lane
 ==================
 
 The rotation lane now has three CORDIC rotators. C1 vectors a_pq and then
-removes phi from the v side of every update pair, C2 vectors (|d|, +-2r) and
+removes phi from the v side of every update pair, C2 vectors (abs(d), +-2r) and
 then rotates the real parts of the pairs, and C3 rotates the imaginary parts
 beside it. The phase removal streams through C1 while C2 vectors, and C2 and C3
 take each pair from C1 in the same cycle. A rotation still starts only after

@@ -7,8 +7,9 @@ a digest of the RTL and the synthesis settings) where it has one. Slack is at
 SS with ideal clocks before the clock tree and propagated after it, with 27 ps
 of uncertainty and 5% derates, as the flow reports it (mode func before the
 clock tree, the flow's own SDC after it). Hold is read at SS and FF together
-from the clock tree on. Tile run 0f2e8094 is the only one judged by a whole
-``signoff run`` (SIGNOFF PASS).
+from the clock tree on. Whole ``signoff run`` results: tile run 0f2e8094
+SIGNOFF PASS (:doc:`tile_route`); top run top-resist without a verdict and
+top run top-splice SIGNOFF OPEN on its third run (:doc:`top_signoff`).
 
 .. list-table::
    :header-rows: 1
@@ -329,7 +330,7 @@ from the clock tree on. Tile run 0f2e8094 is the only one judged by a whole
      - 0 at global route; -2.5 in sign-off (two endpoints)
      - +11.2 at global route; -17.0 extracted (FF); sign-off -17.0 at FF (72 endpoints), -1.4 at TT
      - 0
-     - router 0 violations after five passes (1 h 57 min on eight threads); sign-off lvs passes, drc not ended
+     - router 0 violations after five passes (1 h 57 min on eight threads); sign-off drc (609 windows), routing and lvs pass (third whole run)
      - SLVT 11.7% of 23,955 cells; 30 slew misses after routing
      - :doc:`top_eco`, :doc:`top_signoff`
    * - top-eco-repair

@@ -83,7 +83,8 @@ check          result      figure
 =============  ==========  =====================================================
 lock, size,    pass        as in the first run
 structure,
-design, bench,
+design,
+bench,
 coverage,
 placement,
 parasitics,
@@ -123,6 +124,39 @@ The ir check's analysis of VDD had ended (``ir/VDD.log``): 188 mW in
 all, worst drop 8.57 mV (1.22% of 0.7 V), all shapes connected; the check
 itself had not reported when these results were written.
 
+The run went on until the session stopped, about 1 h 37 min in. By then
+three more checks had reported, and drc, levels and record had not:
+
+=============  ==========  =====================================================
+check          result      figure
+=============  ==========  =====================================================
+routing        pass        6 of 6 (5,539 s)
+ir             error       1 of 2: the VSS feed point ``["M9", 19.08,
+                           379.995]`` lies on no wire of VSS; the VSS straps
+                           end at 379.88 um, and the top row of VSS pads had 20
+                           such points
+=============  ==========  =====================================================
+
+drc had written 432 of its 609 windows' marker files by then. Those were
+read with KLayout's report database, counting a marker where it touches its
+own window: 329,360 markers fall in the rules that sign-off lists as broken
+by stock blocks too, and 146 in one other rule, M4.S.2 (24 nm between
+shapes against 40 nm), all inside the four SRAMs' outlines, where an M4
+supply pin of the SRAM's abstract ends 24 nm from a signal pin, both
+shapes of the kit's abstract as sign-off draws it. Whether sign-off counts
+these was left to its own verdict (third run, below). The other 177
+windows had not been run.
+
+With the feed points written by ``flow/nce_top/power_sources.tcl`` (points
+only where a strap reaches), ``signoff run signoff/nce_top.toml --only ir``
+on the same layout passes 2 of 2 in 46 minutes: worst drop 8.57 mV (1.22%)
+on VDD and 9.14 mV (1.31%) on VSS, against 2.5%.
+
+With the tile's assertion guards (:doc:`tile_route`, "Sign-off after the
+assertion guards"), ``signoff run signoff/nce_top.toml --only gatesim`` on
+the same layout passes 18 of 18 items (every run on both netlists, from
+all ones and from three random starts).
+
 Flat timing (``make flat-timing``, the tiles linked as their final netlists
 with their own SPEF, on this run's sign-off netlist and SPEF): setup -3.9 ps
 at SS in func (the ``chest_in`` inputs, as at the top), hold -17.0 ps at FF
@@ -133,3 +167,50 @@ endpoint, so a miss inside a tile is not ruled out. The check's own
 view with the tiles as macros reads setup -1.6 ps at SS and, in shift, hold
 -4.1 ps at SS, which sign-off's slack check does not show; the two were not
 reconciled.
+
+Third whole run (run top-splice, after the fixes)
+-------------------------------------------------
+
+``signoff run signoff/nce_top.toml -j 14 --record`` on the same layout of
+run top-splice, with the tile's assertion guards (the tile's whole run on
+its layout against that RTL had ended SIGNOFF PASS under
+``build/signoff/nce_tile``), the feed points of ``power_sources.tcl`` and
+the crossing entry for the tiles' scan inputs. Started 09:11, ended 11:09
+(drc 6,981 s, routing 5,183 s, lvs 2,262 s, ir 2,687 s)::
+
+    SIGNOFF OPEN nce_top (not signed off): 26 passed; open: slack, clocks, electrical;
+          not applicable: frozen, antenna, rebuilt, faults, record
+
+=============  ==========  =====================================================
+check          result      figure
+=============  ==========  =====================================================
+drc            pass        3 of 3; the deck ran on 609 of the die's 3,042
+                           windows; 425,502 markers in 17 rules that stock
+                           blocks break too, not judged
+levels         pass        1 of 1: the tile's whole run passed on this GDS and
+                           this RTL
+gatesim        pass        18 of 18
+crossings      pass        9 of 9
+ir             pass        2 of 2
+routing, lvs   pass        6 of 6, 7 of 7
+equiv, rtl,    pass        as in the second run
+mutants,
+and the rest
+slack          open        31 of 36: setup -2.5 ps at SS (``chest_in[166]``, 2
+                           of 7,929 endpoints); hold -1.4 ps at TT (3
+                           endpoints) and -17.0 ps at FF (72 endpoints), in
+                           both modes
+electrical     open        7 of 13: 30 slew misses at SS up to 0.428 ns, 9 at
+                           TT, 6 at FF
+clocks         open        14 of 16: clock slew 77.3 ps at TT on 2 pins, the
+                           flip-flops ``u_axis_out/event_output`` (77.3 ps,
+                           113 um from its leaf buffer) and
+                           ``u_axis_out/count[0]`` (60.6 ps, 81 um)
+record         n/a         16 figures written to ``runs/signoff.csv``
+=============  ==========  =====================================================
+
+Figures: synth_cells 13,376, die 301,070 um2, power 188.35 mW, setup
+slack -2.5 ps, hold slack -17.0 ps, 17,118 timed endpoints, 12 exceptions.
+The clock slews of the two pins were read in OpenSTA on the final database
+with sign-off's TT SPEF and the kit's TT Liberty; the distances are from the
+flow's database.

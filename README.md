@@ -23,19 +23,21 @@ The tile is signed off: its whole `signoff run` on the layout of run
 0f2e8094 (routed, with a timing ECO of five SLVT swaps checked for hold on
 the extracted parasitics) ends SIGNOFF PASS, 26 checks passed, setup
 +2.5 ps and hold +2.7 ps (`runs/tile_route.rst`). `runs/signoff.csv` is
-written by that run. The top is not signed off. Its current flow (run
-top-splice: the tiles' scan pairs at the heads of the chains, setup repair
-that keeps its buffers, a timing ECO of flavour swaps on the routed
-database) was routed with 0 router violations in 1 h 57 min, streamed to GDS
-and put through a whole `signoff run` (`runs/top_eco.rst`,
-`runs/top_signoff.rst`): lvs and 16 other checks pass, equiv and rtl
-find the tiles' scan inputs as the RTL has them (they failed only on their
-stale pending rows); slack
-(hold -17.0 ps at FF on 72 endpoints, setup -2.5 ps at SS on two inputs),
-electrical (30 slew misses), clocks (clock slew at TT on two pins), gatesim
-(the tile's RTL assertions at time 0) and crossings (the tiles' scan inputs,
-listed since) fail. Figures name the run that made them (`runs/runs.rst`);
-tile run 0f2e8094 and top run top-splice are the current ones.
+written by that run and the top's third one. Run again against the RTL with the assertion guards
+(below), on the same layout, it ends SIGNOFF PASS with 27 checks, rtl among
+them (the layout comes from the RTL before the guards, which synthesizes
+to another netlist; sign-off's rtl check holds the final netlist to the
+current RTL). The top is not signed off. Its routed layout is that of run
+top-splice (`runs/top_eco.rst`). Its third whole `signoff run`
+(`runs/top_signoff.rst`) ends SIGNOFF OPEN: 26 checks pass, drc (609
+windows), lvs, routing, ir, gatesim, crossings and levels among them. The
+three open checks are in `signoff/pending`: slack (hold -17.0 ps at FF on
+72 endpoints, setup -2.5 ps at SS on two inputs), electrical (30 slew
+misses) and clocks (clock slew at TT on two pins). The ECO's second step repairs all of these in the flow's
+reading, but its router stopped on an error (run top-eco-repair), so no
+routed database has the repairs yet. Figures name the run that made them
+(`runs/runs.rst`); tile run 0f2e8094 and top run top-splice are the
+current ones.
 
 | target | specification | measured | from |
 |---|---|---|---|
@@ -50,11 +52,11 @@ tile run 0f2e8094 and top run top-splice are the current ones.
 | SLVT share | at most 35% | tile 14.8% of 62,781 cells (final database), top 11.7% of 23,955 (final database) | tile 0f2e8094 after the ECO, top top-splice (`flow/scripts/vt_share.py`) |
 | tile utilization, aspect | 58% after routing, 1:2 | 58.0% (8,136 um2 of cells in 14,029 um2 of core), die 85.968 x 169.560 um (1:1.97) | tile 0f2e8094 after the ECO (`make check-tile-outline`) |
 | top outline, channels | about 2:1, at most 10 um | 775.98 x 387.99 um (2.00:1), 8.976 to 9.024 um | top top-splice (`make check-top-outline`) |
-| routing layers | tile M1 to M6, top M7, M8/M9 power | tile routed on M2 to M6, 0 router violations; sign-off routing, drc and lvs pass; top routed on M2 to M7 with 0 router violations in 1 h 57 min on eight threads, sign-off lvs passes, drc and routing not ended | tile 0f2e8094 sign-off run after the ECO, top top-splice |
-| static IR drop | tile 0.5%, top 2.5% | tile passes sign-off's ir check; top: sign-off's analysis of VDD read a worst drop of 1.22% (8.57 mV at 188 mW), the check had not reported | tile 0f2e8094 sign-off run after the ECO, top top-splice sign-off run |
+| routing layers | tile M1 to M6, top M7, M8/M9 power | tile routed on M2 to M6, 0 router violations; sign-off routing, drc and lvs pass; top routed on M2 to M7 with 0 router violations in 1 h 57 min on eight threads; sign-off routing, drc (609 of 3,042 windows) and lvs pass | tile 0f2e8094 sign-off run after the ECO, top top-splice third sign-off run |
+| static IR drop | tile 0.5%, top 2.5% | tile passes sign-off's ir check; top passes it: worst drop 1.22% on VDD (8.57 mV) and 1.31% on VSS (9.14 mV) at 188 mW | tile 0f2e8094 sign-off run after the ECO, top top-splice `signoff run --only ir` |
 | power | (for IR) | tile 16.3 mW in the workload; top 188 mW in sign-off's IR analysis (eight tiles at their own figure, SRAMs from Liberty) | tile 0f2e8094 sign-off run after the ECO, top top-splice sign-off run |
 | coverage | 90% of lines and branches | tile 98.0% and 97.8%, top 98.6% and 98.2% | `signoff run --only coverage` |
-| sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS, 26 checks (setup +2.5 ps, hold +2.7 ps); top (top-splice): whole run not ended (drc, routing, ir, levels), 17 checks passed (lvs among them), equiv and rtl failed only on their stale pending rows (removed since), slack, electrical, clocks, gatesim and crossings failed (crossings passes with the entry added since; the rest in `signoff/pending`); lock, design, bench, mutants and coverage pass at both levels in `make ci` | tile 0f2e8094 sign-off run after the pending edit, top top-splice sign-off run, `make ci` |
+| sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS, 27 checks, on the layout of 0f2e8094 against the current RTL (setup +2.5 ps, hold +2.7 ps); top (top-splice): SIGNOFF OPEN, 26 checks pass, slack, electrical and clocks open (`signoff/pending`); lock, design, bench, mutants and coverage pass at both levels in `make ci` | tile sign-off run after the assertion guards, top top-splice third sign-off run, `make ci` |
 
 The whitening matrix is scaled to the sample covariance (the accumulated
 matrix divided by the 24 REs), and every discarded RB leaves a placeholder
@@ -64,20 +66,24 @@ record in its place; both are in doc/interface.rst and doc/arithmetic.rst.
 
 The RTL of both levels is complete at B = 4 and matches the reference model
 bit for bit on every case of both benches. The RTL is frozen at commit
-1bd2110 (the last change to `rtl/`): from here on an RTL change needs a
-reason from a report, a review or a failing test. Open, in
-`signoff/pending`, `runs/` and the flow pages:
+0566c24 (the last change to `rtl/`): from here on an RTL change needs a
+reason from a report, a review or a failing test. That commit's change,
+after the first freeze at 1bd2110, had one: sign-off's gate-level runs of
+the top stopped at a tile assertion at time 0, before any reset, so the
+tile's assertions now check only once a reset has been seen (no logic
+changes; `doc/verification.rst`). Open, in `signoff/pending`, `runs/` and
+the flow pages:
 
-* the routed top of the current flow (run top-splice) misses hold at FF by
-  17.0 ps on 72 endpoints (a gated, balanced branch arrives 93 ps after the
-  launching leaf at FF), setup at SS by 2.5 ps on two inputs, the slew limit
-  on 30 pins and the clock slew limit at TT on two pins; the ECO's flavour
-  swaps cannot mend these, its second step (a new route pass) or a change
-  to the tree can; its whole sign-off run had not ended (drc, routing, ir
-  and levels), and its gate-level runs stop at the tile's RTL assertions at
-  time 0, before the reset has acted (`runs/top_signoff.rst`,
-  `runs/top_eco.rst`); the SRAMs' clock pins arrive about 115 ps before the
-  registers at SS;
+* the routed top (run top-splice) misses hold at FF by 17.0 ps on 72
+  endpoints (a gated, balanced branch arrives 93 ps after the launching
+  leaf at FF), setup at SS by 2.5 ps on two inputs, the slew limit on 30
+  pins and the clock slew limit at TT on two pins (two flip-flops 113 and
+  81 um from their leaf clock buffers); the ECO's second step (run
+  top-eco-repair) repaired all of them before its router, which then
+  stopped in its third pass on a scan input without an access point
+  (DRT-1231), so the flow's default stays at the flavour swaps
+  (`runs/top_eco.rst`); the SRAMs' clock pins arrive about 115 ps before
+  the registers at SS;
 * the tile is about twice the 28,000-cell estimate, so the die is 776 x 388 um
   against the planned 570 x 285 um;
 * the scan shift simulation passes on the tile's final netlist (four chains
