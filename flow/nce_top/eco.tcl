@@ -18,17 +18,17 @@
 #     resizer's repair (slew and capacitance with a margin, setup without
 #     taking buffers off, hold) in incremental global routing, legalization
 #     of the new, resized and moved cells alone (every other cell is
-#     locked), and the router again on every net whose pins changed or
-#     moved. The router then visits the whole die: on run top-resist its
-#     first pass took about as long as the first route's. With this step to
-#     follow, step 1 is left out, since the resizer swaps flavours too. A
-#     session that had made the swaps (each reads both corners' SPEF
-#     again) stood at 36 GB 15 minutes into the router, when the machine
-#     ran out of memory with a CI trial beside it; without them the router
-#     peaked at about 25 GB (run top-eco, on top-splice).
+#     locked), and the nets whose pins changed or moved lose their wires
+#     and get new guides. With this step to follow, step 1 is left out,
+#     since the resizer swaps flavours too. A session that had made the
+#     swaps (each reads both corners' SPEF again) stood at 36 GB 15 minutes
+#     into the router, when the machine ran out of memory with a CI trial
+#     beside it; without them the router peaked at about 25 GB (run top-eco,
+#     on top-splice).
 #
-# The database is written without extraction, which would drop the router's
-# patches; final.tcl extracts and reports the result.
+# The database is written as 5_eco_placed.odb, without extraction, which
+# would drop the router's patches; eco_route.tcl routes it where nets lost
+# their wires, and final.tcl extracts and reports the result.
 
 source [file join [file dirname [info script]] setup.tcl]
 read_db $build/5_route.odb
@@ -43,14 +43,18 @@ set reports $build/reports
 file mkdir $reports
 
 # Targets, in ps. The port budgets count from a reference register that
-# sign-off picks at each corner alone and the flow for both corners at once,
-# so the two read the inputs differently: the flow read chest_in[166] at
-# +6.1 ps where sign-off read -2.5 ps at SS (run top-splice). The repair's
-# setup target covers that difference. The swaps keep the 2 ps target of run
-# top-splice: they are kept only where they raise the TNS or, with none left,
-# the WNS, so above 0 ps each one gains a fraction of a ps (a trial with a
-# 10 ps target went from +0.1 to +3.1 ps in ten swaps, on run top-splice). The hold floor stays
-# low for the same reason at the inputs, and the repair asks a few ps more.
+# sign-off picks at each corner alone and the flow for both corners at once.
+# On the routed database of run top-splice, before its swaps and with the SDC
+# read again after the SPEF, the flow read chest_in[166] at -0.8 ps at SS;
+# sign-off read -2.5 ps after the swaps, which left that path's cells as they
+# were. The two references' late arrivals differ by 1.8 ps. An earlier
+# reading, before the SDC was read again, was +6.1 ps. The repair's setup
+# target of 10 ps covers that difference with room for the new route. The
+# swaps keep the 2 ps target of run top-splice: they are kept only where they
+# raise the TNS or, with none left, the WNS, so above 0 ps each one gains a
+# fraction of a ps (a trial with a 10 ps target went from +0.1 to +3.1 ps in
+# ten swaps, on run top-splice). The hold floor stays low for the same reason
+# at the inputs, and the repair asks a few ps more.
 set setup_margin 2.0
 set setup_repair_margin 10.0
 set hold_floor 5.0
@@ -291,16 +295,9 @@ if {[eco_needed] && !$repair} {
   puts "eco: [dict size $touched] nets to route again"
   global_route -end_incremental -resistance_aware
   global_connect
-  # The database before the router, to start again from
-  write_db $build/5_eco_placed.odb
-  set_thread_count 8
-  detailed_route -output_drc $reports/5_eco_drc.rpt -droute_end_iter 12 -verbose 1
-  check_antennas -report_file $reports/5_eco_antenna.rpt
 } else {
   puts "eco: nothing misses, the routed database is kept as it is"
 }
 
-# Every net with a driver and a load must still have its wires
-source $root/flow/scripts/bare_nets.tcl
-check_bare_nets "after the ECO"
-write_db $build/5_eco.odb
+# The router follows in eco_route.tcl, which starts from this database.
+write_db $build/5_eco_placed.odb

@@ -100,19 +100,26 @@ $(TOP_BUILD)/5_route.odb: $(call stamp,$(SCRIPTS)/route.tcl $(SCRIPTS)/setup.tcl
 
 # The timing and slew ECO extracts the routed wires in a session of its own,
 # then swaps flavours (eco.tcl). TOP_ECO_REPAIR=1 adds the second step where
-# the swaps are not enough: repair, and the router again on what changed,
-# which visits the whole die (about as long as the first route). The setting
-# is kept in a file of its own, as settings.txt is for synthesis.
-TOP_ECO_REPAIR ?= 0
+# the swaps are not enough: repair, legalization and incremental global
+# routing. eco_route.tcl then routes every signal net afresh where the repair
+# took wires off (about as long as the first route), and otherwise keeps the
+# database as it is. The setting is kept in a file of its own, as
+# settings.txt is for synthesis. Both sessions run on the router's eight
+# threads, as in run top-eco-route, which was made with TOP_ECO_REPAIR=1.
+TOP_ECO_REPAIR ?= 1
 $(TOP_BUILD)/eco_settings.txt: FORCE
 	@mkdir -p $(@D)
 	@echo 'TOP_ECO_REPAIR=$(TOP_ECO_REPAIR)' | cmp -s - $@ || echo 'TOP_ECO_REPAIR=$(TOP_ECO_REPAIR)' > $@
 
-$(TOP_BUILD)/5_eco.odb: $(call stamp,$(SCRIPTS)/eco_extract.tcl $(SCRIPTS)/eco.tcl $(NCE_ROOT)/flow/scripts/bare_nets.tcl \
+$(TOP_BUILD)/5_eco_placed.odb: $(call stamp,$(SCRIPTS)/eco_extract.tcl $(SCRIPTS)/eco.tcl \
   $(SCRIPTS)/setup.tcl $(TIMING) \
   $(CORNER_VIEWS) $(TOP_BUILD)/5_route.odb $(TOP_BUILD)/eco_settings.txt)
 	$(OPENROAD) $(SCRIPTS)/eco_extract.tcl > $(LOGS)/5_eco_extract.log 2>&1
 	TOP_ECO_REPAIR=$(TOP_ECO_REPAIR) $(OPENROAD_ROUTE) $(SCRIPTS)/eco.tcl > $(LOGS)/5_eco.log 2>&1
+
+$(TOP_BUILD)/5_eco.odb: $(call stamp,$(SCRIPTS)/eco_route.tcl $(NCE_ROOT)/flow/scripts/bare_nets.tcl \
+  $(SCRIPTS)/setup.tcl $(TOP_BUILD)/5_eco_placed.odb)
+	$(OPENROAD_ROUTE) $(SCRIPTS)/eco_route.tcl > $(LOGS)/5_eco_route.log 2>&1
 
 $(TOP_BUILD)/final.odb: $(call stamp,$(SCRIPTS)/final.tcl $(SCRIPTS)/setup.tcl $(TIMING) $(CORNER_VIEWS) \
   $(TOP_BUILD)/5_eco.odb)
