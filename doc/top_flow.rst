@@ -31,8 +31,9 @@ target             script                     result in ``build/nce_top/``
 ``top-cts``        ``cts_repair.tcl``         ``5_cts.odb``
 ``top-grt``        ``grt.tcl``                ``5_grt.odb``
 ``top-route``      ``route.tcl``              ``5_route.odb``
-``top-eco``        ``eco_extract.tcl``,       ``5_route.spef``, ``5_eco.odb``,
-                   ``eco.tcl``                ``reports/5_eco_swaps.txt``
+``top-eco``        ``eco_extract.tcl``,       ``5_route.spef``, ``5_eco_placed.odb``,
+                   ``eco.tcl``,               ``5_eco.odb``,
+                   ``eco_route.tcl``          ``reports/5_eco_swaps.txt``
 ``top-final``      ``final.tcl``              ``final.{odb,def,v,spef}``
 ``top-gds``        ``stream_gds.sh``          ``final.gds``
 ``top-check``      ``check_floorplan.tcl``    exit status
@@ -318,10 +319,13 @@ fraction of a ps: a trial with a 10 ps target went from +0.1 to +3.1 ps in
 ten swaps. The repair of the second step aims at 10 ps, which covers the
 difference between the flow's reading of the inputs and sign-off's: the port
 budgets count from the register nearest the mean clock arrival, which
-sign-off picks at each corner alone and the flow for SS and FF at once, and
-on run top-splice the flow read ``chest_in[166]`` at +6.1 ps where sign-off
-read -2.5 ps. The SDC is read again once the extracted parasitics are in, so
-that the reference register is picked on the routed clock wires.
+sign-off picks at each corner alone and the flow for SS and FF at once. The
+SDC is read again once the extracted parasitics are in, so that the
+reference register is picked on the routed clock wires. Read so, on the
+routed database of run top-splice before its swaps, the flow put
+``chest_in[166]`` at -0.8 ps at SS, where sign-off read -2.5 ps after the
+swaps (the two reference registers' late arrivals differ by 1.8 ps); an
+earlier reading without the second SDC read was +6.1 ps.
 
 Only if setup, hold, slew or capacitance still miss does the second step
 run. Flip-flops more than 60 um from the leaf buffer that drives their clock
@@ -330,21 +334,25 @@ pin move next to it: on run top-splice two output-side flops hung 81 and
 77 ps at TT against the 60 ps limit. The resizer then repairs slew and
 capacitance with a 10% margin, setup to 10 ps without taking
 buffers off, hold to 8 ps, and slew once more; the new, resized and moved
-cells alone are legalized, and every net whose pins changed or moved is
-routed again. With the second step to follow, the first is left out: the
-resizer's setup repair swaps flavours too. The database before the router is
-kept as ``5_eco_placed.odb``. A first trial that had made the swaps (each
-reads both corners' SPEF again) stood at 36 GB 15 minutes into the router,
-when the machine ran out of memory with a CI trial beside it; without them
-the router peaked at about 25 GB. The router visits the whole die, which
-takes about as long as the first route, so that second step runs only with
-``TOP_ECO_REPAIR=1`` on make's command line; by default the stage ends after
-the swaps and reports what still misses. On run top-splice the second step
-repaired every miss in the flow's reading (setup +10.0 ps, hold +8.7 ps, no
-slew miss), but its router stopped in the third pass on a scan input that had
-lost its access point (DRT-1231, run top-eco-repair in ``runs/top_eco.rst``),
-so it has not given a routed database yet. The stage ends by checking that
-every net with a driver and a load still has wires (``check_bare_nets`` in
+cells alone are legalized, and every net whose pins changed or moved loses
+its wires and gets new guides in the incremental global route. With the
+second step to follow, the first is left out: the resizer's setup repair
+swaps flavours too. ``eco.tcl`` ends by writing ``5_eco_placed.odb``. A
+first trial that had made the swaps (each reads both corners' SPEF again)
+stood at 36 GB 15 minutes into the router, when the machine ran out of
+memory with a CI trial beside it; without them the router peaked at about
+25 GB. ``TOP_ECO_REPAIR=0`` on make's command line leaves the second step
+out; the stage then ends after the swaps and reports what still misses.
+
+``eco_route.tcl`` starts from ``5_eco_placed.odb``. Where no net lost its
+wires it passes the database on. Otherwise it takes every signal net's wires
+off and runs the router afresh on the guides, as long as the first route.
+Routing only the stripped nets did not serve: on run top-eco-repair (the
+second step on run top-splice, ``runs/top_eco.rst``) the router's first pass
+visited the whole die and took 41 minutes, as long as a full route's, and
+its third pass stopped on a scan input of an unchanged flip-flop that had no
+access point (DRT-1231). The stage ends by checking that every net with a
+driver and a load has wires (``check_bare_nets`` in
 ``flow/scripts/bare_nets.tcl``); run alone, that check passes on the routed
 database of run top-splice and fails on its placed one (20,234 nets without
 wires). The GDS takes the tile's own GDS, and the SRAM cells stay empty because the
