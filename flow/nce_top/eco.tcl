@@ -31,7 +31,11 @@
 # their wires, and final.tcl extracts and reports the result.
 
 source [file join [file dirname [info script]] setup.tcl]
-read_db $build/5_route.odb
+# TOP_ECO_FROM names the routed database and its SPEF (default 5_route),
+# TOP_ECO_TO the result (default 5_eco: this stage writes 5_eco_placed.odb).
+set from [expr {[info exists ::env(TOP_ECO_FROM)] ? $::env(TOP_ECO_FROM) : "5_route"}]
+set to [expr {[info exists ::env(TOP_ECO_TO)] ? $::env(TOP_ECO_TO) : "5_eco"}]
+read_db $build/$from.odb
 read_corners $root/constraints/nce_top.sdc
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
@@ -66,7 +70,7 @@ set repair [expr {![info exists ::env(TOP_ECO_REPAIR)] || $::env(TOP_ECO_REPAIR)
 # undo, which is exact, since the wires don't change.
 proc eco_annotate {} {
   foreach corner {SS FF} {
-    read_spef -corner $corner $::build/5_route.spef
+    read_spef -corner $corner $::build/$::from.spef
   }
 }
 
@@ -91,7 +95,7 @@ foreach name [array names ::clock_arrival::chosen] {
   puts "eco: port budgets count from $name"
 }
 eco_status routed
-report_check_types -max_slew -max_capacitance -violators > $reports/5_eco_electrical_before.txt
+report_check_types -max_slew -max_capacitance -violators > $reports/${to}_electrical_before.txt
 
 # Step 1: flavour swaps
 proc eco_wns {} { return [expr {[sta::worst_slack_cmd max] * 1e12}] }
@@ -203,7 +207,7 @@ if {!$repair} {
   eco_swap_pass min
 }
 eco_status "after [llength $swaps] swaps"
-set log [open $reports/5_eco_swaps.txt w]
+set log [open $reports/${to}_swaps.txt w]
 foreach swap $swaps {
   puts $log [join $swap " "]
 }
@@ -300,4 +304,4 @@ if {[eco_needed] && !$repair} {
 }
 
 # The router follows in eco_route.tcl, which starts from this database.
-write_db $build/5_eco_placed.odb
+write_db $build/${to}_placed.odb

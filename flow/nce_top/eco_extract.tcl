@@ -6,7 +6,10 @@
 # SPEF into a fresh read of the routed database.
 
 source [file join [file dirname [info script]] setup.tcl]
-read_db $build/5_route.odb
+# TOP_ECO_FROM names the routed database (default 5_route), for a second
+# round on the ECO's own result.
+set from [expr {[info exists ::env(TOP_ECO_FROM)] ? $::env(TOP_ECO_FROM) : "5_route"}]
+read_db $build/$from.odb
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/5_route.spef
+write_spef $build/$from.spef

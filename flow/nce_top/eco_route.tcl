@@ -12,7 +12,9 @@
 # without an access point.
 
 source [file join [file dirname [info script]] setup.tcl]
-read_db $build/5_eco_placed.odb
+# TOP_ECO_TO names the result (default 5_eco), read from its _placed.odb
+set to [expr {[info exists ::env(TOP_ECO_TO)] ? $::env(TOP_ECO_TO) : "5_eco"}]
+read_db $build/${to}_placed.odb
 set reports $build/reports
 file mkdir $reports
 source $root/flow/scripts/bare_nets.tcl
@@ -38,16 +40,16 @@ if {$stripped} {
   set_thread_count 8
   set_routing_layers -signal M2-M7 -clock M5-M7
   detailed_route \
-    -output_drc $reports/5_eco_drc.rpt \
+    -output_drc $reports/${to}_drc.rpt \
     -droute_end_iter 12 \
     -drc_report_iter_step 5 \
     -save_guide_updates \
     -verbose 1
-  check_antennas -report_file $reports/5_eco_antenna.rpt
+  check_antennas -report_file $reports/${to}_antenna.rpt
 } else {
   puts "eco route: every net keeps its wires, the database is kept as it is"
 }
 
 # Every net with a driver and a load must have its wires
 check_bare_nets "after the ECO"
-write_db $build/5_eco.odb
+write_db $build/$to.odb
