@@ -472,8 +472,10 @@ Open items
   inputs, and the slew limit on 30 pins; its clock slew at TT exceeds 60 ps on
   two clock pins. The hold misses come from a gated, balanced branch that
   arrives 93 ps after the launching leaf at FF. The flavour swaps of
-  ``top-eco`` cannot mend them; its second step (``TOP_ECO_REPAIR=1``,
-  another pass of the router over the whole die) or a change to the tree can.
+  ``top-eco`` cannot mend them; its second step (on by default, with a
+  fresh route of every signal net) or a change to the tree can. That route
+  on run top-splice's repaired database (run top-eco-route) was cut off in
+  its first pass when its machine was shut down, so it has no result.
 * The SRAMs' clock pins arrive about 115 ps before the registers at SS: each
   SRAM's buffer is fed ahead of its leaf's balancing delay.
 * The flow's SPEF reader does not find the cloned clock-gate nets whose

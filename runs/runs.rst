@@ -344,3 +344,14 @@ top run top-splice SIGNOFF OPEN on its third run (:doc:`top_signoff`).
      - router stopped in its third pass (DRT-1231, a scan input without an access point) with 498 violations after the second; no routed database
      - no slew misses after the repair
      - :doc:`top_eco`
+   * - top-eco-route
+     - nce_top
+     - 4, final tile views (0f2e8094); placed database of top-eco-repair
+     - eco_route.tcl: wires of all 24,787 signal nets off (627 without wires after the repair), detailed route afresh on the stored guides
+     - +10.0 before routing (flow, top-eco-repair)
+     - not read
+     - not read
+     - not run
+     - 5,687 violations at 90% of the first pass after 45 minutes; cut off when the machine was shut down, no routed database
+     - none
+     - :doc:`top_eco`

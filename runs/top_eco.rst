@@ -153,3 +153,19 @@ A swaps-only trial of the same script (``TOP_ECO_REPAIR=0``, setup target
 -27.7 to +0.1 ps in the first seven and +0.1 to +3.1 ps in the next ten,
 hold unchanged at -17.0 ps. The committed script keeps the swaps' target at
 2 ps, as in run top-splice, and aims at 10 ps in the repair alone.
+
+The ECO's fresh route on run top-splice (run top-eco-route)
+-----------------------------------------------------------
+
+``eco_route.tcl`` as committed with the ECO's split into two stages, on a
+``5_eco_placed.odb`` that ``eco.tcl`` of the same commit had written from
+run top-splice's routed database (the repair of run top-eco-repair, above),
+in a scratch build folder, eight threads pinned, nothing heavy beside it.
+627 driven nets had no wires, so the stage took the wires of all 24,787
+signal nets off and started the router on the stored guides at 12:22.
+After 45 minutes its first pass stood at 90% of the die with 5,687
+violations (the first route of run top-splice: 7,809 after its whole first
+pass). The machine was shut down about 80 minutes into the run, during its
+first or second pass; the scratch folder, the placed database and the
+session's log went with it, so the run has no routed database and no
+figures beyond these.

@@ -34,10 +34,14 @@ windows), lvs, routing, ir, gatesim, crossings and levels among them. The
 three open checks are in `signoff/pending`: slack (hold -17.0 ps at FF on
 72 endpoints, setup -2.5 ps at SS on two inputs), electrical (30 slew
 misses) and clocks (clock slew at TT on two pins). The ECO's second step repairs all of these in the flow's
-reading, but its router stopped on an error (run top-eco-repair), so no
-routed database has the repairs yet. Figures name the run that made them
-(`runs/runs.rst`); tile run 0f2e8094 and top run top-splice are the
-current ones.
+reading, but its router stopped on an error (run top-eco-repair), and the
+fresh route of that repaired database (run top-eco-route) was cut off in its
+first pass when its machine was shut down, so no routed database has the
+repairs yet. Figures name the run that made them (`runs/runs.rst`); tile
+run 0f2e8094 and top run top-splice are the last ones signed off. Their
+databases went with that machine: the build folder is being made again from
+committed files, the tile from the RTL with the assertion guards (run
+06502e4e).
 
 | target | specification | measured | from |
 |---|---|---|---|
@@ -81,9 +85,10 @@ the flow pages:
   81 um from their leaf clock buffers); the ECO's second step (run
   top-eco-repair) repaired all of them before its router, which then
   stopped in its third pass on a scan input without an access point
-  (DRT-1231), so the flow's default stays at the flavour swaps
-  (`runs/top_eco.rst`); the SRAMs' clock pins arrive about 115 ps before
-  the registers at SS;
+  (DRT-1231); the ECO now routes every signal net afresh where the repair
+  took wires off, and that route (run top-eco-route) was cut off in its
+  first pass (`runs/top_eco.rst`); the SRAMs' clock pins arrive about
+  115 ps before the registers at SS;
 * the tile is about twice the 28,000-cell estimate, so the die is 776 x 388 um
   against the planned 570 x 285 um;
 * the scan shift simulation passes on the tile's final netlist (four chains
@@ -125,7 +130,7 @@ top's synthesis with `signoff run --early` on its netlist. It ends with a line
 | `make top-place` | top flow through placement under `build/nce_top/` |
 | `make early` | sign-off constraint checks on the placed tile and the top's netlist |
 | `make tile-gds` | tile flow through routing, the timing ECO, extraction and GDS |
-| `make top-gds` | top flow through routing, the timing ECO (flavour swaps; `TOP_ECO_REPAIR=1` adds repair and a new route pass), extraction and GDS |
+| `make top-gds` | top flow through routing, the timing ECO (flavour swaps, or where they are not enough repair and a fresh route of every signal net; `TOP_ECO_REPAIR=0` keeps the swaps alone), extraction and GDS |
 | `make signoff` | both levels from committed files to GDS, `signoff run` at both and the project's own checks (hours; outside CI) |
 
 `build/` is made from committed files only. Each flow stage reruns when the
