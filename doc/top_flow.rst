@@ -266,8 +266,12 @@ leaf. Hung straight on the nearest register's leaf net, the output SRAMs'
 pins were 106 and 126 um from it, that wire took 180 ps at SS, and the hold
 repair made it up on the SRAMs' inputs and on the counters behind them,
 which then missed setup by 308 ps at global route (run top-spread). The tree is built at SS alone, like the tile's, and
-``cts_repair.tcl`` reads the SDC again with the tree built and repairs setup
-and hold at SS and FF. ``tree_report.tcl`` prints the arrivals by group
+``cts_repair.tcl`` first moves every flip-flop that lies more than 60 um
+from the leaf buffer of its clock net next to that buffer
+(``near_leaf.tcl``): on the routed top of run top-splice two output-side
+flops hung 81 and 113 um from their leaves and broke the clock slew limit at
+TT, which only the ECO's second step mended. It then reads the SDC again
+with the tree built and repairs setup and hold at SS and FF. ``tree_report.tcl`` prints the arrivals by group
 (registers, gated, on port paths, each unit, tiles, SRAMs) at SS or FF.
 
 The tree must be built against tile views with a built tree
@@ -305,7 +309,9 @@ too: the stage-A-to-stage-B nets cross about 800 um of die, and on M2 and M3
 they meet it (``runs/top_clock_tree.rst``). Setup repair at global route
 takes no buffers off (``-skip_buffer_removal``): in run top-resist-incr it
 took 373 off, and the bus nets into stage B were left with slews of up to
-894 ps against the 320 ps limit. Detailed routing runs on eight pinned
+894 ps against the 320 ps limit. Slew and capacitance are repaired there
+with a 10% margin, as in the ECO: run top-splice left global route with no
+slew miss and its routed wires gave 30, up to 428 ps. Detailed routing runs on eight pinned
 threads, with at most 12 passes.
 
 The timing ECO (``top-eco``) works on the routed database. ``eco_extract.tcl``

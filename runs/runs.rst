@@ -355,3 +355,14 @@ top run top-splice SIGNOFF OPEN on its third run (:doc:`top_signoff`).
      - 5,687 violations at 90% of the first pass after 45 minutes; cut off when the machine was shut down, no routed database
      - none
      - :doc:`top_eco`
+   * - top-cts-views
+     - nce_top
+     - 4, tile 06502e4e views after its clock tree
+     - synthesis to global route, with far flip-flops moved to their leaf buffers after the tree and a 10% slew margin in repair at global route
+     - -87.6 after the tree and repair; +5.1 after setup repair at global route, -1.6 at its end
+     - -1.6 at global route
+     - +4.7 after the tree; +11.5 at global route (SS and FF)
+     - 0
+     - not run
+     - 1 slew miss left at global route (352 ps, ``in_slots[4]``)
+     - :doc:`top_eco`

@@ -169,3 +169,39 @@ pass). The machine was shut down about 80 minutes into the run, during its
 first or second pass; the scratch folder, the placed database and the
 session's log went with it, so the run has no routed database and no
 figures beyond these.
+
+Changes before routing, on the tile's clock-tree views (run top-cts-views)
+-------------------------------------------------------------------------
+
+The top flow from synthesis to global route (``make top-grt``) in a scratch
+folder, on views of the tile of run 06502e4e written after its clock tree
+(``TILE_VIEW_STAGE=cts``, the tile not yet routed), four threads pinned,
+with two changes from the flow of run top-splice: ``cts_repair.tcl`` moves
+every flip-flop more than 60 um from the leaf buffer of its clock net next
+to it (``near_leaf.tcl``, the ECO's step now shared), and the
+``repair_design`` calls at global route keep a 10% slew and capacitance
+margin. The views differ from the final ones, so the figures judge the
+scripts, not the layout that the final views will give.
+
+=============================  ===============================================
+stage                          result
+=============================  ===============================================
+tree and repair                three flip-flops moved next to their leaf
+                               buffers (71.2, 104.0 and 100.7 um away,
+                               ``u_axis_out/count[0]`` among them); setup
+                               -87.6 ps, hold +4.7 ps (placement parasitics)
+global route and repair        no overflow (4.4% of resources used); 70 slew
+                               misses found and 81 buffers put in by the first
+                               repair; setup +5.1 ps after setup repair and
+                               -1.6 ps at the stage's end (one stage-A-to-
+                               stage-B bit, ``u_chest_b/q[265]``); hold
+                               +11.5 ps after 185 hold buffers; one slew miss
+                               left, 352 ps on ``in_slots[4]``
+=============================  ===============================================
+
+The slew miss left is a BUFx2 in ``u_in_buffer`` driving 31.7 fF (two
+loads, about 190 um apart); ``repair_design`` counted the net as repaired
+and put in no buffer. A third ``repair_design`` after the hold repair,
+tried on the same tree database, again counted it and changed nothing, so
+the flow does not keep that call. Why the resizer leaves this net was not
+found; the ECO's repair and sign-off's electrical check follow it.

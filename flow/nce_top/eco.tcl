@@ -226,28 +226,9 @@ if {[eco_needed] && !$repair} {
   global_route -start_incremental -resistance_aware
 
   # 1. registers far from their leaf clock buffer move next to it
-  # A clock net's wire to a lone far register sets that pin's slew; the
-  # register's data wires have the slack to be longer.
-  set far_limit 60.0
-  foreach inst [$block getInsts] {
-    # flip-flops only: the clock gates drive trees of their own
-    if {![string match *DF* [[$inst getMaster] getName]] || [$inst getPlacementStatus] ne "PLACED"} continue
-    set clock_pin [$inst findITerm CLK]
-    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
-    set driver ""
-    foreach iterm [[$clock_pin getNet] getITerms] {
-      if {[$iterm isOutputSignal]} { set driver $iterm }
-    }
-    if {$driver eq ""} continue
-    lassign [$clock_pin getAvgXY] ok x y
-    lassign [$driver getAvgXY] ok dx dy
-    set distance [ord::dbu_to_microns [expr {abs($x - $dx) + abs($y - $dy)}]]
-    if {$distance <= $far_limit} continue
-    set driver_inst [$driver getInst]
-    lassign [$driver_inst getLocation] lx ly
-    $inst setLocation $lx $ly
-    puts [format "eco: %s moved next to %s (%.1f um away)" [$inst getName] [$driver_inst getName] $distance]
-  }
+  # (near_leaf.tcl; cts_repair.tcl does the same before routing)
+  source $root/flow/nce_top/near_leaf.tcl
+  move_near_leaf 60.0
 
   # 2. repair
   repair_design -slew_margin 10 -cap_margin 10

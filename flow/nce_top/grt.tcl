@@ -36,13 +36,16 @@ global_route -congestion_iterations 50 -resistance_aware \
 # put nets of the bus back on M2 and took setup from +4.9 to -118 ps (run
 # top-resist).
 estimate_parasitics -global_routing
-repair_design
+# Slew and capacitance are repaired with a 10% margin, as in the ECO: on run
+# top-splice this stage left no slew miss and the routed wires then gave 30,
+# up to 428 ps against 320 ps, on nets of stage A and the core registers.
+repair_design -slew_margin 10 -cap_margin 10
 # Buffer removal is left out: in run top-resist-incr it took 373 buffers
 # off, among them those on bus nets into stage B, whose last legs then had
 # slews of up to 894 ps against the 320 ps limit (5_grt_electrical.txt).
 # A second repair_design catches what sizing changed.
 repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal
-repair_design
+repair_design -slew_margin 10 -cap_margin 10
 # Hold: the clock reaches the registers after about 780 ps at SS, and the
 # 5% derates then take about 80 ps from every hold check that has no common
 # clock path: the inputs (-min 0 from the mean arrival) and scan hops
