@@ -15,7 +15,14 @@ Running the flow
 
 The project's Makefile includes ``flow/nce_tile/tile.mk``. A target reruns
 only when the content of its inputs changed, because the checkout is laid anew
-each session while ``build/`` is kept.
+each session while ``build/`` is kept. ``flow/scripts/if_changed.sh`` hashes
+the inputs and the stage's command with the checkout's own path taken out,
+so a checkout at another path finds its stages current. Outputs made by the
+same commands from a copy of the checkout elsewhere (a run that must not see
+edits to the checkout while it works) can be adopted with
+``IF_CHANGED_REGISTER=1 make tile-abstract``, which writes the stamps of
+outputs that exist and runs nothing; it is used by hand, after the copy's
+inputs have been compared with the checkout's.
 
 ==================  ===============================  ==================================================
 target              script                           result in ``build/nce_tile/``
