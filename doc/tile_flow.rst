@@ -37,6 +37,8 @@ target              script                           result in ``build/nce_tile/
 ``tile-cts``        ``cts_repair.tcl``               ``5_cts.odb``
 ``tile-grt``        ``grt.tcl``                      ``5_grt.odb``
 ``tile-route``      ``route.tcl``                    ``5_route.odb``
+``tile-eco``        ``eco.tcl``, ``eco_apply.tcl``   ``5_eco.odb``
+``tile-fix``        ``drc_fix.tcl``                  ``5_fix.odb``
 ``tile-final``      ``final.tcl``                    ``final.{odb,def,v,spef}``
 ``tile-gds``        ``stream_gds.sh``                ``final.gds``
 ``tile-abstract``   ``abstract.tcl``, ``model.tcl``  ``nce_tile.lef``, ``nce_tile_{slow,typ,fast}.lib``
@@ -265,6 +267,18 @@ load has no wires. If setup or hold still misses after the swaps, the
 deciding stage repairs with every move, legalizes and routes again the nets
 whose pins changed or moved, and the flow then stops, since the swaps alone
 are not the whole change.
+
+``drc_fix.tcl`` (``make tile-fix``) mends what the router left after its 12
+passes, as listed in ``reports/5_route_drc.rpt``; with an empty list the
+ECO's database passes through. A port pin in a violation with the clock net
+moves along the north edge to the nearest M5 track at least 1 um from the
+clk pin and two tracks from every other pin: the clock net is routed with a
+non-default rule, and its wider wire at the clk pin cannot keep its spacing to
+a pin one track away, where ``place_pins`` can put one. Every signal net in a
+violation then loses its wires, gets new guides from incremental global
+routing and is routed again. The stage fails on a line of the list that it
+cannot read, on a violation that names no signal net, on any violation the
+router leaves, and on a driven net without wires.
 
 Checks
 ------

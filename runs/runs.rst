@@ -357,7 +357,7 @@ top run top-splice SIGNOFF OPEN on its third run (:doc:`top_signoff`).
      - :doc:`top_eco`
    * - top-cts-views
      - nce_top
-     - 4, tile 06502e4e views after its clock tree
+     - 4, tile 0726e1dd views after its clock tree
      - synthesis to global route, with far flip-flops moved to their leaf buffers after the tree and a 10% slew margin in repair at global route
      - -87.6 after the tree and repair; +5.1 after setup repair at global route, -1.6 at its end
      - -1.6 at global route

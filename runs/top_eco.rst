@@ -174,7 +174,7 @@ Changes before routing, on the tile's clock-tree views (run top-cts-views)
 -------------------------------------------------------------------------
 
 The top flow from synthesis to global route (``make top-grt``) in a scratch
-folder, on views of the tile of run 06502e4e written after its clock tree
+folder, on views of the tile of run 0726e1dd written after its clock tree
 (``TILE_VIEW_STAGE=cts``, the tile not yet routed), four threads pinned,
 with two changes from the flow of run top-splice: ``cts_repair.tcl`` moves
 every flip-flop more than 60 um from the leaf buffer of its clock net next

@@ -27,7 +27,7 @@ TILE_ORFS := $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(TILE_FLOW)/config.mk \
   DONT_USE_CELLS="$(TILE_DONT_USE)"
 TILE_ORFS_NETLIST := $(TILE_BUILD)/orfs/results/asap7/nce_tile/base/1_2_yosys.v
 
-.PHONY: tile-synth tile-floorplan tile-pdn tile-scan tile-gpl tile-place tile-tree tile-cts tile-grt tile-route tile-eco \
+.PHONY: tile-synth tile-floorplan tile-pdn tile-scan tile-gpl tile-place tile-tree tile-cts tile-grt tile-route tile-eco tile-fix \
   tile-final tile-gds tile-abstract tile-report tile-check tile-check-gpl
 
 # OpenSTA's reader refuses "signed" on the ports of the kept modules, so it
@@ -95,10 +95,15 @@ tile-eco: tile-route
 	  $(TILE_STAMPS)/route.stamp $(TILE_FLOW)/eco.tcl $(TILE_FLOW)/eco_apply.tcl $(TILE_COMMON) -- \
 	  sh -c '$(TILE_STAGE) $(TILE_FLOW)/eco.tcl && $(TILE_STAGE) $(TILE_FLOW)/eco_apply.tcl'
 
+# The router's last violations (drc_fix.tcl), on the ECO's database
+tile-fix: tile-eco
+	$(TILE_CHANGED) $(TILE_STAMPS)/fix.stamp $(TILE_BUILD)/5_fix.odb -- \
+	  $(TILE_STAMPS)/eco.stamp $(TILE_FLOW)/drc_fix.tcl $(TILE_COMMON) -- \
+	  $(TILE_STAGE) $(TILE_FLOW)/drc_fix.tcl
 
-tile-final: tile-eco
+tile-final: tile-fix
 	$(TILE_CHANGED) $(TILE_STAMPS)/final.stamp $(TILE_BUILD)/final.odb $(TILE_BUILD)/final.spef -- \
-	  $(TILE_STAMPS)/eco.stamp $(TILE_FLOW)/final.tcl $(TILE_COMMON) -- \
+	  $(TILE_STAMPS)/fix.stamp $(TILE_FLOW)/final.tcl $(TILE_COMMON) -- \
 	  $(TILE_STAGE) $(TILE_FLOW)/final.tcl
 
 tile-gds: tile-final

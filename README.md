@@ -41,7 +41,7 @@ repairs yet. Figures name the run that made them (`runs/runs.rst`); tile
 run 0f2e8094 and top run top-splice are the last ones signed off. Their
 databases went with that machine: the build folder is being made again from
 committed files, the tile from the RTL with the assertion guards (run
-06502e4e).
+0726e1dd).
 
 | target | specification | measured | from |
 |---|---|---|---|
