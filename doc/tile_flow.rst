@@ -268,17 +268,23 @@ deciding stage repairs with every move, legalizes and routes again the nets
 whose pins changed or moved, and the flow then stops, since the swaps alone
 are not the whole change.
 
-``drc_fix.tcl`` (``make tile-fix``) mends what the router left after its 12
-passes, as listed in ``reports/5_route_drc.rpt``; with an empty list the
-ECO's database passes through. A port pin in a violation with the clock net
-moves along the north edge to the nearest M5 track at least 1 um from the
-clk pin and two tracks from every other pin: the clock net is routed with a
-non-default rule, and its wider wire at the clk pin cannot keep its spacing to
-a pin one track away, where ``place_pins`` can put one. Every signal net in a
-violation then loses its wires, gets new guides from incremental global
-routing and is routed again. The stage fails on a line of the list that it
-cannot read, on a violation that names no signal net, on any violation the
-router leaves, and on a driven net without wires.
+``drc_fix.tcl`` (``make tile-fix``) is meant to mend what the router
+leaves after its 12 passes, as listed in ``reports/5_route_drc.rpt``: every
+signal net in a violation loses its wires and is routed again on the stored
+guides, and where the clock net is one of them it first takes the default
+rule instead of its non-default one (its wider wire at the clk pin cannot
+keep its spacing to a port pin one track away, where ``place_pins`` can put
+one). It fails on a line of the list that it cannot read (seen on a bad
+list), on a violation that names no signal net, on any violation the router
+leaves, and on a driven net without wires. It is not in the chain to the
+GDS: on run 0726e1dd, whose router left one violation (M5 spacing between the
+clock net and the ``st_idle`` pin), the router started again on the routed
+database found 280 violations in its first pass and cleared none. A first
+version, which moved the port pin 1 um away and gave both nets new guides by
+incremental global routing, read 280 after each of its first two passes and
+stopped in its third with DRT-1231; the second, as committed, read 280 after
+its first pass and was stopped. What the 280 are was not read (the router
+writes its list every fifth pass).
 
 Checks
 ------

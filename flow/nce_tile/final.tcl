@@ -1,7 +1,7 @@
 # nce_tile fill, final database and parasitics
 source $::env(TILE_ROOT)/flow/nce_tile/setup.tcl
 
-read_db $build/5_fix.odb
+read_db $build/5_eco.odb
 tile_read_corners
 tile_read_sdc $sdc_file
 

@@ -95,15 +95,18 @@ tile-eco: tile-route
 	  $(TILE_STAMPS)/route.stamp $(TILE_FLOW)/eco.tcl $(TILE_FLOW)/eco_apply.tcl $(TILE_COMMON) -- \
 	  sh -c '$(TILE_STAGE) $(TILE_FLOW)/eco.tcl && $(TILE_STAGE) $(TILE_FLOW)/eco_apply.tcl'
 
-# The router's last violations (drc_fix.tcl), on the ECO's database
+# The router's last violations (drc_fix.tcl), on the ECO's database. Not in
+# the chain to the GDS: on run 0726e1dd the router, started again on the
+# routed database, found 280 violations in its first pass and cleared none
+# (doc/tile_flow.rst).
 tile-fix: tile-eco
 	$(TILE_CHANGED) $(TILE_STAMPS)/fix.stamp $(TILE_BUILD)/5_fix.odb -- \
 	  $(TILE_STAMPS)/eco.stamp $(TILE_FLOW)/drc_fix.tcl $(TILE_COMMON) -- \
 	  $(TILE_STAGE) $(TILE_FLOW)/drc_fix.tcl
 
-tile-final: tile-fix
+tile-final: tile-eco
 	$(TILE_CHANGED) $(TILE_STAMPS)/final.stamp $(TILE_BUILD)/final.odb $(TILE_BUILD)/final.spef -- \
-	  $(TILE_STAMPS)/fix.stamp $(TILE_FLOW)/final.tcl $(TILE_COMMON) -- \
+	  $(TILE_STAMPS)/eco.stamp $(TILE_FLOW)/final.tcl $(TILE_COMMON) -- \
 	  $(TILE_STAGE) $(TILE_FLOW)/final.tcl
 
 tile-gds: tile-final
