@@ -266,12 +266,13 @@ leaf. Hung straight on the nearest register's leaf net, the output SRAMs'
 pins were 106 and 126 um from it, that wire took 180 ps at SS, and the hold
 repair made it up on the SRAMs' inputs and on the counters behind them,
 which then missed setup by 308 ps at global route (run top-spread). The tree is built at SS alone, like the tile's, and
-``cts_repair.tcl`` first moves every flip-flop that lies more than 60 um
-from the leaf buffer of its clock net next to that buffer
-(``near_leaf.tcl``): on the routed top of run top-splice two output-side
-flops hung 81 and 113 um from their leaves and broke the clock slew limit at
-TT, which only the ECO's second step mended. It then reads the SDC again
-with the tree built and repairs setup and hold at SS and FF. ``tree_report.tcl`` prints the arrivals by group
+``cts_repair.tcl`` reads the SDC again with the tree built and repairs
+setup and hold at SS and FF. Flip-flops far from the leaf buffer of their
+clock net are left where they are here: moved next to their leaves at this
+stage (``near_leaf.tcl``), eight of them (up to 141 um) took setup to
+-134.8 ps on run top-guarded, on ``u_axis_out/count[0]``, whose output
+drives the output SRAMs' address 97 um from its leaf; the ECO's second step
+moves them, after routing. ``tree_report.tcl`` prints the arrivals by group
 (registers, gated, on port paths, each unit, tiles, SRAMs) at SS or FF.
 
 The tree must be built against tile views with a built tree

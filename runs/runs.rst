@@ -366,3 +366,47 @@ top run top-splice SIGNOFF OPEN on its third run (:doc:`top_signoff`).
      - not run
      - 1 slew miss left at global route (352 ps, ``in_slots[4]``)
      - :doc:`top_eco`
+   * - 0726e1dd
+     - nce_tile
+     - 4, three rotators, W scaled, assertion guards
+     - placement
+     - 0.0
+     - 0
+     - not run
+     - not read
+     - not run
+     - 7,592 um2, 54%
+     - :doc:`tile_route`
+   * - 0726e1dd
+     - nce_tile
+     - 4, three rotators, W scaled, assertion guards
+     - clock tree and repair
+     - -33.0
+     - -108
+     - +14.8 (SS and FF)
+     - not read
+     - not run
+     - 8,143 um2, 58%
+     - :doc:`tile_route`
+   * - 0726e1dd
+     - nce_tile
+     - 4, three rotators, W scaled, assertion guards
+     - global route and repair
+     - -17.5
+     - -80
+     - +13.6 (SS and FF)
+     - 0 (M3 56%, M2 38%)
+     - not run
+     - 8,143 um2, 58%
+     - :doc:`tile_route`
+   * - 0726e1dd
+     - nce_tile
+     - 4, three rotators, W scaled, assertion guards
+     - detailed route, ECO of 15 flavour swaps, fill, extraction, GDS
+     - -12.5 extracted before the ECO, +2.0 after it
+     - 0
+     - +10.8 (SS and FF)
+     - 0, router 1 violation after 12 passes (1 h 13 min)
+     - 1 (router: M5 spacing, clock net and st_idle pin)
+     - 8,186 um2, 58%
+     - :doc:`tile_route`

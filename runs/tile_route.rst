@@ -261,3 +261,58 @@ RTL, register by register) passing::
 
 A tile flow run from a clean checkout synthesizes the guarded RTL, so its
 netlist and layout differ from run 0f2e8094's; that run has not been made.
+
+Run 0726e1dd: the tile from the RTL with the assertion guards
+-------------------------------------------------------------
+
+The build folder of the runs above went with the machine that held it, so
+the tile was made again from committed files: the RTL with the assertion
+guards, which synthesizes to another netlist than run 0f2e8094's. Synthesis
+to the ECO ran in a copy of the checkout (stages pinned to eight cores),
+whose stamps named the copy's path (its synthesis stamp read 06502e4e).
+``flow/scripts/if_changed.sh`` now leaves the checkout's path out of what it
+hashes, and the stages were adopted in the checkout with
+``IF_CHANGED_REGISTER=1 make tile-eco`` after the copy's RTL, tile scripts,
+constraints and shared scripts had been compared with the checkout's and
+found equal; ``make tile-eco`` then found every stage current. Fill,
+extraction, GDS and views were made in the checkout (``make
+tile-abstract``).
+
+====================================  ================  ===========  ===========
+stage (flow SDC, SS, FF for hold)     WNS               TNS          hold
+====================================  ================  ===========  ===========
+placement, ideal clocks               0.0 ps            0            not run
+clock tree and repair                 -33.0 ps          -108 ps      +14.8 ps
+global route and repair               -17.5 ps          -80 ps       +13.6 ps
+detailed route, extracted             -12.5 ps          -76 ps       +10.8 ps
+ECO, 15 flavour swaps                 +2.0 ps           0            +10.8 ps
+fill and extraction (final.tcl)       met               0            +10.8 ps
+====================================  ================  ===========  ===========
+
+Utilization was 54% after placement and 58% after the tree and at the end
+(8,186 um2 of cells). The worst paths after the tree and at global route are
+the dispatcher's data inputs (``disp_data[42]`` and others, whose hold
+buffers from the repair at 15 ps of margin take their setup) and paths
+inside the complex multiplier. Global routing had no overflow (M2 38.2%, M3
+56.1%, M4 8.7%, M5 21.5%, M6 2.3%).
+
+Detailed routing on eight threads took 1 h 13 min (peak 19.9 GB, 315,058 um
+of wire) and stopped at its cap of 12 passes with one violation left, M5
+spacing between the clock net and the ``st_idle`` pin at the north edge::
+
+    violation type: Metal Spacing
+        srcs: net:clk net:st_idle
+        bbox = (42.9840, 169.3970) - (43.0080, 169.5600) on Layer M5
+
+``place_pins`` had put ``st_idle`` one M5 track from the clk pin, and the
+clock net carries the tree's non-default rule (CTS_NDR_0), whose wider
+spacing its wire at the pin cannot keep to a pin one track away. The
+antenna check found nothing. ``flow/nce_tile/drc_fix.tcl`` was written to
+route such nets again on the routed database, and tried twice; both times
+the router, started again on the routed database, found 280 violations in
+its first pass and cleared none (``doc/tile_flow.rst``), so the stage is
+not in the chain and the GDS carries the one violation.
+
+The ECO kept 15 swaps of 15 tried (setup -12.52 to +2.03 ps, hold at SS and
+FF unchanged at 10.77 ps): five of the dispatcher's input flops, six hold
+buffers on those inputs, and four cells of the divider and the lane.

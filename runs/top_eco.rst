@@ -199,9 +199,28 @@ global route and repair        no overflow (4.4% of resources used); 70 slew
                                left, 352 ps on ``in_slots[4]``
 =============================  ===============================================
 
+The move after the tree did not stand on the tile's final views (run
+top-guarded, below), so the flow leaves it to the ECO again.
+
 The slew miss left is a BUFx2 in ``u_in_buffer`` driving 31.7 fF (two
 loads, about 190 um apart); ``repair_design`` counted the net as repaired
 and put in no buffer. A third ``repair_design`` after the hold repair,
 tried on the same tree database, again counted it and changed nothing, so
 the flow does not keep that call. Why the resizer leaves this net was not
 found; the ECO's repair and sign-off's electrical check follow it.
+
+The top on the final views of tile run 0726e1dd (run top-guarded)
+-----------------------------------------------------------------
+
+``make top-grt`` in the checkout on the final views of tile run 0726e1dd,
+four threads pinned. Placement read -2.1 ps of setup (ideal clocks). With
+``near_leaf.tcl`` after the tree, as in run top-cts-views, eight flip-flops
+moved next to their leaf buffers (70 to 141 um), among them
+``u_axis_in/beat_index[4]`` (138.2 um), ``u_axis_out/count[0]`` (97.2 um)
+and ``u_axis_out/count[1]`` (140.7 um), and the tree's repair ended at
+-134.8 ps of setup (TNS -2,955 ps), hold +5.0 ps: ``u_axis_out/count[0]``
+drives the output SRAMs' address through eight cells, 137 ps from clock to
+output and 78 ps in the first buffer, from its new place next to its leaf.
+Run top-splice had -74.7 ps at the same stage without the move. The move
+was taken out of ``cts_repair.tcl`` and the stage made again from the same
+tree.

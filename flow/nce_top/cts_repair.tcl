@@ -16,13 +16,6 @@ set_routing_layers -signal M2-M7 -clock M5-M7
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 read_sdc $root/constraints/nce_top.sdc
-# Flip-flops more than 60 um from their leaf clock buffer move next to it
-# (near_leaf.tcl): on the routed top of run top-splice two such flops broke
-# the clock slew limit at TT, which only the ECO's second step mended.
-source $root/flow/nce_top/near_leaf.tcl
-if {[move_near_leaf 60.0]} {
-  detailed_placement
-}
 estimate_parasitics -placement
 report_clock_skew
 

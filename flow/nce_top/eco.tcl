@@ -226,7 +226,7 @@ if {[eco_needed] && !$repair} {
   global_route -start_incremental -resistance_aware
 
   # 1. registers far from their leaf clock buffer move next to it
-  # (near_leaf.tcl; cts_repair.tcl does the same before routing)
+  # (near_leaf.tcl)
   source $root/flow/nce_top/near_leaf.tcl
   move_near_leaf 60.0
 

@@ -4,7 +4,10 @@
 # routed top of run top-splice two output-side flip-flops hung 81 and 113 um
 # from their leaf buffers, and the wire to the farther one gave a clock slew
 # of 77 ps at TT against the 60 ps limit. The register's data wires have the
-# slack to be longer. The caller legalizes afterwards.
+# slack to be longer where the repair follows, as in the ECO's second step.
+# Done after the tree instead, it took setup to -134.8 ps on run top-guarded
+# (a counter that drives the output SRAMs' address moved 97 um away from
+# them). The caller legalizes afterwards.
 #
 # Returns the number of flip-flops moved.
 proc move_near_leaf {limit} {

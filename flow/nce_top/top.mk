@@ -87,7 +87,7 @@ CORNER_VIEWS := $(TILE_VIEWS)/nce_tile_slow.lib $(TILE_VIEWS)/nce_tile_fast.lib
 $(TOP_BUILD)/5_1_tree.odb: $(call stamp,$(SCRIPTS)/cts.tcl $(SCRIPTS)/balance.tcl $(SCRIPTS)/setup.tcl $(TIMING) $(TOP_BUILD)/4_place.odb)
 	$(OPENROAD) $(SCRIPTS)/cts.tcl > $(LOGS)/5_1_tree.log 2>&1
 
-$(TOP_BUILD)/5_cts.odb: $(call stamp,$(SCRIPTS)/cts_repair.tcl $(SCRIPTS)/hold_inputs.tcl $(SCRIPTS)/near_leaf.tcl $(SCRIPTS)/setup.tcl $(TIMING) $(CORNER_VIEWS) \
+$(TOP_BUILD)/5_cts.odb: $(call stamp,$(SCRIPTS)/cts_repair.tcl $(SCRIPTS)/hold_inputs.tcl $(SCRIPTS)/setup.tcl $(TIMING) $(CORNER_VIEWS) \
   $(TOP_BUILD)/5_1_tree.odb)
 	$(OPENROAD) $(SCRIPTS)/cts_repair.tcl > $(LOGS)/5_cts.log 2>&1
 
