@@ -410,3 +410,14 @@ top run top-splice SIGNOFF OPEN on its third run (:doc:`top_signoff`).
      - 1 (router: M5 spacing, clock net and st_idle pin)
      - 8,186 um2, 58%
      - :doc:`tile_route`
+   * - top-guarded
+     - nce_top
+     - 4, final views of tile 0726e1dd
+     - synthesis to global route (far flip-flops moved after the tree in a first pass of the tree's repair, then not)
+     - -2.1 at placement; -134.8 after the tree with the move, -91.7 without it; -13.8 at global route
+     - -13.8 at global route
+     - +4.8 after the tree; +11.7 at global route (SS and FF)
+     - 0
+     - not run
+     - 1 slew miss left at global route (352 ps)
+     - :doc:`top_eco`

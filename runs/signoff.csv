@@ -6,7 +6,7 @@ nce_tile,excepted_endpoints,0
 nce_tile,exceptions,4
 nce_tile,hold_slack_ns,0.00351
 nce_tile,period_ns,0.904
-nce_tile,power_mw,16.3107
+nce_tile,power_mw,16.3108
 nce_tile,setup_slack_ns,0.00203
 nce_tile,synth_cells,55796
 nce_tile,timed_endpoints,23294

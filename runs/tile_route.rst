@@ -316,3 +316,50 @@ not in the chain and the GDS carries the one violation.
 The ECO kept 15 swaps of 15 tried (setup -12.52 to +2.03 ps, hold at SS and
 FF unchanged at 10.77 ps): five of the dispatcher's input flops, six hold
 buffers on those inputs, and four cells of the divider and the lane.
+
+Sign-off of run 0726e1dd
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The whole ``signoff run signoff/nce_tile.toml -j 7 --record`` on the layout
+after the ECO's 15 setup swaps ended SIGNOFF FAIL with electrical the only
+failure: ten pins of one net in the divider (``net8232``, 78 loads, driven
+by the BUFx10 ``place8236``) over the 0.32 ns slew limit at FF, worst
+0.3239 ns, in both modes; SS and TT passed (0.3075 ns). The routing check
+passed, with the note that nets with a non-default rule are held to the
+LEF's spacing, so the router's one violation on the clock net is not a
+sign-off marker.
+
+The ECO then got its slew step (``eco.tcl``, step 1b). On the same routed
+database it swapped ``place8236`` to SLVT (worst slew 323.9 to 321.7 ps in
+the flow's reading, setup and hold unchanged) and left six pins over the
+limit; the tile's timing views came out byte for byte as before. The whole
+``signoff run signoff/nce_tile.toml -j 10 --record`` on that layout (started
+18:55, about 26 minutes)::
+
+    FAIL  electrical   11 of 13 items passed
+            fail slew/func/FF: 6 pins over; worst u_divider/place8234/A 0.3217 ns (at most 0.32)
+            fail slew/shift/FF: 6 pins over; worst u_divider/place8234/A 0.3217 ns (at most 0.32)
+    PASS  slack, drc, lvs, routing, rtl, gatesim, equiv, ir, power, mutants, coverage,
+          clocks, sdc, constrained, exceptions, corners, parasitics, bench, design, ...
+    figures: synth_cells=55796 die_area_um2=14577 core_area_um2=14029 cell_area_um2=8122.6
+             wire_length_um=3.1506e+05 power_mw=16.311 period_ns=0.904 setup_slack_ns=0.00203
+             hold_slack_ns=0.00351 timed_endpoints=23294 exceptions=4 excepted_endpoints=0
+    SIGNOFF FAIL nce_tile (not signed off): 25 passed; failed: electrical; ...
+
+The miss was written into ``signoff/pending`` while that run went on, and
+the run did not take it. ``signoff run signoff/nce_tile.toml --only
+electrical`` afterwards reads it as open (SIGNOFF PARTIAL, electrical
+OPEN). The wire sets this slew, so the driver's flavour cannot mend it; the
+net needs splitting, by ``repair_design`` with a slew margin at global
+route as the top's flow has, which means routing the tile again.
+
+On the same layout ``make check-tile-outline`` passes (58.3%, 8,186 um2 of
+cells in 14,029 um2 of core, 1:1.97), ``flow/scripts/vt_share.py`` reads
+14.7% SLVT (9,223 of 62,658 cells), and ``make scan-tile`` passes: four
+chains of 1,443, 1,443, 1,443 and 1,440 flops, each flop seen with the right
+value. ``make check-tile-clocks`` and flat timing were not run on it.
+
+.. figure:: tile_route_guarded.png
+
+   The routed tile of run 0726e1dd, metal layers M1 to M9 from
+   ``final.gds`` (``flow/scripts/layout_png.py``).

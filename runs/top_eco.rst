@@ -224,3 +224,23 @@ output and 78 ps in the first buffer, from its new place next to its leaf.
 Run top-splice had -74.7 ps at the same stage without the move. The move
 was taken out of ``cts_repair.tcl`` and the stage made again from the same
 tree.
+
+From that tree, with ``cts_repair.tcl`` as in run top-splice:
+
+=============================  ===============================================
+stage                          result
+=============================  ===============================================
+tree and repair                setup -91.7 ps (TNS -200 ps), hold +4.8 ps
+                               (placement parasitics)
+global route and repair        no overflow (4.4% of resources used); 59 slew
+                               misses found and 60 buffers put in by the first
+                               repair, 7 and 1 by the second; 454 hold
+                               buffers; setup -13.8 ps on one endpoint
+                               (``u_axis_out/count[1]`` into the even output
+                               SRAM), hold +11.7 ps; one slew miss left, 352
+                               ps at ``_651_/B``
+=============================  ===============================================
+
+The run stops at global route (``5_grt.odb``); it was not routed in this
+session. The setup miss is on the path that the ECO's repair mended on run
+top-splice's routed database (the output counters into the SRAMs' address).

@@ -19,15 +19,18 @@ routed tile's metal layers are in `runs/tile_route.png`.
 
 ## Targets and results
 
-The tile is signed off: its whole `signoff run` on the layout of run
-0f2e8094 (routed, with a timing ECO of five SLVT swaps checked for hold on
-the extracted parasitics) ends SIGNOFF PASS, 26 checks passed, setup
-+2.5 ps and hold +2.7 ps (`runs/tile_route.rst`). `runs/signoff.csv` is
-written by that run and the top's third one. Run again against the RTL with the assertion guards
-(below), on the same layout, it ends SIGNOFF PASS with 27 checks, rtl among
-them (the layout comes from the RTL before the guards, which synthesizes
-to another netlist; sign-off's rtl check holds the final netlist to the
-current RTL). The top is not signed off. Its routed layout is that of run
+The tile is not signed off at present. Its last SIGNOFF PASS was on the
+layout of run 0f2e8094 (setup +2.5 ps, hold +2.7 ps, 27 checks with rtl
+against the RTL with the assertion guards; `runs/tile_route.rst`), whose
+database went with the machine that held the build folder. Made again from
+committed files as run 0726e1dd (the guarded RTL, a timing ECO of 15 SLVT
+swaps and one slew swap), its whole `signoff run` fails electrical alone:
+six pins of one divider net reach 0.3217 ns of slew at FF against 0.32 ns
+(SS and TT pass), which the driver's flavour cannot mend; 25 checks pass,
+slack (setup +2.0 ps, hold +3.5 ps in the run before the slew swap), drc,
+lvs, routing, rtl and gatesim among them. The miss stands in
+`signoff/pending`. `runs/signoff.csv` holds the figures of that run and
+the top's third one. The top is not signed off. Its routed layout is that of run
 top-splice (`runs/top_eco.rst`). Its third whole `signoff run`
 (`runs/top_signoff.rst`) ends SIGNOFF OPEN: 26 checks pass, drc (609
 windows), lvs, routing, ir, gatesim, crossings and levels among them. The
@@ -37,30 +40,30 @@ misses) and clocks (clock slew at TT on two pins). The ECO's second step repairs
 reading, but its router stopped on an error (run top-eco-repair), and the
 fresh route of that repaired database (run top-eco-route) was cut off in its
 first pass when its machine was shut down, so no routed database has the
-repairs yet. Figures name the run that made them (`runs/runs.rst`); tile
-run 0f2e8094 and top run top-splice are the last ones signed off. Their
-databases went with that machine: the build folder is being made again from
-committed files, the tile from the RTL with the assertion guards (run
-0726e1dd).
+repairs yet. Figures name the run that made them (`runs/runs.rst`). Top
+run top-splice is the last one signed off; its database went with that
+machine too. The top has been made again, on the tile of run 0726e1dd,
+through global route (run top-guarded: setup -13.8 ps on one endpoint,
+hold +11.7 ps, no overflow), and has not been routed again.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| core clock, setup at SS | 904 ps, met | tile met after a hold-checked ECO of five flavour swaps (flow +2.5 ps extracted; sign-off slack passes); top -2.5 ps in sign-off on two `chest_in` inputs after an ECO of 47 flavour swaps (flow +6.1 ps) | tile 0f2e8094 sign-off run after the ECO, top top-splice sign-off run |
-| hold at SS, TT, FF | met | tile met (flow +9.2 ps at SS and FF; sign-off slack passes); top met at SS, -1.4 ps at TT, -17.0 ps at FF (72 endpoints) in sign-off | tile 0f2e8094 sign-off run after the ECO, top top-splice sign-off run |
+| core clock, setup at SS | 904 ps, met | tile met after a hold-checked ECO of 15 flavour swaps (flow +2.0 ps extracted; sign-off slack passes, +2.0 ps); top -2.5 ps in sign-off on two `chest_in` inputs after an ECO of 47 flavour swaps (flow +6.1 ps) | tile 0726e1dd sign-off run, top top-splice sign-off run |
+| hold at SS, TT, FF | met | tile met (flow +10.8 ps at SS and FF; sign-off slack passes, +3.5 ps); top met at SS, -1.4 ps at TT, -17.0 ps at FF (72 endpoints) in sign-off | tile 0726e1dd sign-off run, top top-splice sign-off run |
 | rate | one RB per 1,000 cycles | one RB per 768 cycles (set by the input stream) | top bench, run `test=workload` |
 | latency, last beat to last word | at most 4,800 cycles | 2,986 cycles (cap 5, threshold 0) | top bench, run `test=workload` |
 | cycles per rotation R | at most about 140 at B = 4 | 82 (three rotators) | top bench, run `test=workload` |
 | B | 4 to 6, nearest 28,000 cells a tile | 4 | doc/specification.rst, "Choice of B" |
-| tile cells | 28,000 estimate, 56,000 in the limits | 56,039 after synthesis (sign-off's size check passes) | tile 0f2e8094 sign-off run |
+| tile cells | 28,000 estimate, 56,000 in the limits | 55,796 after synthesis (sign-off's size check passes) | tile 0726e1dd sign-off run |
 | top's own cells | 11,000 estimate, 22,000 in the limits | 12,270 after synthesis, 18,556 after placement | top top-hier |
-| SLVT share | at most 35% | tile 14.8% of 62,781 cells (final database), top 11.7% of 23,955 (final database) | tile 0f2e8094 after the ECO, top top-splice (`flow/scripts/vt_share.py`) |
-| tile utilization, aspect | 58% after routing, 1:2 | 58.0% (8,136 um2 of cells in 14,029 um2 of core), die 85.968 x 169.560 um (1:1.97) | tile 0f2e8094 after the ECO (`make check-tile-outline`) |
+| SLVT share | at most 35% | tile 14.7% of 62,658 cells (final database), top 11.7% of 23,955 (final database) | tile 0726e1dd after the ECO, top top-splice (`flow/scripts/vt_share.py`) |
+| tile utilization, aspect | 58% after routing, 1:2 | 58.3% (8,186 um2 of cells in 14,029 um2 of core), die 85.968 x 169.560 um (1:1.97) | tile 0726e1dd after the ECO (`make check-tile-outline`) |
 | top outline, channels | about 2:1, at most 10 um | 775.98 x 387.99 um (2.00:1), 8.976 to 9.024 um | top top-splice (`make check-top-outline`) |
-| routing layers | tile M1 to M6, top M7, M8/M9 power | tile routed on M2 to M6, 0 router violations; sign-off routing, drc and lvs pass; top routed on M2 to M7 with 0 router violations in 1 h 57 min on eight threads; sign-off routing, drc (609 of 3,042 windows) and lvs pass | tile 0f2e8094 sign-off run after the ECO, top top-splice third sign-off run |
-| static IR drop | tile 0.5%, top 2.5% | tile passes sign-off's ir check; top passes it: worst drop 1.22% on VDD (8.57 mV) and 1.31% on VSS (9.14 mV) at 188 mW | tile 0f2e8094 sign-off run after the ECO, top top-splice `signoff run --only ir` |
-| power | (for IR) | tile 16.3 mW in the workload; top 188 mW in sign-off's IR analysis (eight tiles at their own figure, SRAMs from Liberty) | tile 0f2e8094 sign-off run after the ECO, top top-splice sign-off run |
+| routing layers | tile M1 to M6, top M7, M8/M9 power | tile routed on M2 to M6, one router violation left (M5 spacing of the clock net's non-default rule at the st_idle pin, which sign-off holds to the LEF's spacing); sign-off routing, drc and lvs pass; top routed on M2 to M7 with 0 router violations in 1 h 57 min on eight threads; sign-off routing, drc (609 of 3,042 windows) and lvs pass | tile 0726e1dd sign-off run, top top-splice third sign-off run |
+| static IR drop | tile 0.5%, top 2.5% | tile passes sign-off's ir check; top passes it: worst drop 1.22% on VDD (8.57 mV) and 1.31% on VSS (9.14 mV) at 188 mW | tile 0726e1dd sign-off run, top top-splice `signoff run --only ir` |
+| power | (for IR) | tile 16.3 mW in the workload (16.311 mW); top 188 mW in sign-off's IR analysis (eight tiles at their own figure, SRAMs from Liberty) | tile 0726e1dd sign-off run, top top-splice sign-off run |
 | coverage | 90% of lines and branches | tile 98.0% and 97.8%, top 98.6% and 98.2% | `signoff run --only coverage` |
-| sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS, 27 checks, on the layout of 0f2e8094 against the current RTL (setup +2.5 ps, hold +2.7 ps); top (top-splice): SIGNOFF OPEN, 26 checks pass, slack, electrical and clocks open (`signoff/pending`); lock, design, bench, mutants and coverage pass at both levels in `make ci` | tile sign-off run after the assertion guards, top top-splice third sign-off run, `make ci` |
+| sign-off | SIGNOFF PASS at both levels | tile (0726e1dd): SIGNOFF FAIL, 25 checks pass, electrical fails on six pins at FF (0.3217 ns against 0.32 ns), now in `signoff/pending`, where `--only electrical` reads it as open (the earlier layout of 0f2e8094 ended SIGNOFF PASS, 27 checks); top (top-splice): SIGNOFF OPEN, 26 checks pass, slack, electrical and clocks open (`signoff/pending`); lock, design, bench, mutants and coverage pass at both levels in `make ci` | tile 0726e1dd sign-off run, top top-splice third sign-off run, `make ci` |
 
 The whitening matrix is scaled to the sample covariance (the accumulated
 matrix divided by the 24 REs), and every discarded RB leaves a placeholder
@@ -89,11 +92,22 @@ the flow pages:
   took wires off, and that route (run top-eco-route) was cut off in its
   first pass (`runs/top_eco.rst`); the SRAMs' clock pins arrive about
   115 ps before the registers at SS;
+* the tile of run 0726e1dd misses the slew limit at FF on six pins of one
+  divider net (0.3217 ns against 0.32 ns), which needs the net split and
+  the tile routed again; its router left one spacing violation of the clock
+  net's non-default rule at the `st_idle` pin, one track from clk, which
+  sign-off does not judge (it holds such nets to the LEF's spacing), and
+  `flow/nce_tile/drc_fix.tcl`, written to route such nets again, did not
+  converge on the routed database and is not in the flow
+  (`runs/tile_route.rst`);
+* the top (run top-guarded) stands at global route on that tile: setup
+  -13.8 ps on one output counter into an output SRAM, one slew miss of
+  352 ps that the resizer counts as repaired and leaves, hold +11.7 ps;
 * the tile is about twice the 28,000-cell estimate, so the die is 776 x 388 um
   against the planned 570 x 285 um;
-* the scan shift simulation passes on the tile's final netlist (four chains
-  of 1,443, 1,443, 1,443 and 1,440 flops) and on the routed top's (17
-  chains); flat timing across the levels (`make flat-timing`, run
+* the scan shift simulation passes on the tile's final netlist (run
+  0726e1dd: four chains of 1,443, 1,443, 1,443 and 1,440 flops) and passed
+  on the routed top's of run top-splice (17 chains); flat timing across the levels (`make flat-timing`, run
   top-splice) shows the top's own misses (setup -3.9 ps at SS on the
   `chest_in` inputs, hold -17.0 ps at FF) and a 2.6 ps hold miss at FF in
   shift on a pclk chain hop (`runs/top_signoff.rst`).
