@@ -262,8 +262,13 @@ that extracts the wires and reads the SPEF again after every swap and undo
 (a swap drops its nets' parasitics), and made by ``eco_apply.tcl`` on a fresh
 read of the routed database, by odb alone: the deciding session's database
 has lost the router's patches to extraction, and sign-off's drc, routing and
-lvs failed on it. ``eco_apply.tcl`` fails when any net with a driver and a
-load has no wires. If setup or hold still misses after the swaps, the
+lvs failed on it. After the setup swaps, the LVT driver of each net with a
+pin over 95% of the 320 ps slew limit at SS or FF swaps to SLVT, kept only
+where that net's worst slew falls and setup and hold keep their targets (on
+run 0726e1dd one swap took the worst from 323.9 to 321.7 ps at FF, which is
+not enough; a net whose wire sets its slew needs splitting).
+``eco_apply.tcl`` fails when any net with a driver and a load has no
+wires. If setup or hold still misses after the swaps, the
 deciding stage repairs with every move, legalizes and routes again the nets
 whose pins changed or moved, and the flow then stops, since the swaps alone
 are not the whole change.
