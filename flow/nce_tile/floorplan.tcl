@@ -57,11 +57,15 @@ set_routing_layers -signal M2-M6 -clock M4-M6
 
 # Pins
 # Every pin faces the spine on the north edge, clk in the middle of it. Pins
-# keep 2 um from the corners, so that the pins of abutting tiles stay apart.
+# keep 2 um from the corners, so that the pins of abutting tiles stay apart,
+# and 1 um from clk: the clock net's wider, spaced wire at its pin left no
+# room to a pin one track away (run 0726e1dd put st_idle there, and the
+# router's one violation was that spacing).
 set clock_x [expr {0.048 * round($die_width / 2 / 0.048)}]
 place_pin -pin_name clk -layer M5 -location [list $clock_x $die_height] -pin_size {0.024 0.192} -force_to_die_boundary
+set clock_keepout [format {%.3f-%.3f} [expr {$clock_x - 1.0}] [expr {$clock_x + 1.0}]]
 place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks \
-  -exclude left:* -exclude right:* -exclude bottom:*
+  -exclude left:* -exclude right:* -exclude bottom:* -exclude top:$clock_keepout
 
 # Taps
 tapcell -distance 25 \

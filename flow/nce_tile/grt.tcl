@@ -21,8 +21,11 @@ pin_access
 global_route -congestion_iterations 50 -congestion_report_file $reports/5_grt_congestion.rpt -verbose
 
 # Repair with global-route parasitics
+# Slew and capacitance keep a 10% margin: the routed wires are slower than
+# global route's estimate, and on run 0726e1dd a divider net of 78 loads that
+# met the limit here reached 0.3217 ns against 0.32 ns at FF in sign-off.
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 5 -repair_tns 100
 repair_timing -hold -hold_margin 15
 global_route -start_incremental
