@@ -206,6 +206,103 @@ if {!$repair} {
   eco_swap_pass max
   eco_swap_pass min
 }
+
+# Step 1b: slew, by flavour swaps of the drivers (without the second step)
+# Sign-off holds every pin to the Liberty limit of 320 ps at SS, TT and FF.
+# On run top-guarded, global route left one pin at 352 ps (the OR4 at the
+# far end of a 160 um net from a BUFx2 in LVT), which repair_design counted
+# as repaired. As in the tile's ECO, the limit is tightened by 5% for the
+# session; the LVT driver of each net with a pin over it swaps to SLVT, kept
+# only where that net's worst slew falls, setup stays at its margin (or
+# where it was, if lower) and hold at its floor (or where it was). At most
+# 40 drivers are tried, since each trial reads the SPEF again.
+set slew_limit 320.0
+set slew_target [expr {0.95 * $slew_limit}]
+set slew_report $reports/${to}_slew.txt
+# pin -> worst slew in ps, of the pins over the target
+proc eco_slew_violators {} {
+  report_check_types -max_slew -violators > $::slew_report
+  set result {}
+  set file [open $::slew_report]
+  foreach line [split [read $file] \n] {
+    if {[regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-[0-9.]+) \(VIOLATED\)$} $line -> pin limit slew slack]} {
+      if {![dict exists $result $pin] || [dict get $result $pin] < $slew} {
+        dict set result $pin $slew
+      }
+    }
+  }
+  close $file
+  return $result
+}
+proc eco_net_slew {violators net_pins} {
+  set worst 0.0
+  foreach pin $net_pins {
+    if {[dict exists $violators $pin]} {
+      set worst [expr {max($worst, [dict get $violators $pin])}]
+    }
+  }
+  return $worst
+}
+if {!$repair} {
+  set_max_transition $slew_target [current_design]
+  set violators [eco_slew_violators]
+  puts "eco: [dict size $violators] pins over [format %.0f $slew_target] ps of slew"
+  set drivers {}
+  dict for {pin slew} $violators {
+    # A bus pin of a tile or SRAM is found by its name as printed, a
+    # flattened name with brackets only with them escaped.
+    set pin_object [get_pins -quiet $pin]
+    if {$pin_object eq ""} {
+      set pin_object [get_pins -quiet [string map {[ \\[ ] \\]} $pin]]
+    }
+    if {$pin_object eq ""} {
+      error "eco: slew report names a pin that was not found: $pin"
+    }
+    set net [get_nets -quiet -of_objects $pin_object]
+    if {$net eq ""} continue
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+      set inst [$driver instance]
+      if {[$inst liberty_cell] eq "NULL"} continue
+      dict set drivers [get_full_name $inst] [get_full_name $net]
+    }
+  }
+  set slew_swaps 0
+  set slew_tries 0
+  dict for {name net_name} $drivers {
+    set inst [get_cells $name]
+    set old_cell [get_name [$inst liberty_cell]]
+    if {![string match *_ASAP7_75t_L $old_cell]} continue
+    set new_cell [string range $old_cell 0 end-1]SL
+    if {[get_lib_cells -quiet */$new_cell] eq ""} continue
+    if {[incr slew_tries] > 40} break
+    set net_pins [lmap pin [get_pins -of_objects [get_nets $net_name]] {get_full_name $pin}]
+    set before [eco_net_slew $violators $net_pins]
+    set wns [eco_wns]
+    set hold [eco_hold]
+    replace_cell $inst [lindex [get_lib_cells */$new_cell] 0]
+    eco_annotate
+    set after_violators [eco_slew_violators]
+    set after [eco_net_slew $after_violators $net_pins]
+    set new_wns [eco_wns]
+    set new_hold [eco_hold]
+    set line [format "%s %s -> %s on %s: worst slew %.1f -> %.1f ps, WNS %.2f -> %.2f ps, hold %.2f -> %.2f ps" \
+      $name $old_cell $new_cell $net_name $before $after $wns $new_wns $hold $new_hold]
+    if {$after < $before && $new_wns >= min($setup_margin, $wns) && $new_hold >= min($hold_floor, $hold)} {
+      lappend swaps [list $name $old_cell $new_cell]
+      incr slew_swaps
+      set violators $after_violators
+      puts "eco slew swap $line"
+    } else {
+      replace_cell $inst [lindex [get_lib_cells */$old_cell] 0]
+      eco_annotate
+      puts "eco slew undo $line"
+    }
+  }
+  set violators [eco_slew_violators]
+  puts "eco: after $slew_swaps slew swaps, [dict size $violators] pins over [format %.0f $slew_target] ps of slew"
+  set_max_transition $slew_limit [current_design]
+  puts "eco: [dict size [eco_slew_violators]] pins over the [format %.0f $slew_limit] ps limit"
+}
 eco_status "after [llength $swaps] swaps"
 set log [open $reports/${to}_swaps.txt w]
 foreach swap $swaps {
