@@ -40,6 +40,23 @@ clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_L \
   -sink_clustering_enable \
   -repair_clock_nets
 
+# The builder clones clock gates with many sinks and names each clone after
+# the gate's full name (clone_1_u_beam_select/u_drain_gate/u_icg). Read with
+# the hierarchy, that '/' names a module that doesn't exist, so the flow's
+# SPEF reader dropped those nets' parasitics (STA-1648 and STA-1650 in the
+# ECO and final reports of run top-guarded), and the ECO timed the gated
+# branch without its wires. The '/' in such names becomes '_'.
+foreach object [concat [$block getInsts] [$block getNets]] {
+  set name [$object getName]
+  if {[string match clone* $name] && [string first / $name] >= 0} {
+    set new_name [string map {/ _} $name]
+    if {![$object rename $new_name]} {
+      error "cts: $name could not be renamed to $new_name"
+    }
+    puts "cts: $name renamed to $new_name"
+  }
+}
+
 # Balance
 # The builder leaves the leaves of clk between about 680 and 790 ps at SS
 # (registers behind clock gates and tiles' pins early, some free-running

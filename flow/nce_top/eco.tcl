@@ -211,7 +211,7 @@ if {!$repair} {
 # Sign-off holds every pin to the Liberty limit of 320 ps at SS, TT and FF.
 # On run top-guarded, global route left one pin at 352 ps (the OR4 at the
 # far end of a 160 um net from a BUFx2 in LVT), which repair_design counted
-# as repaired. As in the tile's ECO, the limit is tightened by 5% for the
+# as repaired, and the routed top had 20 pins over the limit. As in the tile's ECO, the limit is tightened by 5% for the
 # session; the LVT driver of each net with a pin over it swaps to SLVT, kept
 # only where that net's worst slew falls, setup stays at its margin (or
 # where it was, if lower) and hold at its floor (or where it was). At most
@@ -219,6 +219,14 @@ if {!$repair} {
 set slew_limit 320.0
 set slew_target [expr {0.95 * $slew_limit}]
 set slew_report $reports/${to}_slew.txt
+# The design-wide limit below reaches the tiles' input pins too, whose view
+# has no slew limit and which sign-off doesn't hold to one; on run
+# top-guarded, 40 of the first 40 drivers tried fed such pins (test_mode at
+# 2.2 ns, scan and dispatch inputs). Pins of tile instances are left out.
+set tile_instances [lmap cell [get_cells -quiet -filter "ref_name == nce_tile"] {get_full_name $cell}]
+if {[llength $tile_instances] != 8} {
+  error "eco: [llength $tile_instances] tile instances found, not 8"
+}
 # pin -> worst slew in ps, of the pins over the target
 proc eco_slew_violators {} {
   report_check_types -max_slew -violators > $::slew_report
@@ -226,6 +234,7 @@ proc eco_slew_violators {} {
   set file [open $::slew_report]
   foreach line [split [read $file] \n] {
     if {[regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-[0-9.]+) \(VIOLATED\)$} $line -> pin limit slew slack]} {
+      if {[string range $pin 0 [expr {[string last / $pin] - 1}]] in $::tile_instances} continue
       if {![dict exists $result $pin] || [dict get $result $pin] < $slew} {
         dict set result $pin $slew
       }
