@@ -169,29 +169,59 @@ proc balance_mixed {driver members} {
 # a mixed net and its registers (placed at their centre), or right at a
 # tile's clock pin, placed at that driver or pin.
 set ::balance_count 0
+# Registers that one cell of a sinks leaf may drive lie within this many um
+# of the group's first register (Manhattan), so within twice that of each other.
+set ::balance_group_um 30.0
 proc balance_insert {leaf cell} {
   lassign $leaf kind object members
   if {$kind eq "sinks"} {
-    set pins {}
-    set x 0
-    set y 0
+    # The registers of a mixed net can lie far apart, and one buffer at
+    # their centre then reached some through a long wire: on run top-guarded
+    # u_axis_out/count[1] hung 141 um from such a buffer, and its clock slew
+    # was 110 ps at TT against 60 ps in sign-off. The registers are grouped
+    # so that each lies within balance_group_um of its group's first one,
+    # and each group gets a cell of its own at its centre.
+    # After an earlier round split them, a leaf's registers can be on
+    # several nets: a group takes only registers of its first one's net.
+    set points {}
     foreach member $members {
       set pin [lindex $member 0]
-      lappend pins [get_full_name $pin]
       set box [[sta::sta_to_db_pin $pin] getBBox]
-      incr x [expr {([$box xMin] + [$box xMax]) / 2}]
-      incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+      lappend points [list [get_full_name $pin] [expr {([$box xMin] + [$box xMax]) / 2}] \
+        [expr {([$box yMin] + [$box yMax]) / 2}] [get_full_name [$pin net]]]
     }
-    set count [llength $members]
-    set upstream [[lindex $members 0 0] net]
-    incr ::balance_count
-    # The newest cell of such a chain drives all of the leaf's registers: a
-    # BUFx4f there took 50 ps and its wire 40 ps more at SS, and left the leaf
-    # 48 ps above the target, so these chains are of BUFx12f.
-    set cell BUFx12f_ASAP7_75t_L
-    insert_buffer -buffer_cell $cell -net [get_full_name $upstream] -load_pins $pins \
-      -location [list [ord::dbu_to_microns [expr {$x / $count}]] [ord::dbu_to_microns [expr {$y / $count}]]] \
-      -buffer_name clkbal_$::balance_count -net_name clkbalnet_$::balance_count
+    set limit [ord::microns_to_dbu $::balance_group_um]
+    while {[llength $points] > 0} {
+      lassign [lindex $points 0] first fx fy upstream
+      set group {}
+      set rest {}
+      foreach point $points {
+        lassign $point name px py net
+        if {$net eq $upstream && abs($px - $fx) + abs($py - $fy) <= $limit} {
+          lappend group $point
+        } else {
+          lappend rest $point
+        }
+      }
+      set points $rest
+      set pins {}
+      set x 0
+      set y 0
+      foreach point $group {
+        lassign $point name px py
+        lappend pins $name
+        incr x $px
+        incr y $py
+      }
+      set count [llength $group]
+      incr ::balance_count
+      # The newest cell of such a chain drives the group's registers: a
+      # BUFx4f there took 50 ps and its wire 40 ps more at SS, and left the
+      # leaf 48 ps above the target, so these chains are of BUFx12f.
+      insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net $upstream -load_pins $pins \
+        -location [list [ord::dbu_to_microns [expr {$x / $count}]] [ord::dbu_to_microns [expr {$y / $count}]]] \
+        -buffer_name clkbal_$::balance_count -net_name clkbalnet_$::balance_count
+    }
     return
   }
   if {$kind eq "net"} {

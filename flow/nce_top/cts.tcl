@@ -57,6 +57,61 @@ foreach object [concat [$block getInsts] [$block getNets]] {
   }
 }
 
+# Far registers onto a nearer leaf
+# The builder's leaves of the free-running register tree can reach
+# registers far from their buffer: on run top-guarded clkbuf_leaf_47_clk_regs
+# drove u_axis_out/count[0] and out_last from 97 and 101 um away, and such
+# wires set the clock slew that sign-off holds to 60 ps at TT. Moving the
+# register instead cost setup on the output SRAMs' address (near_leaf.tcl).
+# A register more than 50 um from its leaf buffer is hung on the nearest
+# other leaf of the same tree, if that is at least 20 um nearer; the leaves
+# are balanced with the rest below.
+set leaves {}
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_leaf_*_clk_regs [$inst getName]]} continue
+  set output [$inst findITerm Y]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+  lassign [$output getAvgXY] ok x y
+  lappend leaves [list [$output getNet] $x $y]
+}
+if {[llength $leaves] == 0} {
+  error "cts: no leaf buffer of the register tree found"
+}
+set rehung 0
+foreach inst [$block getInsts] {
+  if {![string match *DF* [[$inst getMaster] getName]]} continue
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
+  set net [$clock_pin getNet]
+  if {![string match clknet_*leaf_*_clk_regs [$net getName]]} continue
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver $iterm }
+  }
+  if {$driver eq ""} continue
+  lassign [$clock_pin getAvgXY] ok x y
+  lassign [$driver getAvgXY] ok dx dy
+  set distance [expr {abs($x - $dx) + abs($y - $dy)}]
+  if {$distance <= [ord::microns_to_dbu 50.0]} continue
+  set best ""
+  set best_distance $distance
+  foreach leaf $leaves {
+    lassign $leaf leaf_net lx ly
+    set leaf_distance [expr {abs($x - $lx) + abs($y - $ly)}]
+    if {$leaf_distance < $best_distance} {
+      set best $leaf_net
+      set best_distance $leaf_distance
+    }
+  }
+  if {$best eq "" || $distance - $best_distance < [ord::microns_to_dbu 20.0]} continue
+  $clock_pin disconnect
+  $clock_pin connect $best
+  incr rehung
+  puts [format "cts: %s from %s (%.1f um) to %s (%.1f um)" [$inst getName] [$net getName] \
+    [ord::dbu_to_microns $distance] [$best getName] [ord::dbu_to_microns $best_distance]]
+}
+puts "cts: $rehung registers hung on a nearer leaf"
+
 # Balance
 # The builder leaves the leaves of clk between about 680 and 790 ps at SS
 # (registers behind clock gates and tiles' pins early, some free-running
