@@ -239,7 +239,12 @@ Routing
 
 ``grt.tcl`` routes globally on M2 to M6 (the tree on M5 and M6) with a quarter
 of every layer's tracks held back for pin access, and repairs with global-route
-parasitics. ``route.tcl`` runs the detailed router on eight threads, pinned so
+parasitics, slew and capacitance with a 10% margin: on run 0726e1dd a divider
+net of 78 loads that met the limit there reached 321.7 ps at FF in sign-off
+against 320 ps. On run 0726e1dd-keepout (the same synthesis, with this margin
+and the pins kept 1 um from clk) the stage ended at -13.6 ps of setup (TNS
+-45.8 ps) and +11.8 ps of hold with no slew miss, against -17.5 ps (TNS
+-80 ps) and +13.6 ps on run 0726e1dd. ``route.tcl`` runs the detailed router on eight threads, pinned so
 that a run repeats exactly. ``final.tcl`` adds fill and decap cells, writes the
 database, DEF and netlist ahead of extraction (which drops the router's
 patches), and extracts one SPEF with the kit's rules, which both corners read.
@@ -283,7 +288,8 @@ one). It fails on a line of the list that it cannot read (seen on a bad
 list), on a violation that names no signal net, on any violation the router
 leaves, and on a driven net without wires. It is not in the chain to the
 GDS: on run 0726e1dd, whose router left one violation (M5 spacing between the
-clock net and the ``st_idle`` pin), the router started again on the routed
+clock net and the ``st_idle`` pin, one track from clk; ``floorplan.tcl`` now
+keeps every pin 1 um from clk), the router started again on the routed
 database found 280 violations in its first pass and cleared none. A first
 version, which moved the port pin 1 um away and gave both nets new guides by
 incremental global routing, read 280 after each of its first two passes and

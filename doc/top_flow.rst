@@ -268,12 +268,27 @@ repair made it up on the SRAMs' inputs and on the counters behind them,
 which then missed setup by 308 ps at global route (run top-spread). The tree is built at SS alone, like the tile's, and
 ``cts_repair.tcl`` reads the SDC again with the tree built and repairs
 setup and hold at SS and FF. Flip-flops far from the leaf buffer of their
-clock net are left where they are here: moved next to their leaves at this
-stage (``near_leaf.tcl``), eight of them (up to 141 um) took setup to
--134.8 ps on run top-guarded, on ``u_axis_out/count[0]``, whose output
-drives the output SRAMs' address 97 um from its leaf; the ECO's second step
-moves them, after routing. ``tree_report.tcl`` prints the arrivals by group
-(registers, gated, on port paths, each unit, tiles, SRAMs) at SS or FF.
+clock net are not moved here: moved next to their leaves at this stage
+(``near_leaf.tcl``), eight of them (up to 141 um) took setup to -134.8 ps
+on run top-guarded, on ``u_axis_out/count[0]``, whose output drives the
+output SRAMs' address 97 um from its leaf; the ECO's second step moves them,
+after routing. Instead, ``cts.tcl`` hangs a register of the free-running
+register tree that lies more than 50 um from its leaf buffer on the nearest
+other leaf of that tree, where that is at least 20 um nearer, before the
+balancing; and the balancing puts one buffer in front of each group of a
+mixed net's registers that lie within 30 um of the group's first one, at the
+group's centre, rather than one buffer at the centre of them all. Sign-off
+read 110 ps of clock slew at TT (limit 60 ps) on ``u_axis_out/count[1]`` of
+run top-guarded, 141 um from its balance buffer; the tree made again from
+that run's placement with both changes rehung eight registers and left no
+register of that tree over 50 um from its clock driver (20 configuration
+registers behind their gate stay up to 107 um away), with the same leaf
+arrivals after balancing. This tree has not been routed yet. The builder
+also clones clock gates with many sinks and names a clone after the gate's
+full name; ``cts.tcl`` replaces the '/' in such names with '_', since the
+flow's SPEF reader, which reads the hierarchy, could not find them (run
+top-guarded). ``tree_report.tcl`` prints the arrivals by group (registers,
+gated, on port paths, each unit, tiles, SRAMs) at SS or FF.
 
 The tree must be built against tile views with a built tree
 (``TILE_VIEW_STAGE=cts`` or the final views): the placed tile's view has an
@@ -333,6 +348,15 @@ routed database of run top-splice before its swaps, the flow put
 ``chest_in[166]`` at -0.8 ps at SS, where sign-off read -2.5 ps after the
 swaps (the two reference registers' late arrivals differ by 1.8 ps); an
 earlier reading without the second SDC read was +6.1 ps.
+
+Where the second step is off (``TOP_ECO_REPAIR=0``), a slew step follows
+the swaps, as in the tile's ECO: with the limit tightened by 5% for the
+session, the LVT driver of each net with a pin over it swaps to SLVT, kept
+where that net's worst slew falls and setup and hold keep their targets, at
+most 40 drivers a run. The tiles' input pins are left out: their view has no
+slew limit, and on run top-guarded, before they were left out, all 40 tries
+went to nets into them while the 20 real misses stayed. A swap gains about
+20 ps on a BUFx2 or BUFx3 driver, so it mends only pins near the limit.
 
 Only if setup, hold, slew or capacitance still miss does the second step
 run. Flip-flops more than 60 um from the leaf buffer that drives their clock

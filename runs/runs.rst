@@ -421,3 +421,47 @@ top run top-splice SIGNOFF OPEN on its third run (:doc:`top_signoff`).
      - not run
      - 1 slew miss left at global route (352 ps)
      - :doc:`top_eco`
+   * - top-guarded
+     - nce_top
+     - 4, final views of tile 0726e1dd
+     - detailed route (2 h 03 min, eight threads), ECO of 28 flavour swaps and 40 slew swaps without the repair step (``TOP_ECO_REPAIR=0``), fill, extraction, GDS
+     - -32.2 extracted before the ECO, -9.3 after it
+     - -138.0 before the ECO, -9.3 after it
+     - -14.4 (FF) before and after the ECO
+     - 0
+     - 0 router violations
+     - 20 slew misses in the flow after routing
+     - :doc:`top_eco`
+   * - 0726e1dd-keepout
+     - nce_tile
+     - 4, three rotators, W scaled, assertion guards; pins 1 um from clk, 10% slew margin at global route
+     - placement
+     - 0.0
+     - 0
+     - not run
+     - not read
+     - not run
+     - 7,529 um2, 54%
+     - :doc:`tile_route`
+   * - 0726e1dd-keepout
+     - nce_tile
+     - as above
+     - clock tree and repair
+     - -11.5
+     - -24.1
+     - +14.8 (SS and FF)
+     - not read
+     - not run
+     - 8,071 um2, 58%
+     - :doc:`tile_route`
+   * - 0726e1dd-keepout
+     - nce_tile
+     - as above
+     - global route and repair
+     - -13.6
+     - -45.8
+     - +11.8 (SS and FF)
+     - 0 (M3 55%, M2 38%)
+     - not run
+     - not read; no slew miss
+     - :doc:`tile_route`

@@ -363,3 +363,34 @@ value. ``make check-tile-clocks`` and flat timing were not run on it.
 
    The routed tile of run 0726e1dd, metal layers M1 to M9 from
    ``final.gds`` (``flow/scripts/layout_png.py``).
+
+A whole ``signoff run signoff/nce_tile.toml -j 6 --record`` on the same
+layout, made again with the pending row in place (about 40 minutes on
+seven cores beside other runs), ends ``SIGNOFF OPEN nce_tile (not signed
+off): 25 passed; open: electrical``, with the same figures. The top's
+``levels`` check reads this run.
+
+Run 0726e1dd-keepout
+--------------------
+
+The same synthesis (the stamp of 0726e1dd) taken again from the floorplan,
+in a build folder of its own (``TILE_BUILD``), with the port pins kept 1 um
+from clk (the nearest are now 1.10 and 1.01 um away, where ``st_idle`` sat
+one track away) and ``repair_design`` at global route keeping a 10% slew and
+capacitance margin:
+
+=============================  ===============================================
+stage                          result
+=============================  ===============================================
+placement                      setup met (ideal clocks), 7,529 um2, 54%
+tree and repair                setup -11.5 ps (TNS -24.1 ps), hold +14.8 ps,
+                               8,071 um2, 58% (0726e1dd: -33.0 ps, TNS -108)
+global route and repair        no overflow (M3 55%, M2 38%), setup -13.6 ps
+                               (TNS -45.8 ps), hold +11.8 ps, no slew miss
+                               (0726e1dd: -17.5 ps, TNS -80)
+detailed route                 killed by the kernel's out-of-memory handler
+                               in its third pass (with the top's sign-off
+                               beside it), started again from global route
+=============================  ===============================================
+
+Its routing, ECO and sign-off were not finished in that session.

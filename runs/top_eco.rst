@@ -241,6 +241,54 @@ global route and repair        no overflow (4.4% of resources used); 59 slew
                                ps at ``_651_/B``
 =============================  ===============================================
 
-The run stops at global route (``5_grt.odb``); it was not routed in this
-session. The setup miss is on the path that the ECO's repair mended on run
+The setup miss is on the path that the ECO's repair mended on run
 top-splice's routed database (the output counters into the SRAMs' address).
+
+Run top-guarded, routed and its ECO
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The same database was routed in the next session by ``make top-route`` on
+eight threads pinned (``TOP_ROUTE_CPUS=0-7``), then ``make top-eco`` with
+``TOP_ECO_REPAIR=0``: flavour swaps and the new slew step, without the
+repair step, whose fresh route of every signal net would not have left time
+for a whole sign-off run in the session. ``make top-gds`` followed.
+
+=============================  ===============================================
+stage                          result
+=============================  ===============================================
+detailed route                 0 violations after its passes, 2 h 03 min on
+                               eight threads (7,593 violations after the
+                               first pass), 235,984 vias, 22.4 GB peak
+extracted, before the ECO      setup -32.21 ps (TNS -138.01 ps), hold
+                               -14.38 ps (hold TNS -218.84 ps), 20 pins over
+                               the slew limit (flow, SS and FF)
+setup swaps                    19 kept (9 stage-B flip-flops, 7 BUFx3 and
+                               three more cells to SLVT): setup -9.26 ps on
+                               one endpoint (TNS -9.26 ps); the next tries
+                               gained nothing
+hold swaps                     9 AO33x2 in ``u_in_buffer`` back to LVT: hold
+                               TNS -218.84 to -189.58 ps, worst hold
+                               unchanged at -14.38 ps
+slew step                      40 drivers to SLVT, each lowering its net's
+                               worst slew, all of them on nets into tiles'
+                               input pins (``test_mode`` at 2.2 ns,
+                               ``scan_in``, ``disp_data``), which the
+                               design-wide limit of the step reached but
+                               which have no limit in the tile's view; the
+                               20 real misses were not reached
+final (flow's extraction)      setup -9.26 ps, hold -14.38 ps
+=============================  ===============================================
+
+The worst hold path runs from ``u_beam_select/drain[109]`` to
+``u_beam_select/word_data[45]`` at FF: the launching flip-flop hangs under
+``clone_1_u_beam_select/u_drain_gate/u_icg``, a clone of the drain clock
+gate that the tree builder made and hung under a leaf of the macros'
+branch (``clkbuf_leaf_0_clk``), so its clock arrives at 369.6 ps against
+458.2 ps at the capturing flip-flop on the register tree (flow report
+``6_final_min.txt``). The flow's SPEF reader found neither the clone nor its
+net by name (STA-1648, STA-1650), since the '/' in the clone's name names a
+module; the tree stage now renames such clones. Sign-off, which extracts on
+its own, read the same miss (``runs/top_signoff.rst``). After this run the
+slew step leaves the tiles' pins out; on the global-route database it then
+finds the one real miss and swaps its driver, which lowers it from 352.3
+to 332.4 ps, still over the limit (global-route parasitics).

@@ -214,3 +214,65 @@ slack -2.5 ps, hold slack -17.0 ps, 17,118 timed endpoints, 12 exceptions.
 The clock slews of the two pins were read in OpenSTA on the final database
 with sign-off's TT SPEF and the kit's TT Liberty; the distances are from the
 flow's database.
+
+Run top-guarded (tile 0726e1dd views)
+-------------------------------------
+
+``signoff run signoff/nce_top.toml -j 8 --record`` on the routed top of run
+top-guarded after its ECO of flavour swaps alone (``runs/top_eco.rst``),
+pinned to eight cores, started 22:58. The tile's whole run that the levels
+check reads is run 0726e1dd's second (SIGNOFF OPEN, electrical open). The
+run was cut off when the session ended, with drc at 358 of its 609 windows
+and levels not yet reported, so it has no verdict and wrote no figures to
+``runs/signoff.csv``. What it had reported:
+
+=============  ==========  =====================================================
+check          result      figure
+=============  ==========  =====================================================
+lvs            pass        7 of 7 (2,342 s)
+routing        pass        6 of 6 (5,022 s)
+ir             pass        2 of 2 (2,973 s): worst drop 8.06 mV (1.15%) on
+                           VDD and 7.66 mV (1.09%) on VSS (``ir/*.log``)
+gatesim        pass        18 of 18
+crossings,     pass        as in run top-splice
+equiv, rtl,
+mutants,
+coverage,
+power, and the
+rest (23 in
+all)
+slack          open        33 of 36: setup -9.26 ps at SS in func
+                           (``u_axis_out/stage_valid`` to the even output
+                           SRAM's ``ce_in``, 1 of 7,928 endpoints); hold
+                           -13.6 ps at FF in both modes
+                           (``u_beam_select/drain[109]`` to
+                           ``word_data[45]``, 30 of 7,921 endpoints, 175 ps
+                           in all)
+electrical     open        7 of 13: 19 slew misses at SS up to 0.4205 ns
+                           (``u_chest_a/place18608/A``), 5 at TT, 3 at FF, in
+                           both modes
+clocks         open        13 of 16: clock slew 110.1 ps at TT on 2 of 3,513
+                           pins (``u_axis_out/count[1]`` first) in both
+                           modes; port skew 46.6 ps against 45.2 ps at SS on
+                           ``u_axis_out/count[1]`` (func)
+drc, levels    not ended   cut off
+=============  ==========  =====================================================
+
+The hold misses are the class of run top-splice's (registers of
+``u_beam_select`` on a gated branch against a capturing leaf of the
+register tree), here from the clone of the drain clock gate that the tree
+builder hung under ``clkbuf_leaf_0_clk``. ``u_axis_out/count[1]`` hung
+141 um from the balance buffer that clocked it (flow database); the tree
+stage now hangs such registers on a nearer leaf (``doc/top_flow.rst``).
+
+On the same layout ``make check-top-outline`` passes (775.980 x 387.990 um,
+2.00:1, channels 8.976 to 9.024 um), ``make check-vt`` reads 12.2% SLVT at
+the top (2,919 of 23,843 cells), ``make check-chest`` passes (512 of 512
+bits) and ``make scan-top`` passes (17 chains, 0 to 15 of 3,077 to 3,095
+flops, 16 of 184 pclk flops, 464 s). ``make check-top-clocks`` and
+``make flat-timing`` were not run on it.
+
+.. figure:: top_route_guarded.png
+
+   The routed top of run top-guarded, metal layers M1 to M9 from
+   ``final.gds`` (``flow/scripts/layout_png.py``).

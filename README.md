@@ -24,46 +24,51 @@ layout of run 0f2e8094 (setup +2.5 ps, hold +2.7 ps, 27 checks with rtl
 against the RTL with the assertion guards; `runs/tile_route.rst`), whose
 database went with the machine that held the build folder. Made again from
 committed files as run 0726e1dd (the guarded RTL, a timing ECO of 15 SLVT
-swaps and one slew swap), its whole `signoff run` fails electrical alone:
-six pins of one divider net reach 0.3217 ns of slew at FF against 0.32 ns
-(SS and TT pass), which the driver's flavour cannot mend; 25 checks pass,
-slack (setup +2.0 ps, hold +3.5 ps in the run before the slew swap), drc,
-lvs, routing, rtl and gatesim among them. The miss stands in
-`signoff/pending`. `runs/signoff.csv` holds the figures of that run and
-the top's third one. The top is not signed off. Its routed layout is that of run
-top-splice (`runs/top_eco.rst`). Its third whole `signoff run`
-(`runs/top_signoff.rst`) ends SIGNOFF OPEN: 26 checks pass, drc (609
-windows), lvs, routing, ir, gatesim, crossings and levels among them. The
-three open checks are in `signoff/pending`: slack (hold -17.0 ps at FF on
-72 endpoints, setup -2.5 ps at SS on two inputs), electrical (30 slew
-misses) and clocks (clock slew at TT on two pins). The ECO's second step repairs all of these in the flow's
-reading, but its router stopped on an error (run top-eco-repair), and the
-fresh route of that repaired database (run top-eco-route) was cut off in its
-first pass when its machine was shut down, so no routed database has the
-repairs yet. Figures name the run that made them (`runs/runs.rst`). Top
-run top-splice is the last one signed off; its database went with that
-machine too. The top has been made again, on the tile of run 0726e1dd,
-through global route (run top-guarded: setup -13.8 ps on one endpoint,
-hold +11.7 ps, no overflow), and has not been routed again.
+swaps and one slew swap), its whole `signoff run` ends SIGNOFF OPEN: 25
+checks pass, slack (setup +2.0 ps, hold +3.5 ps), drc, lvs, routing, rtl
+and gatesim among them, and electrical is open in `signoff/pending`: six
+pins of one divider net reach 0.3217 ns of slew at FF against 0.32 ns (SS
+and TT pass). The tile flow now keeps a 10% slew margin at global route and
+every pin 1 um from clk; run 0726e1dd-keepout, made with both, stands at
+global route (setup -13.6 ps, hold +11.8 ps, no slew miss) and was not
+routed to the end. `runs/signoff.csv` holds the figures of run 0726e1dd
+and of the top's run top-splice.
+
+The top is not signed off. Run top-guarded, on the views of tile run
+0726e1dd, is routed (0 router violations) with an ECO of flavour swaps
+alone (`TOP_ECO_REPAIR=0`), and its whole `signoff run`
+(`runs/top_signoff.rst`) was cut off in drc when the session ended: 23
+checks had passed (lvs, routing, ir, gatesim, crossings and rtl among
+them), drc had judged 358 of its 609 windows, and three checks are open in
+`signoff/pending`: slack (setup -9.3 ps at SS on one endpoint, hold
+-13.6 ps at FF on 30 endpoints), electrical (19 slew misses at SS, up to
+0.4205 ns) and clocks (clock slew 110 ps at TT on two pins, port skew
+46.6 ps against 45.2 ps on one register). The flow has since changed at
+the tree (registers far from their leaf hang on a nearer one; clones of
+clock gates keep names that the SPEF reader finds) and in the ECO's slew
+step (tile pins left out); none of that is routed yet. The last top run
+with a verdict is run top-splice (SIGNOFF OPEN, 26 checks pass, drc among
+them), whose database went with an earlier machine. Figures name the run
+that made them (`runs/runs.rst`).
 
 | target | specification | measured | from |
 |---|---|---|---|
-| core clock, setup at SS | 904 ps, met | tile met after a hold-checked ECO of 15 flavour swaps (flow +2.0 ps extracted; sign-off slack passes, +2.0 ps); top -2.5 ps in sign-off on two `chest_in` inputs after an ECO of 47 flavour swaps (flow +6.1 ps) | tile 0726e1dd sign-off run, top top-splice sign-off run |
-| hold at SS, TT, FF | met | tile met (flow +10.8 ps at SS and FF; sign-off slack passes, +3.5 ps); top met at SS, -1.4 ps at TT, -17.0 ps at FF (72 endpoints) in sign-off | tile 0726e1dd sign-off run, top top-splice sign-off run |
+| core clock, setup at SS | 904 ps, met | tile met after a hold-checked ECO of 15 flavour swaps (flow +2.0 ps extracted; sign-off slack passes, +2.0 ps); top -9.3 ps in sign-off on one endpoint (a flip-flop of `u_axis_out` into the even output SRAM's `ce_in`) after an ECO of 28 flavour swaps (flow -9.3 ps; -32.2 ps before it) | tile 0726e1dd sign-off run, top top-guarded sign-off run (cut off in drc) |
+| hold at SS, TT, FF | met | tile met (flow +10.8 ps at SS and FF; sign-off slack passes, +3.5 ps); top met at SS and TT, -13.6 ps at FF on 30 endpoints in sign-off (`u_beam_select`'s drain registers, under a clone of their clock gate on the macros' branch) | tile 0726e1dd sign-off run, top top-guarded sign-off run (cut off in drc) |
 | rate | one RB per 1,000 cycles | one RB per 768 cycles (set by the input stream) | top bench, run `test=workload` |
 | latency, last beat to last word | at most 4,800 cycles | 2,986 cycles (cap 5, threshold 0) | top bench, run `test=workload` |
 | cycles per rotation R | at most about 140 at B = 4 | 82 (three rotators) | top bench, run `test=workload` |
 | B | 4 to 6, nearest 28,000 cells a tile | 4 | doc/specification.rst, "Choice of B" |
 | tile cells | 28,000 estimate, 56,000 in the limits | 55,796 after synthesis (sign-off's size check passes) | tile 0726e1dd sign-off run |
 | top's own cells | 11,000 estimate, 22,000 in the limits | 12,270 after synthesis, 18,556 after placement | top top-hier |
-| SLVT share | at most 35% | tile 14.7% of 62,658 cells (final database), top 11.7% of 23,955 (final database) | tile 0726e1dd after the ECO, top top-splice (`flow/scripts/vt_share.py`) |
+| SLVT share | at most 35% | tile 14.7% of 62,658 cells (final database), top 12.2% of 23,843 (final database) | tile 0726e1dd after the ECO, top top-guarded after its ECO (`make check-vt`) |
 | tile utilization, aspect | 58% after routing, 1:2 | 58.3% (8,186 um2 of cells in 14,029 um2 of core), die 85.968 x 169.560 um (1:1.97) | tile 0726e1dd after the ECO (`make check-tile-outline`) |
-| top outline, channels | about 2:1, at most 10 um | 775.98 x 387.99 um (2.00:1), 8.976 to 9.024 um | top top-splice (`make check-top-outline`) |
-| routing layers | tile M1 to M6, top M7, M8/M9 power | tile routed on M2 to M6, one router violation left (M5 spacing of the clock net's non-default rule at the st_idle pin, which sign-off holds to the LEF's spacing); sign-off routing, drc and lvs pass; top routed on M2 to M7 with 0 router violations in 1 h 57 min on eight threads; sign-off routing, drc (609 of 3,042 windows) and lvs pass | tile 0726e1dd sign-off run, top top-splice third sign-off run |
-| static IR drop | tile 0.5%, top 2.5% | tile passes sign-off's ir check; top passes it: worst drop 1.22% on VDD (8.57 mV) and 1.31% on VSS (9.14 mV) at 188 mW | tile 0726e1dd sign-off run, top top-splice `signoff run --only ir` |
+| top outline, channels | about 2:1, at most 10 um | 775.98 x 387.99 um (2.00:1), 8.976 to 9.024 um | top top-guarded (`make check-top-outline`) |
+| routing layers | tile M1 to M6, top M7, M8/M9 power | tile routed on M2 to M6, one router violation left (M5 spacing of the clock net's non-default rule at the st_idle pin, which sign-off holds to the LEF's spacing); sign-off routing, drc and lvs pass; top routed on M2 to M7 with 0 router violations in 2 h 03 min on eight threads; sign-off routing and lvs pass, drc unfinished (358 of 609 windows judged when the run was cut off; it passed on top-splice) | tile 0726e1dd sign-off run, top top-guarded sign-off run |
+| static IR drop | tile 0.5%, top 2.5% | tile passes sign-off's ir check; top passes it: worst drop 1.15% on VDD (8.06 mV) and 1.09% on VSS (7.66 mV) | tile 0726e1dd sign-off run, top top-guarded sign-off run (`ir/VDD.log`, `ir/VSS.log`) |
 | power | (for IR) | tile 16.3 mW in the workload (16.311 mW); top 188 mW in sign-off's IR analysis (eight tiles at their own figure, SRAMs from Liberty) | tile 0726e1dd sign-off run, top top-splice sign-off run |
 | coverage | 90% of lines and branches | tile 98.0% and 97.8%, top 98.6% and 98.2% | `signoff run --only coverage` |
-| sign-off | SIGNOFF PASS at both levels | tile (0726e1dd): SIGNOFF FAIL, 25 checks pass, electrical fails on six pins at FF (0.3217 ns against 0.32 ns), now in `signoff/pending`, where `--only electrical` reads it as open (the earlier layout of 0f2e8094 ended SIGNOFF PASS, 27 checks); top (top-splice): SIGNOFF OPEN, 26 checks pass, slack, electrical and clocks open (`signoff/pending`); lock, design, bench, mutants and coverage pass at both levels in `make ci` | tile 0726e1dd sign-off run, top top-splice third sign-off run, `make ci` |
+| sign-off | SIGNOFF PASS at both levels | tile (0726e1dd): SIGNOFF OPEN, 25 checks pass, electrical open in `signoff/pending` (six pins at FF, 0.3217 ns against 0.32 ns; the earlier layout of 0f2e8094 ended SIGNOFF PASS, 27 checks); top (top-guarded): no verdict, the run cut off in drc with 23 checks passed and slack, electrical and clocks open (`signoff/pending`); the last top verdict is top-splice's SIGNOFF OPEN (26 passed); lock, design, bench, mutants and coverage pass at both levels in `make ci` | tile 0726e1dd second whole sign-off run, top top-guarded and top-splice sign-off runs, `make ci` |
 
 The whitening matrix is scaled to the sample covariance (the accumulated
 matrix divided by the 24 REs), and every discarded RB leaves a placeholder
@@ -81,33 +86,45 @@ tile's assertions now check only once a reset has been seen (no logic
 changes; `doc/verification.rst`). Open, in `signoff/pending`, `runs/` and
 the flow pages:
 
-* the routed top (run top-splice) misses hold at FF by 17.0 ps on 72
-  endpoints (a gated, balanced branch arrives 93 ps after the launching
-  leaf at FF), setup at SS by 2.5 ps on two inputs, the slew limit on 30
-  pins and the clock slew limit at TT on two pins (two flip-flops 113 and
-  81 um from their leaf clock buffers); the ECO's second step (run
-  top-eco-repair) repaired all of them before its router, which then
-  stopped in its third pass on a scan input without an access point
-  (DRT-1231); the ECO now routes every signal net afresh where the repair
-  took wires off, and that route (run top-eco-route) was cut off in its
-  first pass (`runs/top_eco.rst`); the SRAMs' clock pins arrive about
-  115 ps before the registers at SS;
+* the routed top of run top-guarded misses, in sign-off, hold at FF by
+  13.6 ps on 30 endpoints (`u_beam_select`'s drain registers, whose clock
+  gate's clone the tree builder hung under a leaf of the macros' branch,
+  89 ps ahead of the capturing leaf at FF in the flow's report), setup at SS
+  by 9.3 ps on one endpoint (into an output SRAM's `ce_in`), the slew limit
+  on 19 pins of stage A (up to 0.4205 ns) and the clock slew limit at TT on
+  two pins (`u_axis_out/count[1]`, 141 um from its balance buffer, 110 ps);
+  its ECO made flavour swaps only (`TOP_ECO_REPAIR=0`), since the repair
+  step's fresh route of every signal net would not have left time for the
+  sign-off run, which itself was cut off in drc (`runs/top_eco.rst`,
+  `runs/top_signoff.rst`); the ECO's repair step with its fresh route has
+  not yet completed on any run (top-eco-repair stopped on DRT-1231,
+  top-eco-route was cut off);
+* the tree stage now hangs far registers on a nearer leaf and splits the
+  balance buffers of spread registers (on run top-guarded's placement: no
+  register of the free-running tree over 50 um from its clock driver), and
+  renames cloned clock gates so that the flow's SPEF reader finds them; the
+  ECO's slew step now leaves out the tiles' pins; none of this is routed
+  yet;
 * the tile of run 0726e1dd misses the slew limit at FF on six pins of one
-  divider net (0.3217 ns against 0.32 ns), which needs the net split and
-  the tile routed again; its router left one spacing violation of the clock
-  net's non-default rule at the `st_idle` pin, one track from clk, which
-  sign-off does not judge (it holds such nets to the LEF's spacing), and
-  `flow/nce_tile/drc_fix.tcl`, written to route such nets again, did not
-  converge on the routed database and is not in the flow
-  (`runs/tile_route.rst`);
-* the top (run top-guarded) stands at global route on that tile: setup
-  -13.8 ps on one output counter into an output SRAM, one slew miss of
-  352 ps that the resizer counts as repaired and leaves, hold +11.7 ps;
+  divider net (0.3217 ns against 0.32 ns); its router left one spacing
+  violation of the clock net's non-default rule at the `st_idle` pin, one
+  track from clk, which sign-off does not judge (it holds such nets to the
+  LEF's spacing), and `flow/nce_tile/drc_fix.tcl`, written to route such
+  nets again, did not converge on the routed database and is not in the
+  flow (`runs/tile_route.rst`); the flow now repairs with a slew margin at
+  global route and keeps pins 1 um from clk (run 0726e1dd-keepout, at
+  global route: setup -13.6 ps, hold +11.8 ps, no slew miss); its first
+  detailed route was killed by the kernel's out-of-memory handler beside
+  the top's sign-off, and the second was stopped to make room for the
+  landing checks;
 * the tile is about twice the 28,000-cell estimate, so the die is 776 x 388 um
   against the planned 570 x 285 um;
 * the scan shift simulation passes on the tile's final netlist (run
-  0726e1dd: four chains of 1,443, 1,443, 1,443 and 1,440 flops) and passed
-  on the routed top's of run top-splice (17 chains); flat timing across the levels (`make flat-timing`, run
+  0726e1dd: four chains of 1,443, 1,443, 1,443 and 1,440 flops) and on the
+  routed top's of run top-guarded (17 chains: 0 to 15 of 3,077 to 3,095
+  flops, 16 of 184); `make check-chest` passes on that run's netlist (512
+  of 512 bits through exactly two registers); flat timing across the levels
+  and `make check-top-clocks` were not run on it; flat timing (`make flat-timing`, run
   top-splice) shows the top's own misses (setup -3.9 ps at SS on the
   `chest_in` inputs, hold -17.0 ps at FF) and a 2.6 ps hold miss at FF in
   shift on a pclk chain hop (`runs/top_signoff.rst`).
