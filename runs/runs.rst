@@ -9,7 +9,7 @@ of uncertainty and 5% derates, as the flow reports it (mode func before the
 clock tree, the flow's own SDC after it). Hold is read at SS and FF together
 from the clock tree on. Whole ``signoff run`` results: tile run 0f2e8094
 SIGNOFF PASS (:doc:`tile_route`); top run top-resist without a verdict and
-top run top-splice SIGNOFF OPEN on its third run (:doc:`top_signoff`).
+top run top-splice SIGNOFF OPEN on its third run, top run top-guarded SIGNOFF OPEN (:doc:`top_signoff`); tile run 0726e1dd SIGNOFF OPEN on its second (:doc:`tile_route`).
 
 .. list-table::
    :header-rows: 1
@@ -429,9 +429,9 @@ top run top-splice SIGNOFF OPEN on its third run (:doc:`top_signoff`).
      - -138.0 before the ECO, -9.3 after it
      - -14.4 (FF) before and after the ECO
      - 0
-     - 0 router violations
-     - 20 slew misses in the flow after routing
-     - :doc:`top_eco`
+     - 0 router violations; sign-off drc passes
+     - 20 slew misses in the flow after routing; sign-off SIGNOFF OPEN (25 passed)
+     - :doc:`top_eco`, :doc:`top_signoff`
    * - 0726e1dd-keepout
      - nce_tile
      - 4, three rotators, W scaled, assertion guards; pins 1 um from clk, 10% slew margin at global route

@@ -220,15 +220,19 @@ Run top-guarded (tile 0726e1dd views)
 
 ``signoff run signoff/nce_top.toml -j 8 --record`` on the routed top of run
 top-guarded after its ECO of flavour swaps alone (``runs/top_eco.rst``),
-pinned to eight cores, started 22:58. The tile's whole run that the levels
-check reads is run 0726e1dd's second (SIGNOFF OPEN, electrical open). The
-run was cut off when the session ended, with drc at 358 of its 609 windows
-and levels not yet reported, so it has no verdict and wrote no figures to
-``runs/signoff.csv``. What it had reported:
+pinned to eight cores, started 22:58 and ended 01:46 (drc 10,005 s). The
+tile's whole run that the levels check reads is run 0726e1dd's second
+(SIGNOFF OPEN, electrical open)::
+
+    SIGNOFF OPEN nce_top (not signed off): 25 passed; open: slack, clocks, electrical, levels;
+          not applicable: frozen, antenna, rebuilt, faults, record
 
 =============  ==========  =====================================================
 check          result      figure
 =============  ==========  =====================================================
+drc            pass        3 of 3; the deck ran on 609 of the die's 3,042
+                           windows; 425,832 markers in 17 rules that stock
+                           blocks break too, not judged
 lvs            pass        7 of 7 (2,342 s)
 routing        pass        6 of 6 (5,022 s)
 ir             pass        2 of 2 (2,973 s): worst drop 8.06 mV (1.15%) on
@@ -239,15 +243,17 @@ equiv, rtl,
 mutants,
 coverage,
 power, and the
-rest (23 in
-all)
+rest
+levels         open        0 of 1: the tile's run says OPEN
 slack          open        33 of 36: setup -9.26 ps at SS in func
                            (``u_axis_out/stage_valid`` to the even output
                            SRAM's ``ce_in``, 1 of 7,928 endpoints); hold
                            -13.6 ps at FF in both modes
                            (``u_beam_select/drain[109]`` to
                            ``word_data[45]``, 30 of 7,921 endpoints, 175 ps
-                           in all)
+                           in all); worst setup at TT +113.0 ps and FF
+                           +172.6 ps, worst hold at SS and TT +1.7 and
+                           +1.9 ps (func)
 electrical     open        7 of 13: 19 slew misses at SS up to 0.4205 ns
                            (``u_chest_a/place18608/A``), 5 at TT, 3 at FF, in
                            both modes
@@ -255,8 +261,11 @@ clocks         open        13 of 16: clock slew 110.1 ps at TT on 2 of 3,513
                            pins (``u_axis_out/count[1]`` first) in both
                            modes; port skew 46.6 ps against 45.2 ps at SS on
                            ``u_axis_out/count[1]`` (func)
-drc, levels    not ended   cut off
+record         n/a         16 figures written to ``runs/signoff.csv``
 =============  ==========  =====================================================
+
+Figures: synth_cells 13,376, die 301,070 um2, power 187.99 mW, setup slack
+-9.26 ps, hold slack -13.6 ps, 17,116 timed endpoints, 12 exceptions.
 
 The hold misses are the class of run top-splice's (registers of
 ``u_beam_select`` on a gated branch against a capturing leaf of the
