@@ -265,7 +265,12 @@ of the free-running register tree, so that it is clocked level with that
 leaf. Hung straight on the nearest register's leaf net, the output SRAMs'
 pins were 106 and 126 um from it, that wire took 180 ps at SS, and the hold
 repair made it up on the SRAMs' inputs and on the counters behind them,
-which then missed setup by 308 ps at global route (run top-spread). The tree is built at SS alone, like the tile's, and
+which then missed setup by 308 ps at global route (run top-spread). Only
+leaves of the register tree (``clk_regs``) are looked at: on run top-guarded
+the output buffer's even SRAM was hung beside ``clkbuf_leaf_3_clk``, a leaf of
+the tiles' and gates' tree 4.7 um away, so its clock came about 390 ps
+before that of the registers that drive its inputs, and setup into its
+``ce_in`` missed by 13.9 ps at global route and 9.3 ps in sign-off. The tree is built at SS alone, like the tile's, and
 ``cts_repair.tcl`` reads the SDC again with the tree built and repairs
 setup and hold at SS and FF. Flip-flops far from the leaf buffer of their
 clock net are not moved here: moved next to their leaves at this stage
@@ -314,6 +319,34 @@ fast as hold allows. The delay cells HB1xp67 to HB4xp67 are free for hold
 repair at the top; the hold margin there is 5 ps and the resizer may add up
 to 60% more buffers than cells.
 
+Global-route parasitics misjudge the clock tree's wires: between the global
+route of run top-guarded and its routed wires, the early arrival at FF at one
+register of each of its 279 leaf nets moved by -23.2 to +11.3 ps. Registers
+whose clocks part near a leaf move together; where one of the two clock paths
+passes a clock gate below the last cell they share (the gates hang on the
+tiles' tree), they don't, and all 33 routed hold misses at FF were of that
+kind: ``u_beam_select/drain`` (behind the clone of the drain gate) into
+``word_data`` on the register tree had +22.6 ps at global route and -14.4 ps
+routed. For the hold repair at global route, ``hold_branches.tcl`` gives the
+capturing clock pin of every such endpoint below 40 ps of hold 4% of the
+unshared clock delay (at most 20 ps) of extra hold uncertainty, and takes it
+off after the repair. A register with less than that extra and 100 ps of
+setup slack on any data pin is left out, since the extra holds every path
+into it: without that test the repair put a delay cell on ``m_axis_tready``'s
+path to ``u_axis_out/out_data`` and took setup to -31.8 ps, and with 30 ps of
+room it still put an HB4xp67 of 89.5 ps at SS on the shared end of that path
+(-30.7 ps, run top-guarded's placement with this tree, in a scratch folder).
+Tried with 30 ps of room on run top-guarded's global-route database, the
+extra went to 1,066 clock pins (15.7 ps on average), the repair put in 900
+hold buffers, and setup stayed at -13.85 ps (the SRAM path above). A trial
+that also gave the extra to pairs on the register tree alone, whose hold held
+when routed, put in 1,891 buffers and took setup to -37.1 ps. The global
+route stage as committed, run in a scratch folder on run top-guarded's
+placement with the tree above, gave the extra to 1,089 clock pins (15.5 ps
+on average), put in 1,209 hold buffers and ended with setup met (WNS and TNS
+0), hold +11.1 ps and no slew or capacitance miss. That database was not
+routed, so the routed effect is not known yet.
+
 Routing
 -------
 
@@ -327,7 +360,13 @@ takes no buffers off (``-skip_buffer_removal``): in run top-resist-incr it
 took 373 off, and the bus nets into stage B were left with slews of up to
 894 ps against the 320 ps limit. Slew and capacitance are repaired there
 with a 10% margin, as in the ECO: run top-splice left global route with no
-slew miss and its routed wires gave 30, up to 428 ps. Detailed routing runs on eight pinned
+slew miss and its routed wires gave 30, up to 428 ps. A net that
+``repair_design`` leaves over the limit gets one buffer (BUFx4f) halfway from
+its driver to the loads over the limit, or further towards them until outside
+the tiles and SRAMs (``slew_split.tcl``): run top-guarded's global route left
+``in_slots[4]`` at 352 ps at ``_651_/B``, a BUFx2 driving 190 um of wire; on
+that database the step put one buffer at (122.3, 278.1) and left no slew miss
+at global route. Detailed routing runs on eight pinned
 threads, with at most 12 passes.
 
 The timing ECO (``top-eco``) works on the routed database. ``eco_extract.tcl``

@@ -151,7 +151,12 @@ foreach name $rams {
     if {![string match clkbuf_leaf_* [$other getName]]} continue
     set output [$other findITerm Y]
     if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
-    if {![regexp {^clknet_[0-9_]*_?leaf_[0-9_]*clk(_regs)?$} [[$output getNet] getName]]} continue
+    # Leaves of the register tree only: the builder's leaves of clk feed
+    # the tiles and clock gates, about 390 ps earlier at SS. On run
+    # top-guarded the output buffer's even SRAM hung on clkbuf_leaf_3_clk,
+    # 4.7 um away, and its clock came about 390 ps before that of the registers
+    # that drive its inputs: setup into its ce_in missed by 9.3 ps at SS.
+    if {![regexp {^clknet_[0-9_]*_?leaf_[0-9_]*clk_regs$} [[$output getNet] getName]]} continue
     set box [$other getBBox]
     set distance [expr {abs([$box xMin] - $pin_x) + abs([$box yMin] - $pin_y)}]
     if {$best eq "" || $distance < $best_distance} {

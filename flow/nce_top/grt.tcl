@@ -46,6 +46,12 @@ repair_design -slew_margin 10 -cap_margin 10
 # A second repair_design catches what sizing changed.
 repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal
 repair_design -slew_margin 10 -cap_margin 10
+# A long net that repair_design leaves over the slew limit gets a buffer
+# halfway along (slew_split.tcl).
+source $root/flow/nce_top/slew_split.tcl
+if {[slew_split BUFx4f_ASAP7_75t_L nce_tile $reports/5_grt_slew_before_split.txt]} {
+  estimate_parasitics -global_routing
+}
 # Hold: the clock reaches the registers after about 780 ps at SS, and the
 # 5% derates then take about 80 ps from every hold check that has no common
 # clock path: the inputs (-min 0 from the mean arrival) and scan hops
@@ -64,7 +70,13 @@ source $root/flow/nce_top/hold_inputs.tcl
 set stream_inputs [get_ports {s_axis_tdata[*] s_axis_tvalid s_axis_tlast m_axis_tready}]
 hold_inputs holdgr $stream_inputs 20 10 6
 hold_inputs holdgc [get_ports {chest_in[*]}] 5 10 6
+# Paths whose clocks part above a clock gate get more margin for the hold
+# repair alone, up to 20 ps more on their capturing register, 4% of the clock
+# delay that launch and capture don't share (hold_branches.tcl).
+source $root/flow/nce_top/hold_branches.tcl
+set branch_pins [hold_branches 0.04 20.0 10.0 40.0 100.0]
 repair_timing -hold -hold_margin 12 -max_buffer_percent 60
+hold_branches_clear $branch_pins
 global_route -start_incremental -resistance_aware
 detailed_placement
 global_route -end_incremental -resistance_aware -congestion_report_file $reports/5_grt_congestion_repair.rpt
