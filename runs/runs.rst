@@ -9,7 +9,7 @@ of uncertainty and 5% derates, as the flow reports it (mode func before the
 clock tree, the flow's own SDC after it). Hold is read at SS and FF together
 from the clock tree on. Whole ``signoff run`` results: tile run 0f2e8094
 SIGNOFF PASS (:doc:`tile_route`); top run top-resist without a verdict and
-top run top-splice SIGNOFF OPEN on its third run, top run top-guarded SIGNOFF OPEN (:doc:`top_signoff`); tile run 0726e1dd SIGNOFF OPEN on its second (:doc:`tile_route`).
+top run top-splice SIGNOFF OPEN on its third run, top run top-guarded SIGNOFF OPEN (:doc:`top_signoff`); tile run 0726e1dd SIGNOFF OPEN on its second, tile run 0726e1dd-keepout SIGNOFF FAIL on its first (a stale pending row and a hold miss of 0.35 ps) and SIGNOFF OPEN on its second (:doc:`tile_route`).
 
 .. list-table::
    :header-rows: 1
@@ -465,3 +465,25 @@ top run top-splice SIGNOFF OPEN on its third run, top run top-guarded SIGNOFF OP
      - not run
      - not read; no slew miss
      - :doc:`tile_route`
+   * - 0726e1dd-keepout
+     - nce_tile
+     - as above
+     - detailed route (1 h 22 min, eight threads), ECO of 6 flavour swaps, fill, extraction, GDS, views
+     - -4.3 extracted before the ECO, +2.5 after it; sign-off +2.5
+     - -10.4 before the ECO, 0 after it
+     - +8.4 (SS and FF); sign-off -0.35 at FF on one scan-input path
+     - 0
+     - 0 router violations; sign-off drc, lvs and routing pass
+     - 8,046 um2, 57.8%; sign-off SIGNOFF FAIL (24 passed: the stale electrical row and the hold miss), then SIGNOFF OPEN (25 passed, slack open)
+     - :doc:`tile_route`
+   * - top-branches
+     - nce_top
+     - 4, final views of tile 0726e1dd-keepout
+     - synthesis to global route (SRAM clocks on register-tree leaves, slew split, extra hold margin where clocks part above a gate)
+     - +7.1 at placement; -12.3 after the tree; 0.0 at global route
+     - 0 at placement; -813 after the tree; 0 at global route
+     - -2.6 after the tree; +9.0 at global route (SS and FF)
+     - 0 (M2 10.5%)
+     - not run
+     - 24,024 cells; no slew or capacitance miss at global route
+     - :doc:`top_signoff`

@@ -390,7 +390,49 @@ global route and repair        no overflow (M3 55%, M2 38%), setup -13.6 ps
                                (0726e1dd: -17.5 ps, TNS -80)
 detailed route                 killed by the kernel's out-of-memory handler
                                in its third pass (with the top's sign-off
-                               beside it), started again from global route
+                               beside it); made again from global route in
+                               the next session: 0 violations, 1 h 22 min on
+                               eight threads, peak 20.0 GB, no antenna
+                               violation; setup -4.26 ps (TNS -10.4 ps), hold
+                               +8.44 ps in the ECO's reading
+ECO                            6 flavour swaps (LVT to SLVT), setup +2.45 ps,
+                               TNS 0, hold +8.44 ps; no pin over 304 ps of
+                               slew, so no slew swap
+final                          setup met (WNS and TNS 0), hold +8.44 ps
 =============================  ===============================================
 
-Its routing, ECO and sign-off were not finished in that session.
+The stage databases were registered from the run's own folder (their stamps
+named it) after the flow's files were compared with the checkout's: no file
+of the tile's flow, constraints or RTL had changed. The views (LEF and the
+three timing views) come from its final database.
+
+On the final layout ``make check-tile-outline`` passes (57.8%, 8,110 um2 of
+cells in 14,029 um2 of core; die 85.968 x 169.560 um, 1:1.97) and
+``flow/scripts/vt_share.py`` reads 15.2% SLVT (9,491 of 62,504 cells), and
+``make scan-tile`` passes: four chains of 1,443, 1,443, 1,443 and 1,440
+flops, each flop seen with the right value.
+
+.. figure:: tile_route_keepout.png
+
+   The routed tile of run 0726e1dd-keepout, metal layers M1 to M9 from
+   ``final.gds`` (``flow/scripts/layout_png.py``).
+
+A whole ``signoff run signoff/nce_tile.toml -j 6 --record`` (26 minutes,
+beside the top's placement) ended ``SIGNOFF FAIL nce_tile (not signed off):
+24 passed; failed: slack, electrical``. The electrical check passed all its
+items (worst slew 0.301 ns at FF, on ``u_whiten/_2995_/A``) and failed only
+because the pending row of run 0726e1dd's slew miss no longer had anything
+to hold; that row is gone. The slack check missed hold at FF by 0.35 ps on
+one of 11,574 endpoints, in both modes: ``scan_in[2]`` through its port
+buffer into ``u_cmul/im[22]``'s scan input (SS +5.7 ps, TT +3.3 ps). Setup
+is +2.5 ps at SS, +94.1 ps at TT and +139.4 ps at FF; IR drop 0.33% on VDD
+and 0.40% on VSS; power 16.23 mW at TT on the bench workload; clock slew
+24.2 ps at TT; port skew 13.8 ps at SS. The miss stands in ``signoff/pending``
+with its figures: a delay cell at that pin needs a route, and the top's run
+on these views would then have to start again from its synthesis.
+
+A second whole ``signoff run signoff/nce_tile.toml -j 3 --record`` on the
+same layout with the rows mended (43 minutes, on three cores beside the top's
+global route) ends ``SIGNOFF OPEN nce_tile (not signed off): 25 passed;
+open: slack``, with the same figures. The top's ``levels`` check reads this
+run.

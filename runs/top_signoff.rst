@@ -285,3 +285,36 @@ flops, 16 of 184 pclk flops, 464 s). ``make check-top-clocks`` and
 
    The routed top of run top-guarded, metal layers M1 to M9 from
    ``final.gds`` (``flow/scripts/layout_png.py``).
+
+Run top-branches
+----------------
+
+The top made again from synthesis on the final views of tile run
+0726e1dd-keepout, with the flow's tree and global-route stages as changed
+after run top-guarded (``doc/top_flow.rst``): the SRAMs' clock buffers fed
+from leaves of the register tree only, a buffer halfway along a long net
+that the repair leaves over the slew limit, and extra hold margin for the
+repair where launch and capture clocks part above a clock gate.
+
+=======================  ====================================================
+stage                    result (flow's reading)
+=======================  ====================================================
+placement                setup +7.1 ps, TNS 0 (ideal clocks)
+tree                     one register hung on a nearer leaf
+                         (``u_axis_out/out_last``, 122.0 to 23.3 um); leaf
+                         means 786.6 to 817.8 ps after balancing (target
+                         794.5 ps); the four SRAMs fed like leaves 92, 91,
+                         57 and 57 of the register tree
+tree repair              setup -12.3 ps (TNS -813 ps, ``chest_in`` into stage
+                         A), hold -2.6 ps, placement parasitics
+global route and repair  no overflow (M2 10.5%); setup repaired from
+                         -55.8 ps (707 endpoints, the bus into stage B) to
+                         +5.0 ps; one slew split (``in_slots[4]``); extra
+                         hold margin on 840 capturing clock pins (11.9 ps
+                         on average), 205 hold buffers; after the
+                         incremental routes setup WNS and TNS 0, hold
+                         +9.0 ps, no slew or capacitance miss; 24,024 cells
+=======================  ====================================================
+
+Its detailed route started on eight pinned threads; what follows it is
+recorded below as far as it went in this session.
