@@ -22,19 +22,20 @@ routed tile's metal layers are in `runs/tile_route.png`.
 The tile is not signed off at present. Its last SIGNOFF PASS was on the
 layout of run 0f2e8094 (setup +2.5 ps, hold +2.7 ps, 27 checks with rtl
 against the RTL with the assertion guards; `runs/tile_route.rst`), whose
-database went with the machine that held the build folder. Made again from
-committed files as run 0726e1dd (the guarded RTL, a timing ECO of 15 SLVT
-swaps and one slew swap), its whole `signoff run` ends SIGNOFF OPEN: 25
-checks pass, slack (setup +2.0 ps, hold +3.5 ps), drc, lvs, routing, rtl
-and gatesim among them, and electrical is open in `signoff/pending`: six
-pins of one divider net reach 0.3217 ns of slew at FF against 0.32 ns (SS
-and TT pass). The tile flow now keeps a 10% slew margin at global route and
-every pin 1 um from clk; run 0726e1dd-keepout, made with both, stands at
-global route (setup -13.6 ps, hold +11.8 ps, no slew miss) and was not
-routed to the end.
+database went with the machine that held the build folder. The current
+layout is run 0726e1dd-keepout (the guarded RTL; port pins kept 1 um from
+clk and a 10% slew margin at global route; 0 router violations; a timing
+ECO of 6 SLVT swaps). Its whole `signoff run` ends SIGNOFF OPEN: 25 checks
+pass (electrical, drc, lvs, routing, ir, rtl and gatesim among them), and
+slack is open in `signoff/pending`: hold misses by 0.35 ps at FF on one of
+11,574 endpoints, `scan_in[2]` through its port buffer into a scan input
+(setup +2.5 ps at SS; hold +5.7 ps at SS and +3.3 ps at TT). The earlier
+layout of run 0726e1dd ended SIGNOFF OPEN on a slew miss of 1.7 ps at FF,
+which this layout no longer has.
 
-The top is not signed off. Run top-guarded, on the views of tile run
-0726e1dd, is routed (0 router violations) with an ECO of flavour swaps
+The top is not signed off. Its last whole sign-off run is that of run
+top-guarded, on the views of tile run 0726e1dd (the earlier tile layout),
+which is routed (0 router violations) with an ECO of flavour swaps
 alone (`TOP_ECO_REPAIR=0`), and its whole `signoff run`
 (`runs/top_signoff.rst`) ends SIGNOFF OPEN: 25 checks pass (drc on 609
 windows, lvs, routing, ir, gatesim, crossings and rtl among them); levels is
@@ -43,30 +44,38 @@ open because the tile's run is, and three checks are open in
 -13.6 ps at FF on 30 endpoints), electrical (19 slew misses at SS, up to
 0.4205 ns) and clocks (clock slew 110 ps at TT on two pins, port skew
 46.6 ps against 45.2 ps on one register). `runs/signoff.csv` holds the
-figures of tile run 0726e1dd and of this run. The flow has since changed at
-the tree (registers far from their leaf hang on a nearer one; clones of
-clock gates keep names that the SPEF reader finds) and in the ECO's slew
-step (tile pins left out); none of that is routed yet. Figures name the
-run that made them (`runs/runs.rst`).
+figures of tile run 0726e1dd-keepout and of run top-guarded. The flow has
+since changed at the tree (registers far from their leaf hang on a nearer
+one; clones of clock gates keep names that the SPEF reader finds; the SRAMs'
+clocks come from leaves of the register tree only, where run top-guarded
+had hung one on the tiles' tree, 390 ps early), at global route (a buffer
+halfway along a long net over the slew limit; extra hold margin where
+launch and capture clocks part above a clock gate, the class of all of run
+top-guarded's routed hold misses) and in the ECO's slew step (tile pins
+left out). Run top-branches, made with all of it from synthesis on the
+views of tile run 0726e1dd-keepout, meets setup (WNS and TNS 0) and hold
+(+9.0 ps) at global route with no overflow and no slew miss
+(`runs/top_signoff.rst`); its routing and sign-off were not finished in
+this session. Figures name the run that made them (`runs/runs.rst`).
 
 | target | specification | measured | from |
 |---|---|---|---|
-| core clock, setup at SS | 904 ps, met | tile met after a hold-checked ECO of 15 flavour swaps (flow +2.0 ps extracted; sign-off slack passes, +2.0 ps); top -9.3 ps in sign-off on one endpoint (a flip-flop of `u_axis_out` into the even output SRAM's `ce_in`) after an ECO of 28 flavour swaps (flow -9.3 ps; -32.2 ps before it) | tile 0726e1dd sign-off run, top top-guarded sign-off run |
-| hold at SS, TT, FF | met | tile met (flow +10.8 ps at SS and FF; sign-off slack passes, +3.5 ps); top met at SS and TT, -13.6 ps at FF on 30 endpoints in sign-off (`u_beam_select`'s drain registers, under a clone of their clock gate on the macros' branch) | tile 0726e1dd sign-off run, top top-guarded sign-off run |
+| core clock, setup at SS | 904 ps, met | tile met after a hold-checked ECO of 6 flavour swaps (flow +2.45 ps extracted; sign-off +2.5 ps); top -9.3 ps in sign-off on one endpoint (a flip-flop of `u_axis_out` into the even output SRAM's `ce_in`) after an ECO of 28 flavour swaps (flow -9.3 ps; -32.2 ps before it) | tile 0726e1dd-keepout sign-off run, top top-guarded sign-off run |
+| hold at SS, TT, FF | met | tile met at SS (+5.7 ps) and TT (+3.3 ps), -0.35 ps at FF on one scan-input path in sign-off (flow +8.4 ps); top met at SS and TT, -13.6 ps at FF on 30 endpoints in sign-off (`u_beam_select`'s drain registers, under a clone of their clock gate on the macros' branch) | tile 0726e1dd-keepout sign-off run, top top-guarded sign-off run |
 | rate | one RB per 1,000 cycles | one RB per 768 cycles (set by the input stream) | top bench, run `test=workload` |
 | latency, last beat to last word | at most 4,800 cycles | 2,986 cycles (cap 5, threshold 0) | top bench, run `test=workload` |
 | cycles per rotation R | at most about 140 at B = 4 | 82 (three rotators) | top bench, run `test=workload` |
 | B | 4 to 6, nearest 28,000 cells a tile | 4 | doc/specification.rst, "Choice of B" |
 | tile cells | 28,000 estimate, 56,000 in the limits | 55,796 after synthesis (sign-off's size check passes) | tile 0726e1dd sign-off run |
 | top's own cells | 11,000 estimate, 22,000 in the limits | 12,270 after synthesis, 18,556 after placement | top top-hier |
-| SLVT share | at most 35% | tile 14.7% of 62,658 cells (final database), top 12.2% of 23,843 (final database) | tile 0726e1dd after the ECO, top top-guarded after its ECO (`make check-vt`) |
-| tile utilization, aspect | 58% after routing, 1:2 | 58.3% (8,186 um2 of cells in 14,029 um2 of core), die 85.968 x 169.560 um (1:1.97) | tile 0726e1dd after the ECO (`make check-tile-outline`) |
+| SLVT share | at most 35% | tile 15.2% of 62,504 cells (final database), top 12.2% of 23,843 (final database) | tile 0726e1dd-keepout after the ECO, top top-guarded after its ECO (`make check-vt`) |
+| tile utilization, aspect | 58% after routing, 1:2 | 57.8% (8,110 um2 of cells in 14,029 um2 of core), die 85.968 x 169.560 um (1:1.97) | tile 0726e1dd-keepout after the ECO (`make check-tile-outline`) |
 | top outline, channels | about 2:1, at most 10 um | 775.98 x 387.99 um (2.00:1), 8.976 to 9.024 um | top top-guarded (`make check-top-outline`) |
-| routing layers | tile M1 to M6, top M7, M8/M9 power | tile routed on M2 to M6, one router violation left (M5 spacing of the clock net's non-default rule at the st_idle pin, which sign-off holds to the LEF's spacing); sign-off routing, drc and lvs pass; top routed on M2 to M7 with 0 router violations in 2 h 03 min on eight threads; sign-off routing, drc (609 of 3,042 windows) and lvs pass | tile 0726e1dd sign-off run, top top-guarded sign-off run |
-| static IR drop | tile 0.5%, top 2.5% | tile passes sign-off's ir check; top passes it: worst drop 1.15% on VDD (8.06 mV) and 1.09% on VSS (7.66 mV) | tile 0726e1dd sign-off run, top top-guarded sign-off run (`ir/VDD.log`, `ir/VSS.log`) |
-| power | (for IR) | tile 16.3 mW in the workload (16.311 mW); top 188.0 mW in sign-off (187.99 mW; eight tiles at their own figure, SRAMs from Liberty) | tile 0726e1dd sign-off run, top top-guarded sign-off run |
+| routing layers | tile M1 to M6, top M7, M8/M9 power | tile routed on M2 to M6 with 0 router violations in 1 h 22 min on eight threads; sign-off routing, drc and lvs pass; top routed on M2 to M7 with 0 router violations in 2 h 03 min on eight threads; sign-off routing, drc (609 of 3,042 windows) and lvs pass | tile 0726e1dd-keepout sign-off run, top top-guarded sign-off run |
+| static IR drop | tile 0.5%, top 2.5% | tile passes sign-off's ir check: 0.33% on VDD, 0.40% on VSS; top passes it: worst drop 1.15% on VDD (8.06 mV) and 1.09% on VSS (7.66 mV) | tile 0726e1dd-keepout sign-off run, top top-guarded sign-off run (`ir/VDD.log`, `ir/VSS.log`) |
+| power | (for IR) | tile 16.2 mW in the workload (16.227 mW); top 188.0 mW in sign-off (187.99 mW; eight tiles at their own figure, SRAMs from Liberty) | tile 0726e1dd-keepout sign-off run, top top-guarded sign-off run |
 | coverage | 90% of lines and branches | tile 98.0% and 97.8%, top 98.6% and 98.2% | `signoff run --only coverage` |
-| sign-off | SIGNOFF PASS at both levels | tile (0726e1dd): SIGNOFF OPEN, 25 checks pass, electrical open in `signoff/pending` (six pins at FF, 0.3217 ns against 0.32 ns; the earlier layout of 0f2e8094 ended SIGNOFF PASS, 27 checks); top (top-guarded): SIGNOFF OPEN, 25 checks pass, slack, electrical and clocks open (`signoff/pending`) and levels open with the tile; lock, design, bench, mutants and coverage pass at both levels in `make ci` | tile 0726e1dd second whole sign-off run, top top-guarded sign-off run, `make ci` |
+| sign-off | SIGNOFF PASS at both levels | tile (0726e1dd-keepout): SIGNOFF OPEN, 25 checks pass, slack open in `signoff/pending` (hold -0.35 ps at FF on one endpoint; the earlier layout of 0f2e8094 ended SIGNOFF PASS, 27 checks); top (top-guarded): SIGNOFF OPEN, 25 checks pass, slack, electrical and clocks open (`signoff/pending`) and levels open with the tile; lock, design, bench, mutants and coverage pass at both levels in `make ci` | tile 0726e1dd-keepout second whole sign-off run, top top-guarded sign-off run, `make ci` |
 
 The whitening matrix is scaled to the sample covariance (the accumulated
 matrix divided by the 24 REs), and every discarded RB leaves a placeholder
@@ -97,28 +106,27 @@ the flow pages:
   `runs/top_signoff.rst`); the ECO's repair step with its fresh route has
   not yet completed on any run (top-eco-repair stopped on DRT-1231,
   top-eco-route was cut off);
-* the tree stage now hangs far registers on a nearer leaf and splits the
-  balance buffers of spread registers (on run top-guarded's placement: no
-  register of the free-running tree over 50 um from its clock driver), and
-  renames cloned clock gates so that the flow's SPEF reader finds them; the
-  ECO's slew step now leaves out the tiles' pins; none of this is routed
-  yet;
-* the tile of run 0726e1dd misses the slew limit at FF on six pins of one
-  divider net (0.3217 ns against 0.32 ns); its router left one spacing
-  violation of the clock net's non-default rule at the `st_idle` pin, one
-  track from clk, which sign-off does not judge (it holds such nets to the
-  LEF's spacing), and `flow/nce_tile/drc_fix.tcl`, written to route such
-  nets again, did not converge on the routed database and is not in the
-  flow (`runs/tile_route.rst`); the flow now repairs with a slew margin at
-  global route and keeps pins 1 um from clk (run 0726e1dd-keepout, at
-  global route: setup -13.6 ps, hold +11.8 ps, no slew miss); its first
-  detailed route was killed by the kernel's out-of-memory handler beside
-  the top's sign-off, and the second was stopped to make room for the
-  landing checks;
+* the tree stage now hangs far registers on a nearer leaf, splits the
+  balance buffers of spread registers, renames cloned clock gates so that
+  the flow's SPEF reader finds them and feeds the SRAMs' clocks from
+  register-tree leaves only; global route splits long nets over the slew
+  limit and gives extra hold margin where clocks part above a clock gate;
+  the ECO's slew step leaves out the tiles' pins. Run top-branches, made
+  with all of it, meets setup and hold at global route; whether the routed
+  top keeps its hold is not known yet (its route was under way at the end
+  of this session);
+* the tile of run 0726e1dd-keepout misses hold at FF by 0.35 ps on one
+  scan-input path in sign-off, where the flow's ECO read +8.4 ps as the
+  tile's worst hold; why the two readings of that port path differ was not
+  looked into, and mending it means a delay cell and a route, and then the
+  top again from synthesis (`runs/tile_route.rst`); the router's earlier
+  spacing violation at the `st_idle` pin is gone with the pins kept 1 um
+  from clk; `flow/nce_tile/drc_fix.tcl`, written to route such nets again,
+  did not converge on run 0726e1dd and is not in the flow;
 * the tile is about twice the 28,000-cell estimate, so the die is 776 x 388 um
   against the planned 570 x 285 um;
 * the scan shift simulation passes on the tile's final netlist (run
-  0726e1dd: four chains of 1,443, 1,443, 1,443 and 1,440 flops) and on the
+  0726e1dd-keepout: four chains of 1,443, 1,443, 1,443 and 1,440 flops) and on the
   routed top's of run top-guarded (17 chains: 0 to 15 of 3,077 to 3,095
   flops, 16 of 184); `make check-chest` passes on that run's netlist (512
   of 512 bits through exactly two registers); flat timing across the levels
