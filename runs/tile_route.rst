@@ -429,7 +429,12 @@ is +2.5 ps at SS, +94.1 ps at TT and +139.4 ps at FF; IR drop 0.33% on VDD
 and 0.40% on VSS; power 16.23 mW at TT on the bench workload; clock slew
 24.2 ps at TT; port skew 13.8 ps at SS. The miss stands in ``signoff/pending``
 with its figures: a delay cell at that pin needs a route, and the top's run
-on these views would then have to start again from its synthesis.
+on these views would then have to start again from its synthesis. Read in
+the flow's own timing session on the final database (both corners, the
+final SPEF), the path has +8.44 ps at FF: the flow's port budgets count from
+``res_data[18]``'s clock, 146.7 ps (early, FF), and sign-off's FF run from
+``u_cmul/k2_low[0]``'s, 137.9 ps. The flow thus reads input paths at FF up
+to 8.8 ps better than sign-off on this layout.
 
 A second whole ``signoff run signoff/nce_tile.toml -j 3 --record`` on the
 same layout with the rows mended (43 minutes, on three cores beside the top's

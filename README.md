@@ -116,10 +116,11 @@ the flow pages:
   top keeps its hold is not known yet (its route was under way at the end
   of this session);
 * the tile of run 0726e1dd-keepout misses hold at FF by 0.35 ps on one
-  scan-input path in sign-off, where the flow's ECO read +8.4 ps as the
-  tile's worst hold; why the two readings of that port path differ was not
-  looked into, and mending it means a delay cell and a route, and then the
-  top again from synthesis (`runs/tile_route.rst`); the router's earlier
+  scan-input path in sign-off, where the flow reads +8.44 ps: with both
+  corners loaded, the flow's port budgets count from another reference
+  register than sign-off's run at FF, whose clock is 8.8 ps earlier there;
+  mending it means a delay cell and a route, and then the top again from
+  synthesis (`runs/tile_route.rst`); the router's earlier
   spacing violation at the `st_idle` pin is gone with the pins kept 1 um
   from clk; `flow/nce_tile/drc_fix.tcl`, written to route such nets again,
   did not converge on run 0726e1dd and is not in the flow;
