@@ -244,7 +244,17 @@ net of 78 loads that met the limit there reached 321.7 ps at FF in sign-off
 against 320 ps. On run 0726e1dd-keepout (the same synthesis, with this margin
 and the pins kept 1 um from clk) the stage ended at -13.6 ps of setup (TNS
 -45.8 ps) and +11.8 ps of hold with no slew miss, against -17.5 ps (TNS
--80 ps) and +13.6 ps on run 0726e1dd. ``route.tcl`` runs the detailed router on eight threads, pinned so
+-80 ps) and +13.6 ps on run 0726e1dd. For the hold repair there, the
+inputs (the spine's, the controls and ``scan_in``) arrive 10 ps earlier than
+the SDC's -min 0: the SDC counts the port budgets from the register whose
+clock is nearest the mean arrival at every loaded corner, the flow loads SS
+and FF together and sign-off times each corner alone, and on run
+0726e1dd-keepout the flow's reference was clocked 8.8 ps later at FF than
+sign-off's, so ``scan_in[2]`` met hold by 8.4 ps in the flow and missed by
+0.35 ps in sign-off. Tried on that run's tree database in a scratch folder,
+the stage ended at the same setup (-13.6 ps, TNS -45.8 ps) with 226 hold
+buffers and +14.75 ps of hold in the flow's reading with the earlier inputs;
+no tile has been routed with it yet. ``route.tcl`` runs the detailed router on eight threads, pinned so
 that a run repeats exactly. ``final.tcl`` adds fill and decap cells, writes the
 database, DEF and netlist ahead of extraction (which drops the router's
 patches), and extracts one SPEF with the kit's rules, which both corners read.

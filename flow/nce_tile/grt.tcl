@@ -27,6 +27,16 @@ global_route -congestion_iterations 50 -congestion_report_file $reports/5_grt_co
 estimate_parasitics -global_routing
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 5 -repair_tns 100
+# Input hold: the SDC counts the port budgets from the register whose clock
+# is nearest the mean arrival at every loaded corner, and the flow loads SS
+# and FF together, where sign-off times each corner alone. On run
+# 0726e1dd-keepout the flow's reference (res_data[18]) was clocked 8.8 ps
+# later at FF than sign-off's FF reference (u_cmul/k2_low[0]), and
+# scan_in[2] into u_cmul/im[22] met hold by 8.4 ps in the flow and missed by
+# 0.35 ps in sign-off. For the hold repair the inputs arrive 10 ps earlier
+# than the SDC's -min 0; their setup budgets are left as they are.
+set held_inputs [get_ports {disp_valid disp_data[*] disp_last res_grant rst_n scan_en test_mode scan_in[*]}]
+set_input_delay {*}$::outside -min -10 $held_inputs
 repair_timing -hold -hold_margin 15
 global_route -start_incremental
 detailed_placement
