@@ -120,7 +120,10 @@ the flow pages:
   corners loaded, the flow's port budgets count from another reference
   register than sign-off's run at FF, whose clock is 8.8 ps earlier there;
   mending it means a delay cell and a route, and then the top again from
-  synthesis (`runs/tile_route.rst`); the router's earlier
+  synthesis (`runs/tile_route.rst`); the tile flow's global route now
+  repairs hold with the inputs 10 ps earlier (tried at global route only,
+  `doc/tile_flow.rst`), so the committed flow no longer makes this layout:
+  `make tile-abstract` starts again from global route; the router's earlier
   spacing violation at the `st_idle` pin is gone with the pins kept 1 um
   from clk; `flow/nce_tile/drc_fix.tcl`, written to route such nets again,
   did not converge on run 0726e1dd and is not in the flow;
