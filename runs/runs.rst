@@ -487,3 +487,14 @@ top run top-splice SIGNOFF OPEN on its third run, top run top-guarded SIGNOFF OP
      - not run
      - 24,024 cells; no slew or capacitance miss at global route
      - :doc:`top_signoff`
+   * - top-branches
+     - nce_top
+     - as above
+     - detailed route (1 h 51 min, eight threads); ECO started and stopped
+     - -82.3 extracted (one bus path; two more under -8)
+     - -95.1 extracted
+     - -18.0 extracted (FF)
+     - 0
+     - 0 router violations; no sign-off run
+     - 25 slew misses in the flow after routing
+     - :doc:`top_signoff`

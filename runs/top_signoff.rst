@@ -316,5 +316,23 @@ global route and repair  no overflow (M2 10.5%); setup repaired from
                          +9.0 ps, no slew or capacitance miss; 24,024 cells
 =======================  ====================================================
 
-Its detailed route started on eight pinned threads; what follows it is
-recorded below as far as it went in this session.
+Its detailed route ran on eight pinned threads: 0 violations after four
+passes, 1 h 51 min, peak 23.1 GB. Read in the flow's own session on the
+routed database with its extracted SPEF (``5_route.spef``, both corners),
+before any ECO:
+
+* setup -82.27 ps at SS on three endpoints (TNS -95.06 ps):
+  ``u_chest_a/q[128]`` into ``u_chest_b/q[128]`` (-82.3 ps, a BUFx3 of
+  ``u_chest_a`` taking 224.6 ps on its routed wire),
+  ``u_collect/g_tile[3].free`` (-7.8 ps) and ``u_chest_b/q[196]`` (-5.0 ps);
+* hold -17.97 ps at FF: ``u_tile7/disp_valid`` (a tile pin, -18.0 ps) and
+  ``u_tile7/scan_in[2]`` (-8.3 ps), ``u_beam_select/word_data`` from the
+  gated drain registers again (up to -11.2 ps, 15 endpoints), and
+  ``chest_in`` into ``u_chest_a`` (up to -5.9 ps); the extra margin at global
+  route (11.9 ps on average on 840 clock pins) did not cover the drain
+  registers' paths;
+* 25 pins over the slew limit in the ECO's first reading.
+
+The ECO (flavour swaps and slew swaps, ``TOP_ECO_REPAIR=0``) was started
+and stopped at the end of the session, before it wrote anything; no final
+database, GDS or sign-off run was made of this run.

@@ -54,9 +54,12 @@ launch and capture clocks part above a clock gate, the class of all of run
 top-guarded's routed hold misses) and in the ECO's slew step (tile pins
 left out). Run top-branches, made with all of it from synthesis on the
 views of tile run 0726e1dd-keepout, meets setup (WNS and TNS 0) and hold
-(+9.0 ps) at global route with no overflow and no slew miss
-(`runs/top_signoff.rst`); its routing and sign-off were not finished in
-this session. Figures name the run that made them (`runs/runs.rst`).
+(+9.0 ps) at global route with no overflow and no slew miss, and routes
+with 0 violations in 1 h 51 min; extracted, it misses setup by 82.3 ps on
+one bus path into stage B (two more under 8 ps) and hold by up to 18.0 ps
+at FF (a tile pin, the drain registers of `u_beam_select` again, `chest_in`
+inputs), with 25 slew misses (`runs/top_signoff.rst`); its ECO, final
+database and sign-off were not made in this session. Figures name the run that made them (`runs/runs.rst`).
 
 | target | specification | measured | from |
 |---|---|---|---|
@@ -112,9 +115,10 @@ the flow pages:
   register-tree leaves only; global route splits long nets over the slew
   limit and gives extra hold margin where clocks part above a clock gate;
   the ECO's slew step leaves out the tiles' pins. Run top-branches, made
-  with all of it, meets setup and hold at global route; whether the routed
-  top keeps its hold is not known yet (its route was under way at the end
-  of this session);
+  with all of it, meets setup and hold at global route, but its routed
+  wires miss setup by 82.3 ps on one bus path and hold by up to 18.0 ps at
+  FF, the drain-to-word_data class among them, so the extra hold margin at
+  global route is not enough for that class; its ECO was not run;
 * the tile of run 0726e1dd-keepout misses hold at FF by 0.35 ps on one
   scan-input path in sign-off, where the flow reads +8.44 ps: with both
   corners loaded, the flow's port budgets count from another reference
