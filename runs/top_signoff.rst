@@ -327,7 +327,8 @@ before any ECO:
   ``u_collect/g_tile[3].free`` (-7.8 ps) and ``u_chest_b/q[196]`` (-5.0 ps);
 * hold -17.97 ps at FF: ``u_tile7/disp_valid`` (a tile pin, -18.0 ps) and
   ``u_tile7/scan_in[2]`` (-8.3 ps), ``u_beam_select/word_data`` from the
-  gated drain registers again (up to -11.2 ps, 15 endpoints), and
+  gated drain registers again (up to -11.2 ps; 14 of the 30 worst hold
+  endpoints), and
   ``chest_in`` into ``u_chest_a`` (up to -5.9 ps); the extra margin at global
   route (11.9 ps on average on 840 clock pins) did not cover the drain
   registers' paths;
