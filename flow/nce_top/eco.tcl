@@ -264,10 +264,26 @@ if {!$repair} {
     if {$pin_object eq ""} {
       set pin_object [get_pins -quiet [string map {[ \\[ ] \\]} $pin]]
     }
-    if {$pin_object eq ""} {
-      error "eco: slew report names a pin that was not found: $pin"
+    if {$pin_object ne ""} {
+      set net [get_nets -quiet -of_objects $pin_object]
+    } else {
+      # An output port of the top (scan_out[2] on run top-branches) is
+      # reported by its name alone; its net carries the same name.
+      set port [get_ports -quiet $pin]
+      if {$port eq ""} {
+        set port [get_ports -quiet [string map {[ \\[ ] \\]} $pin]]
+      }
+      if {$port eq ""} {
+        error "eco: slew report names a pin that was not found: $pin"
+      }
+      set net [get_nets -quiet [get_full_name $port]]
+      if {$net eq ""} {
+        set net [get_nets -quiet [string map {[ \\[ ] \\]} [get_full_name $port]]]
+      }
+      if {$net eq ""} {
+        error "eco: no net found on port $pin"
+      }
     }
-    set net [get_nets -quiet -of_objects $pin_object]
     if {$net eq ""} continue
     foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
       set inst [$driver instance]
