@@ -498,3 +498,25 @@ top run top-splice SIGNOFF OPEN on its third run, top run top-guarded SIGNOFF OP
      - 0 router violations; no sign-off run
      - 25 slew misses in the flow after routing
      - :doc:`top_signoff`
+   * - top-branches
+     - nce_top
+     - as above
+     - ECO of 68 flavour swaps (34 for setup and hold, 34 for slew; TOP_ECO_REPAIR=0), fill, extraction, GDS
+     - 0 in the flow's final reading (+4.35 in the ECO's)
+     - 0
+     - -18.0 (FF; u_tile7 disp_valid, then drain into word_data down to -11.2)
+     - 0
+     - whole top sign-off started and stopped for time; no verdict
+     - 12 pins over the 320 ps slew limit in the ECO's reading
+     - :doc:`top_signoff`
+   * - 0726e1dd-inputs
+     - nce_tile
+     - 4, the committed tile flow (inputs 10 ps earlier for the hold repair at global route), from run 0726e1dd-keepout's tree
+     - global route, detailed route (1 h 34 min, eight threads, 0 violations), ECO of 7 flavour swaps, final, GDS, views
+     - -13.6 at global route; -4.35 extracted before the ECO, +2.34 after it; sign-off +2.34 (SS)
+     - -45.8 at global route; 0 after the ECO
+     - +14.75 at global route; +11.6 after the ECO; sign-off +8.24
+     - 0
+     - whole tile sign-off (-j 12 --record): SIGNOFF FAIL, 24 passed, the only failure being the pending row nce_tile:slack, which had nothing left to hold; the row is removed and sign-off not yet run again
+     - power 16.231 mW (sign-off)
+     - :doc:`tile_route`

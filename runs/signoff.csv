@@ -1,16 +1,16 @@
 name,figure,value
-nce_tile,cell_area_um2,8046.26
+nce_tile,cell_area_um2,8046.85
 nce_tile,core_area_um2,14029.5
 nce_tile,die_area_um2,14576.7
 nce_tile,excepted_endpoints,0
 nce_tile,exceptions,4
-nce_tile,hold_slack_ns,-0.00035
+nce_tile,hold_slack_ns,0.008239
 nce_tile,period_ns,0.904
-nce_tile,power_mw,16.2274
-nce_tile,setup_slack_ns,0.002455
+nce_tile,power_mw,16.2312
+nce_tile,setup_slack_ns,0.00234
 nce_tile,synth_cells,55796
 nce_tile,timed_endpoints,23294
-nce_tile,wire_length_um,305168
+nce_tile,wire_length_um,305243
 nce_top,bench_rb_interval_cycles,768
 nce_top,bench_rb_latency_cycles,2986
 nce_top,bench_rotation_cycles,82

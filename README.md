@@ -195,3 +195,8 @@ content of its inputs changed.
 | `flow/` | synthesis settings and the OpenROAD stages of each level |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
 | `runs/` | run table, run records, layout pictures |
+
+## State of the layouts (latest runs)
+
+- Tile, run 0726e1dd-inputs (the committed tile flow): routed with 0 violations, ECO of 7 flavour swaps. Its whole sign-off (`signoff run signoff/nce_tile.toml -j 12 --record`) ended SIGNOFF FAIL with 24 checks passed; the one failure was the pending row for slack, which no longer had a miss to hold (setup +2.34 ps, hold +8.24 ps). The row is removed; sign-off has not been run again since, so no SIGNOFF PASS is claimed.
+- Top, run top-branches (on the views of tile run 0726e1dd-keepout, not yet on those of 0726e1dd-inputs): routed, ECO of 68 flavour swaps without the repair step, GDS made. The flow's final reading has setup WNS 0 and hold -18.0 ps at FF. Its whole sign-off was started and stopped for time; the last whole top sign-off is still run top-guarded (runs/top_signoff.rst). The top must be rebuilt from synthesis on the new tile views.
