@@ -328,9 +328,19 @@ tiles' tree), they don't, and all 33 routed hold misses at FF were of that
 kind: ``u_beam_select/drain`` (behind the clone of the drain gate) into
 ``word_data`` on the register tree had +22.6 ps at global route and -14.4 ps
 routed. For the hold repair at global route, ``hold_branches.tcl`` gives the
-capturing clock pin of every such endpoint below 40 ps of hold 4% of the
-unshared clock delay (at most 20 ps) of extra hold uncertainty, and takes it
-off after the repair. A register with less than that extra and 100 ps of
+capturing clock pin of every such endpoint below 50 ps of hold 4% of the
+unshared clock delay (at most 30 ps) of extra hold uncertainty, and takes it
+off after the repair. Until run top-branches the cap was 20 ps, endpoints up
+to 40 ps were looked at, and a pair whose clock paths share no cell was left
+out. The register tree and the gate-and-tile tree share only the clk port,
+so the drain registers' pairs into ``word_data`` got no extra at all: read
+on the clock-tree database of trial run top-ctsviews (the top on views of the
+tile taken after its clock tree, in a scratch folder, placement parasitics),
+their clocks share the port alone, with 929 ps of unshared clock delay at
+FF. Such pairs now count from the
+earlier of the two trees' first clock inputs. The 30 ps cap follows from
+run top-guarded: that path lost 37 ps from global route to the routed wires,
+and the repair leaves an endpoint with its extra and 12 ps. A register with less than that extra and 100 ps of
 setup slack on any data pin is left out, since the extra holds every path
 into it: without that test the repair put a delay cell on ``m_axis_tready``'s
 path to ``u_axis_out/out_data`` and took setup to -31.8 ps, and with 30 ps of

@@ -71,10 +71,15 @@ set stream_inputs [get_ports {s_axis_tdata[*] s_axis_tvalid s_axis_tlast m_axis_
 hold_inputs holdgr $stream_inputs 20 10 6
 hold_inputs holdgc [get_ports {chest_in[*]}] 5 10 6
 # Paths whose clocks part above a clock gate get more margin for the hold
-# repair alone, up to 20 ps more on their capturing register, 4% of the clock
-# delay that launch and capture don't share (hold_branches.tcl).
+# repair alone, up to 30 ps more on their capturing register, 4% of the clock
+# delay that launch and capture don't share (hold_branches.tcl). The cap was
+# 20 ps until run top-branches; on run top-guarded such a path
+# (u_beam_select/drain into word_data, whose clocks share only the clk port)
+# lost 37 ps of hold from global route to the routed wires, and the repair
+# leaves an endpoint with its extra and 12 ps: 30 ps more keeps about 5 ps
+# routed. The listing names each pin's extra.
 source $root/flow/nce_top/hold_branches.tcl
-set branch_pins [hold_branches 0.04 20.0 10.0 40.0 100.0]
+set branch_pins [hold_branches 0.04 30.0 10.0 50.0 100.0 $reports/5_grt_hold_branches.txt]
 repair_timing -hold -hold_margin 12 -max_buffer_percent 60
 hold_branches_clear $branch_pins
 global_route -start_incremental -resistance_aware

@@ -11,6 +11,10 @@
 # -14.4 ps routed, and such paths made all 33 of the routed top's misses at
 # FF.
 #
+# Pairs whose clock paths share only the clk port (the register tree and the
+# gate-and-tile tree) count from the earlier of their first cells' clock
+# inputs.
+#
 # Each endpoint below a slack of interest gets extra hold uncertainty on its
 # capturing clock pin, in proportion to the clock delay that its worst path's
 # launch and capture don't share (from the last cell common to both clock
@@ -44,15 +48,27 @@ proc hold_branches_driver {pin} {
   return $driver
 }
 
-# Driver pins from a register's clock pin up to the root, by full name.
+# Driver pins from a register's clock pin up to the root, by full name. A
+# chain that reaches a port ends with "port:" and the port's name, followed
+# by the clock input pin of the chain's first cell: the register tree and
+# the gate-and-tile tree share no cell, only the clk port, and without the
+# port the pairs between them were left out (on run top-branches, the gated
+# drain registers into word_data got no extra and missed hold routed).
 proc hold_branches_chain {clock_pin} {
   set chain {}
-  set driver [hold_branches_driver $clock_pin]
+  set input $clock_pin
+  set driver [hold_branches_driver $input]
   for {set depth 0} {$depth < 64 && $driver ne ""} {incr depth} {
     lappend chain [get_full_name $driver]
     set input [hold_branches_clock_pin [$driver instance]]
     if {$input eq ""} break
     set driver [hold_branches_driver $input]
+  }
+  if {$input ne "" && $driver eq ""} {
+    set port [get_ports -quiet -of_objects [get_nets -quiet -of_objects $input]]
+    if {[llength $port] == 1} {
+      lappend chain "port:[get_full_name $port]" [get_full_name $input]
+    }
   }
   return $chain
 }
@@ -102,7 +118,18 @@ proc hold_branches_uncommon {launch capture} {
   if {![hold_branches_gated $launch_part] && ![hold_branches_gated $capture_part]} {
     return ""
   }
-  set base [hold_branches_arrival [get_pins $common]]
+  if {[string match port:* $common]} {
+    # Shared up to the port alone: the base is the earlier of the two first
+    # cells' clock inputs, so the shorter wire from the port counts as shared.
+    set first_launch [hold_branches_arrival [get_pins [lindex $launch_chain end]]]
+    set first_capture [hold_branches_arrival [get_pins [lindex $capture_chain end]]]
+    if {$first_launch eq "" || $first_capture eq ""} {
+      return ""
+    }
+    set base [expr {min($first_launch, $first_capture)}]
+  } else {
+    set base [hold_branches_arrival [get_pins $common]]
+  }
   set launch_time [hold_branches_arrival $launch]
   set capture_time [hold_branches_arrival $capture]
   if {$base eq "" || $launch_time eq "" || $capture_time eq ""} {
@@ -126,19 +153,23 @@ proc hold_branches_setup {inst} {
 
 # share: extra ps per ps of uncommon delay; cap: the most extra, in ps;
 # base: the SDC's hold uncertainty, in ps; setup_room: the setup slack in ps
-# that a register must keep beyond the extra. Returns the pins given extra.
-proc hold_branches {share cap base slack_max setup_room} {
+# that a register must keep beyond the extra; listing: a file that gets one
+# line per capturing clock pin given extra (pin, uncommon delay of its worst
+# pair, slack at the time, extra), or "". Returns the pins given extra.
+proc hold_branches {share cap base slack_max setup_room {listing ""}} {
   set ends [find_timing_paths -path_delay min -group_path_count 100000 \
               -endpoint_path_count 1 -slack_max $slack_max]
   # Paths die with the next timing query: keep their pins only
   set pairs {}
   foreach end $ends {
-    lappend pairs [list [get_property $end startpoint] [get_property $end endpoint]]
+    lappend pairs [list [get_property $end startpoint] [get_property $end endpoint] \
+                     [expr {[get_property $end slack] * 1.0}]]
   }
   set extra {}
+  set why {}
   set counted 0
   foreach pair $pairs {
-    lassign $pair start finish
+    lassign $pair start finish slack
     if {![$start is_leaf] || ![$finish is_leaf]} continue
     set launch [hold_branches_clock_pin [$start instance]]
     set capture [hold_branches_clock_pin [$finish instance]]
@@ -159,6 +190,7 @@ proc hold_branches {share cap base slack_max setup_room} {
     set key [get_full_name $capture]
     if {![dict exists $extra $key] || [dict get $extra $key] < $add} {
       dict set extra $key $add
+      dict set why $key [format "%.1f %.1f" $uncommon $slack]
     }
   }
   set pins {}
@@ -168,6 +200,14 @@ proc hold_branches {share cap base slack_max setup_room} {
     set_clock_uncertainty -hold [expr {$base + $add}] $pin
     lappend pins $pin
     set total [expr {$total + $add}]
+  }
+  if {$listing ne ""} {
+    set out [open $listing w]
+    puts $out "# capturing clock pin, uncommon clock delay (ps), hold slack (ps), extra (ps)"
+    dict for {name add} $extra {
+      puts $out [format "%s %s %.1f" $name [dict get $why $name] $add]
+    }
+    close $out
   }
   puts [format "hold_branches: %d endpoints below %.0f ps, %d with a clock gate below the common clock cell, %d capturing clock pins get %.1f ps more on average" \
     [llength $pairs] $slack_max $counted [llength $pins] [expr {[llength $pins] ? $total / [llength $pins] : 0}]]
