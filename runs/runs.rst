@@ -9,7 +9,7 @@ of uncertainty and 5% derates, as the flow reports it (mode func before the
 clock tree, the flow's own SDC after it). Hold is read at SS and FF together
 from the clock tree on. Whole ``signoff run`` results: tile run 0f2e8094
 SIGNOFF PASS (:doc:`tile_route`); top run top-resist without a verdict and
-top run top-splice SIGNOFF OPEN on its third run, top run top-guarded SIGNOFF OPEN (:doc:`top_signoff`); tile run 0726e1dd SIGNOFF OPEN on its second, tile run 0726e1dd-keepout SIGNOFF FAIL on its first (a stale pending row and a hold miss of 0.35 ps) and SIGNOFF OPEN on its second (:doc:`tile_route`).
+top run top-splice SIGNOFF OPEN on its third run, top run top-guarded SIGNOFF OPEN (:doc:`top_signoff`); tile run 0726e1dd SIGNOFF OPEN on its second, tile run 0726e1dd-keepout SIGNOFF FAIL on its first (a stale pending row and a hold miss of 0.35 ps) and SIGNOFF OPEN on its second, tile run 0726e1dd-inputs SIGNOFF FAIL (a stale pending row alone) and its rebuild from an empty build folder, run 0726e1dd-rebuild, SIGNOFF PASS (:doc:`tile_route`).
 
 .. list-table::
    :header-rows: 1
@@ -519,4 +519,15 @@ top run top-splice SIGNOFF OPEN on its third run, top run top-guarded SIGNOFF OP
      - 0
      - whole tile sign-off (-j 12 --record): SIGNOFF FAIL, 24 passed, the only failure being the pending row nce_tile:slack, which had nothing left to hold; the row is removed and sign-off not yet run again
      - power 16.231 mW (sign-off)
+     - :doc:`tile_route`
+   * - 0726e1dd-rebuild
+     - nce_tile
+     - 4, the committed tile flow run whole from an empty build folder
+     - synthesis to GDS and views (``make tile-gds tile-abstract``, 1 h 46 min in all; detailed route 38 min on eight threads, 0 violations, peak 19.9 GB), ECO of 7 flavour swaps
+     - -13.6 at global route; -4.35 extracted before the ECO, +2.34 after it; sign-off +2.34 (SS)
+     - -45.8 at global route; 0 after the ECO
+     - +14.75 at global route; +11.6 after the ECO; sign-off +8.24 (FF)
+     - 0
+     - whole tile sign-off (``-j 6 --record``): SIGNOFF PASS, 26 passed; every figure equal to run 0726e1dd-inputs'
+     - power 16.231 mW (sign-off); ``make check-tile-clocks`` fails on 13 unannotated drivers (:doc:`tile_route`)
      - :doc:`tile_route`

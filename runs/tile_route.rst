@@ -441,3 +441,58 @@ same layout with the rows mended (43 minutes, on three cores beside the top's
 global route) ends ``SIGNOFF OPEN nce_tile (not signed off): 25 passed;
 open: slack``, with the same figures. The top's ``levels`` check reads this
 run.
+
+Run 0726e1dd-rebuild
+--------------------
+
+The build folder went with the machine, so the committed tile flow ran
+whole from an empty one (``make tile-gds`` and ``make tile-abstract``,
+pinned to cores 0 to 7; 1 h 46 min from synthesis to the views). Every
+stage repeated run 0726e1dd-inputs: global route setup -13.59 ps (TNS
+-45.75 ps) and hold +14.75 ps; detailed route 0 violations (38 min on eight
+threads, peak 19.9 GB); before the ECO -4.35 ps; the ECO's 6 setup swaps
+and 1 slew swap, the same cells; setup +2.34 ps and hold +11.59 ps after it.
+
+A whole ``signoff run signoff/nce_tile.toml -j 6 --record`` (27 minutes, on
+three cores beside the top's runs) ended ``SIGNOFF PASS nce_tile: 26
+passed``. Its figures, written to ``runs/signoff.csv``, equal run
+0726e1dd-inputs' row for row (the file did not change):
+
+=============================  ===============================================
+check                          result
+=============================  ===============================================
+setup, func                    +2.34 ps at SS (``u_regfile/rd_addr0_q[1]`` to
+                               ``u_sweep/u_lane/c1_feed_y[20]``), +93.6 ps at
+                               TT, +138.7 ps at FF
+hold, func and shift           +15.7 ps at SS, +12.2 ps at TT (``scan_in[1]``
+                               into a scan input), +8.24 ps at FF
+                               (``scan_in[2]`` into ``u_cmul/im[22]``)
+electrical                     0 pins over; worst slew 0.3063 ns at FF
+                               (``u_whiten/_2995_/A``) against 0.32 ns
+clocks                         clock slew 24.6 ps at TT (60 ps), port skew
+                               12.9 ps at SS (45.2 ps)
+ir                             0.33% on VDD, 0.40% on VSS (0.5%)
+power                          16.231 mW
+area                           8,046.8 um2 of cells, 305,240 um of wire
+=============================  ===============================================
+
+The project's checks on this layout: ``make scan-tile`` passes (four chains
+of 1,443, 1,443, 1,443 and 1,440 flops); ``make check-tile-outline`` passes
+(57.8%, die 85.968 x 169.560 um, 1:1.97); ``make check-vt`` gives the tile
+15.2% SLVT of 62,512 cells and then fails, since the top had no final
+database yet. ``make check-tile-clocks`` fails: insertion and skew pass at
+SS (231.3 to 271.6 ps, skew 40.3 ps) and FF (141.7 to 173.1 ps, skew
+31.4 ps), but 13 drivers in ``u_sweep/u_lane`` are left without parasitics
+in both corners. Their nets carry names that synthesis made from a function
+in the lane's RTL, with the source file's path in them
+(``pair_info$func$/work/main/rtl/nce_lane.v:170$...``), and the SPEF reader
+reads the '/' as a hierarchy divider (STA-1650, 325 warnings at SS). Such a
+name also makes the netlist depend on the checkout's path. The remedy is to
+rename those nets in the synthesis step, which makes a new tile layout and
+then a new top; it is not made yet. Sign-off, which extracts and reads on
+its own, passes its parasitics check on this layout.
+
+.. figure:: tile_route_rebuild.png
+
+   The routed tile of run 0726e1dd-rebuild, metal layers M1 to M9 from
+   ``final.gds`` (``flow/scripts/layout_png.py``).

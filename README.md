@@ -19,19 +19,15 @@ routed tile's metal layers are in `runs/tile_route.png`.
 
 ## Targets and results
 
-The tile is not signed off at present. Its last SIGNOFF PASS was on the
-layout of run 0f2e8094 (setup +2.5 ps, hold +2.7 ps, 27 checks with rtl
-against the RTL with the assertion guards; `runs/tile_route.rst`), whose
-database went with the machine that held the build folder. The current
-layout is run 0726e1dd-keepout (the guarded RTL; port pins kept 1 um from
-clk and a 10% slew margin at global route; 0 router violations; a timing
-ECO of 6 SLVT swaps). Its whole `signoff run` ends SIGNOFF OPEN: 25 checks
-pass (electrical, drc, lvs, routing, ir, rtl and gatesim among them), and
-slack is open in `signoff/pending`: hold misses by 0.35 ps at FF on one of
-11,574 endpoints, `scan_in[2]` through its port buffer into a scan input
-(setup +2.5 ps at SS; hold +5.7 ps at SS and +3.3 ps at TT). The earlier
-layout of run 0726e1dd ended SIGNOFF OPEN on a slew miss of 1.7 ps at FF,
-which this layout no longer has.
+The tile is signed off: SIGNOFF PASS (26 checks passed) on run
+0726e1dd-rebuild, the committed tile flow run whole from an empty build
+folder (`runs/tile_route.rst`): setup +2.34 ps at SS, hold +8.24 ps at FF,
+0 router violations, IR drop 0.33% on VDD and 0.40% on VSS, power
+16.231 mW. Its figures equal those of run 0726e1dd-inputs, whose sign-off
+had failed only on a stale pending row. The project's own clock check
+(`make check-tile-clocks`) fails on this layout: 13 nets of the lane carry
+a '/' in their synthesized names, so its SPEF reader leaves their drivers
+without parasitics (a listed miss below).
 
 The top is not signed off. Its last whole sign-off run is that of run
 top-guarded, on the views of tile run 0726e1dd (the earlier tile layout),
@@ -63,22 +59,22 @@ database and sign-off were not made in this session. Figures name the run that m
 
 | target | specification | measured | from |
 |---|---|---|---|
-| core clock, setup at SS | 904 ps, met | tile met after a hold-checked ECO of 6 flavour swaps (flow +2.45 ps extracted; sign-off +2.5 ps); top -9.3 ps in sign-off on one endpoint (a flip-flop of `u_axis_out` into the even output SRAM's `ce_in`) after an ECO of 28 flavour swaps (flow -9.3 ps; -32.2 ps before it) | tile 0726e1dd-keepout sign-off run, top top-guarded sign-off run |
-| hold at SS, TT, FF | met | tile met at SS (+5.7 ps) and TT (+3.3 ps), -0.35 ps at FF on one scan-input path in sign-off (flow +8.4 ps); top met at SS and TT, -13.6 ps at FF on 30 endpoints in sign-off (`u_beam_select`'s drain registers, under a clone of their clock gate on the macros' branch) | tile 0726e1dd-keepout sign-off run, top top-guarded sign-off run |
+| core clock, setup at SS | 904 ps, met | tile met after a hold-checked ECO of 7 flavour swaps (sign-off +2.34 ps); top -9.3 ps in sign-off on one endpoint (a flip-flop of `u_axis_out` into the even output SRAM's `ce_in`) after an ECO of 28 flavour swaps (flow -9.3 ps; -32.2 ps before it) | tile 0726e1dd-rebuild sign-off run, top top-guarded sign-off run |
+| hold at SS, TT, FF | met | tile met at SS (+15.7 ps), TT (+12.2 ps) and FF (+8.24 ps) in sign-off; top met at SS and TT, -13.6 ps at FF on 30 endpoints in sign-off (`u_beam_select`'s drain registers, under a clone of their clock gate on the macros' branch) | tile 0726e1dd-rebuild sign-off run, top top-guarded sign-off run |
 | rate | one RB per 1,000 cycles | one RB per 768 cycles (set by the input stream) | top bench, run `test=workload` |
 | latency, last beat to last word | at most 4,800 cycles | 2,986 cycles (cap 5, threshold 0) | top bench, run `test=workload` |
 | cycles per rotation R | at most about 140 at B = 4 | 82 (three rotators) | top bench, run `test=workload` |
 | B | 4 to 6, nearest 28,000 cells a tile | 4 | doc/specification.rst, "Choice of B" |
 | tile cells | 28,000 estimate, 56,000 in the limits | 55,796 after synthesis (sign-off's size check passes) | tile 0726e1dd sign-off run |
 | top's own cells | 11,000 estimate, 22,000 in the limits | 12,270 after synthesis, 18,556 after placement | top top-hier |
-| SLVT share | at most 35% | tile 15.2% of 62,504 cells (final database), top 12.2% of 23,843 (final database) | tile 0726e1dd-keepout after the ECO, top top-guarded after its ECO (`make check-vt`) |
-| tile utilization, aspect | 58% after routing, 1:2 | 57.8% (8,110 um2 of cells in 14,029 um2 of core), die 85.968 x 169.560 um (1:1.97) | tile 0726e1dd-keepout after the ECO (`make check-tile-outline`) |
+| SLVT share | at most 35% | tile 15.2% of 62,512 cells (final database), top 12.2% of 23,843 (final database) | tile 0726e1dd-rebuild, top top-guarded after its ECO (`make check-vt`) |
+| tile utilization, aspect | 58% after routing, 1:2 | 57.8% (8,110 um2 of cells in 14,029 um2 of core), die 85.968 x 169.560 um (1:1.97) | tile 0726e1dd-rebuild (`make check-tile-outline`) |
 | top outline, channels | about 2:1, at most 10 um | 775.98 x 387.99 um (2.00:1), 8.976 to 9.024 um | top top-guarded (`make check-top-outline`) |
-| routing layers | tile M1 to M6, top M7, M8/M9 power | tile routed on M2 to M6 with 0 router violations in 1 h 22 min on eight threads; sign-off routing, drc and lvs pass; top routed on M2 to M7 with 0 router violations in 2 h 03 min on eight threads; sign-off routing, drc (609 of 3,042 windows) and lvs pass | tile 0726e1dd-keepout sign-off run, top top-guarded sign-off run |
-| static IR drop | tile 0.5%, top 2.5% | tile passes sign-off's ir check: 0.33% on VDD, 0.40% on VSS; top passes it: worst drop 1.15% on VDD (8.06 mV) and 1.09% on VSS (7.66 mV) | tile 0726e1dd-keepout sign-off run, top top-guarded sign-off run (`ir/VDD.log`, `ir/VSS.log`) |
-| power | (for IR) | tile 16.2 mW in the workload (16.227 mW); top 188.0 mW in sign-off (187.99 mW; eight tiles at their own figure, SRAMs from Liberty) | tile 0726e1dd-keepout sign-off run, top top-guarded sign-off run |
+| routing layers | tile M1 to M6, top M7, M8/M9 power | tile routed on M2 to M6 with 0 router violations in 38 min on eight threads; sign-off routing, drc and lvs pass; top routed on M2 to M7 with 0 router violations in 2 h 03 min on eight threads; sign-off routing, drc (609 of 3,042 windows) and lvs pass | tile 0726e1dd-rebuild sign-off run, top top-guarded sign-off run |
+| static IR drop | tile 0.5%, top 2.5% | tile passes sign-off's ir check: 0.33% on VDD, 0.40% on VSS; top passes it: worst drop 1.15% on VDD (8.06 mV) and 1.09% on VSS (7.66 mV) | tile 0726e1dd-rebuild sign-off run, top top-guarded sign-off run (`ir/VDD.log`, `ir/VSS.log`) |
+| power | (for IR) | tile 16.2 mW in the workload (16.231 mW); top 188.0 mW in sign-off (187.99 mW; eight tiles at their own figure, SRAMs from Liberty) | tile 0726e1dd-rebuild sign-off run, top top-guarded sign-off run |
 | coverage | 90% of lines and branches | tile 98.0% and 97.8%, top 98.6% and 98.2% | `signoff run --only coverage` |
-| sign-off | SIGNOFF PASS at both levels | tile (0726e1dd-keepout): SIGNOFF OPEN, 25 checks pass, slack open in `signoff/pending` (hold -0.35 ps at FF on one endpoint; the earlier layout of 0f2e8094 ended SIGNOFF PASS, 27 checks); top (top-guarded): SIGNOFF OPEN, 25 checks pass, slack, electrical and clocks open (`signoff/pending`) and levels open with the tile; lock, design, bench, mutants and coverage pass at both levels in `make ci` | tile 0726e1dd-keepout second whole sign-off run, top top-guarded sign-off run, `make ci` |
+| sign-off | SIGNOFF PASS at both levels | tile (0726e1dd-rebuild): SIGNOFF PASS, 26 checks pass; top (top-guarded): SIGNOFF OPEN, 25 checks pass, slack, electrical and clocks open (`signoff/pending`) and levels open with the tile; lock, design, bench, mutants and coverage pass at both levels in `make ci` | tile 0726e1dd-rebuild whole sign-off run, top top-guarded sign-off run, `make ci` |
 
 The whitening matrix is scaled to the sample covariance (the accumulated
 matrix divided by the 24 REs), and every discarded RB leaves a placeholder
@@ -119,17 +115,14 @@ the flow pages:
   wires miss setup by 82.3 ps on one bus path and hold by up to 18.0 ps at
   FF, the drain-to-word_data class among them, so the extra hold margin at
   global route is not enough for that class; its ECO was not run;
-* the tile of run 0726e1dd-keepout misses hold at FF by 0.35 ps on one
-  scan-input path in sign-off, where the flow reads +8.44 ps: with both
-  corners loaded, the flow's port budgets count from another reference
-  register than sign-off's run at FF, whose clock is 8.8 ps earlier there;
-  mending it means a delay cell and a route, and then the top again from
-  synthesis (`runs/tile_route.rst`); the tile flow's global route now
-  repairs hold with the inputs 10 ps earlier (tried at global route only,
-  `doc/tile_flow.rst`), so the committed flow no longer makes this layout:
-  `make tile-abstract` starts again from global route; the router's earlier
-  spacing violation at the `st_idle` pin is gone with the pins kept 1 um
-  from clk; `flow/nce_tile/drc_fix.tcl`, written to route such nets again,
+* the tile of run 0726e1dd-rebuild (SIGNOFF PASS) fails the project's
+  clock check (`make check-tile-clocks`) on annotation alone: 13 drivers in
+  `u_sweep/u_lane` drive nets whose synthesized names hold the path of the
+  RTL source file (`pair_info$func$/work/main/rtl/nce_lane.v:170$...`), and
+  the SPEF reader splits them at the '/'; the netlist thus also depends on
+  the checkout's path. Renaming those nets in the synthesis step makes a
+  new tile layout and a new top, and is not made yet (`runs/tile_route.rst`).
+  `flow/nce_tile/drc_fix.tcl`, written to route nets again after the router,
   did not converge on run 0726e1dd and is not in the flow;
 * the tile is about twice the 28,000-cell estimate, so the die is 776 x 388 um
   against the planned 570 x 285 um;
@@ -198,5 +191,5 @@ content of its inputs changed.
 
 ## State of the layouts (latest runs)
 
-- Tile, run 0726e1dd-inputs (the committed tile flow): routed with 0 violations, ECO of 7 flavour swaps. Its whole sign-off (`signoff run signoff/nce_tile.toml -j 12 --record`) ended SIGNOFF FAIL with 24 checks passed; the one failure was the pending row for slack, which no longer had a miss to hold (setup +2.34 ps, hold +8.24 ps). The row is removed; sign-off has not been run again since, so no SIGNOFF PASS is claimed.
+- Tile, run 0726e1dd-rebuild: the committed tile flow run whole from an empty build folder (1 h 46 min to the views), routed with 0 violations, ECO of 7 flavour swaps, every figure equal to run 0726e1dd-inputs'. Whole sign-off (`signoff run signoff/nce_tile.toml -j 6 --record`): SIGNOFF PASS, 26 checks passed (setup +2.34 ps, hold +8.24 ps).
 - Top, run top-branches (on the views of tile run 0726e1dd-keepout, not yet on those of 0726e1dd-inputs): routed, ECO of 68 flavour swaps without the repair step, GDS made. The flow's final reading has setup WNS 0 and hold -18.0 ps at FF. Its whole sign-off was started and stopped for time; the last whole top sign-off is still run top-guarded (runs/top_signoff.rst). The top must be rebuilt from synthesis on the new tile views.
