@@ -340,7 +340,23 @@ their clocks share the port alone, with 929 ps of unshared clock delay at
 FF. Such pairs now count from the
 earlier of the two trees' first clock inputs. The 30 ps cap follows from
 run top-guarded: that path lost 37 ps from global route to the routed wires,
-and the repair leaves an endpoint with its extra and 12 ps. A register with less than that extra and 100 ps of
+and the repair leaves an endpoint with its extra and 12 ps.
+
+Trial run top-ctsviews took this global route (scratch folder, tile views
+taken after the tile's clock tree): 1,313 capturing clock pins got 20.0 ps
+more on average, and the stage ended with setup -17.16 ps on one endpoint
+(``u_collect/slot[0]``, behind three HB4xp67 that the repair put on logic it
+shares with ``slot[2]`` and ``slot[3]``, which had the extra) and hold
++8.67 ps. Routed (54 minutes on eight threads, 4 violations left) and
+extracted, the ``word_data`` data pins kept at least +48.6 ps of hold at FF,
+where run top-branches had missed by up to 11.2 ps. Hold still missed at FF
+on 296 endpoints: ``u_tile7/disp_valid`` by 25.2 ps (a spine register on the
+register tree into a tile pin, whose clock comes from the gate-and-tile
+tree: the two share only the port, but no gate lies on either path, so the
+pair gets no extra) and the ``chest_in`` paths into ``u_chest_a`` by 9 to
+11 ps (inputs with a 5 ps margin). The ECO's swaps took setup from -42.0 ps
+to +2.8 ps and left hold as it was, since the swaps that slow a path only
+undo SLVT. Those two classes are open. A register with less than that extra and 100 ps of
 setup slack on any data pin is left out, since the extra holds every path
 into it: without that test the repair put a delay cell on ``m_axis_tready``'s
 path to ``u_axis_out/out_data`` and took setup to -31.8 ps, and with 30 ps of
