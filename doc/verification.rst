@@ -156,6 +156,19 @@ swapped and on one with two SI nets exchanged. ``make scan-tile`` and ``make
 scan-top`` run it on the final netlists, which is part of ``make signoff``; it
 has not been run on them yet.
 
+Channel-estimate bus
+--------------------
+
+``flow/checks/chest_bus.py`` (``make check-chest``) traces every bit of
+``chest_in`` through the final top netlist that sign-off writes and fails
+unless it reaches its ``chest_out`` bit through exactly two registers on clk,
+with buffers and inverters between them and an even count of inversions. On
+run top-ports it first failed three bits whose stage-A output went through a
+CKINVDC cell, which the check did not count as an inverter; with that class
+added it passes 512 of 512 bits. On a copy of the same netlist with bit 7's
+stage-A register connected from Q instead of QN it fails that bit (odd
+number of inversions, 511 of 512).
+
 Not run yet
 -----------
 

@@ -15,7 +15,9 @@ TOKEN = re.compile(r"""
 """, re.S | re.X)
 
 BUFFER = re.compile(r"^(BUF|HB)\w*_ASAP7_75t_\w+$")
-INVERTER = re.compile(r"^INV\w*_ASAP7_75t_\w+$")
+# CKINVDC cells are inverters too (Y = !A): the resizer put them on three
+# bits of stage A's outputs on run top-ports, which the check then failed.
+INVERTER = re.compile(r"^(INV|CKINVDC)\w*_ASAP7_75t_\w+$")
 REGISTER = re.compile(r"^(DFFH|SDFH)\w*_ASAP7_75t_\w+$")
 OUTPUTS = {"Q": 0, "QN": 1}
 # Loads on the scan path (SI pins, a tile's scan_in, the top's scan_out) are
