@@ -377,7 +377,13 @@ Routing
 -------
 
 Signals route on M2 to M7 and the tree on M5 to M7, M8 and M9 carry the grid
-alone. ``grt.tcl``, ``route.tcl`` and ``final.tcl`` follow the tile's stages.
+alone. M6 is obstructed over each tile's outline with 0.2 um of margin
+before global route (``tile_m6_keepout.tcl``): the tile's view leaves about
+1 um of M6 open at its east and south edges beside its VDD and VSS pins, and
+the router, sent into that strip, left shorts it could not clear on run
+top-ports (one net of ``u_chest_a`` to VSS at ``u_tile7``, which sign-off's
+routing and lvs checks failed) and on trial run top-ctsviews (two nets, at
+``u_tile6`` and ``u_tile7``). The tiles' signal pins are on M5. ``grt.tcl``, ``route.tcl`` and ``final.tcl`` follow the tile's stages.
 Global routing is resistance-aware, the incremental routes after each repair
 too: the stage-A-to-stage-B nets cross about 800 um of die, and on M2 and M3
 (46 and 36 ohm/um) they missed setup by up to 179 ps, where on M4 and M6

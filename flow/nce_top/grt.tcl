@@ -21,6 +21,9 @@ set_routing_layers -signal M2-M7 -clock M5-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 set reports $build/reports
 file mkdir $reports
+# M6 stays off the tiles (tile_m6_keepout.tcl)
+source $root/flow/nce_top/tile_m6_keepout.tcl
+tile_m6_keepout 0.2
 pin_access
 # Resistance-aware: the 512 nets from stage A to stage B cross the die
 # (about 800 um), and routed mostly on M2 and M3 (46 and 36 ohm/um) they

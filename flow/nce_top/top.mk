@@ -91,7 +91,7 @@ $(TOP_BUILD)/5_cts.odb: $(call stamp,$(SCRIPTS)/cts_repair.tcl $(SCRIPTS)/hold_i
   $(TOP_BUILD)/5_1_tree.odb)
 	$(OPENROAD) $(SCRIPTS)/cts_repair.tcl > $(LOGS)/5_cts.log 2>&1
 
-$(TOP_BUILD)/5_grt.odb: $(call stamp,$(SCRIPTS)/grt.tcl $(SCRIPTS)/hold_inputs.tcl $(SCRIPTS)/slew_split.tcl $(SCRIPTS)/hold_branches.tcl $(SCRIPTS)/setup.tcl $(TIMING) $(CORNER_VIEWS) \
+$(TOP_BUILD)/5_grt.odb: $(call stamp,$(SCRIPTS)/grt.tcl $(SCRIPTS)/hold_inputs.tcl $(SCRIPTS)/slew_split.tcl $(SCRIPTS)/hold_branches.tcl $(SCRIPTS)/tile_m6_keepout.tcl $(SCRIPTS)/setup.tcl $(TIMING) $(CORNER_VIEWS) \
   $(TOP_BUILD)/5_cts.odb)
 	$(OPENROAD) $(SCRIPTS)/grt.tcl > $(LOGS)/5_grt.log 2>&1
 
