@@ -9,7 +9,7 @@ of uncertainty and 5% derates, as the flow reports it (mode func before the
 clock tree, the flow's own SDC after it). Hold is read at SS and FF together
 from the clock tree on. Whole ``signoff run`` results: tile run 0f2e8094
 SIGNOFF PASS (:doc:`tile_route`); top run top-resist without a verdict and
-top run top-splice SIGNOFF OPEN on its third run, top run top-guarded SIGNOFF OPEN (:doc:`top_signoff`); tile run 0726e1dd SIGNOFF OPEN on its second, tile run 0726e1dd-keepout SIGNOFF FAIL on its first (a stale pending row and a hold miss of 0.35 ps) and SIGNOFF OPEN on its second, tile run 0726e1dd-inputs SIGNOFF FAIL (a stale pending row alone) and its rebuild from an empty build folder, run 0726e1dd-rebuild, SIGNOFF PASS (:doc:`tile_route`).
+top run top-splice SIGNOFF OPEN on its third run, top run top-guarded SIGNOFF OPEN (:doc:`top_signoff`); tile run 0726e1dd SIGNOFF OPEN on its second, tile run 0726e1dd-keepout SIGNOFF FAIL on its first (a stale pending row and a hold miss of 0.35 ps) and SIGNOFF OPEN on its second, tile run 0726e1dd-inputs SIGNOFF FAIL (a stale pending row alone) and its rebuild from an empty build folder, run 0726e1dd-rebuild, SIGNOFF PASS (:doc:`tile_route`); top run top-ports SIGNOFF FAIL (:doc:`top_signoff`).
 
 .. list-table::
    :header-rows: 1
@@ -531,3 +531,26 @@ top run top-splice SIGNOFF OPEN on its third run, top run top-guarded SIGNOFF OP
      - whole tile sign-off (``-j 6 --record``): SIGNOFF PASS, 26 passed; every figure equal to run 0726e1dd-inputs'
      - power 16.231 mW (sign-off); ``make check-tile-clocks`` fails on 13 unannotated drivers (:doc:`tile_route`)
      - :doc:`tile_route`
+   * - top-ctsviews
+     - nce_top
+     - the tile's views after its clock tree (trial, scratch folder)
+     - synthesis to global route with the port-pair hold margin, detailed route (54 min, 4 violations left), ECO swaps
+     - -17.2 at global route; -42.0 extracted, +2.8 after the swaps
+     - -17.2 at global route
+     - +8.7 at global route; -25.2 extracted (FF, u_tile7 disp_valid; word_data at least +48.6)
+     - 0
+     - two shorts at the tiles' east edges on M6; no sign-off run
+     - trial for the hold margin at global route
+     - :doc:`top_flow`
+   * - top-ports
+     - nce_top
+     - tile 0726e1dd-rebuild views, flow at 1e8f0c8
+     - synthesis to GDS (1 h 45 min; detailed route 48 min), ECO of 58 flavour swaps (TOP_ECO_REPAIR=0)
+     - -3.76 at global route; -37.0 extracted, +2.83 after the ECO; sign-off +2.83 (SS)
+     - -3.76 at global route; 0 after the ECO
+     - +11.5 at global route; -46.8 extracted and in sign-off (FF, u_tile7 disp_valid)
+     - 0
+     - whole top sign-off (-j 14 --record): SIGNOFF FAIL, 23 passed; failed routing and lvs (one M6 short at u_tile7), ir (VSS 4.33%); open slack, clocks, electrical
+     - power 190.86 mW; 23 slew misses (sign-off, SS)
+     - :doc:`top_signoff`
+

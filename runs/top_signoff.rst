@@ -337,3 +337,136 @@ before any ECO:
 The ECO (flavour swaps and slew swaps, ``TOP_ECO_REPAIR=0``) was started
 and stopped at the end of the session, before it wrote anything; no final
 database, GDS or sign-off run was made of this run.
+
+Run top-ports (tile 0726e1dd-rebuild views)
+-------------------------------------------
+
+The top made from synthesis on the final views of tile run
+0726e1dd-rebuild with the flow at commit 1e8f0c8: global route's extra hold
+margin now also counts pairs whose clocks share only the clk port (the
+register tree against the gate-and-tile tree), at most 30 ps
+(``doc/top_flow.rst``). ``make top-gds TOP_CPUS=8-11 TOP_ROUTE_CPUS=0-7
+TOP_ECO_REPAIR=0`` took 1 h 45 min from synthesis to the GDS.
+
+=======================  ====================================================
+stage                    result (flow's reading)
+=======================  ====================================================
+tree repair              setup -20.8 ps (TNS -1,633 ps), hold -14.2 ps,
+                         placement parasitics
+global route and repair  no overflow; one slew split (``in_slots[4]``);
+                         extra hold margin on 1,377 capturing clock pins
+                         (23.2 ps on average), 1,643 hold buffers; after
+                         the incremental routes setup -3.76 ps on one
+                         endpoint, hold +11.53 ps; 24,988 cells
+detailed route           47 min 57 s on eight threads, peak 22.0 GB; two
+                         markers of one short left after twelve passes
+                         (``u_chest_a/net20648`` on M6 against VSS and
+                         ``u_tile7``'s obstruction at (572.34, 219.78) um)
+extracted, before ECO    setup -36.99 ps (TNS -139.80 ps), hold -46.78 ps
+                         at FF, 32 slew misses
+ECO                      22 setup swaps and 36 slew swaps, no hold swap
+                         kept: setup +2.83 ps, hold -46.78 ps, 23 pins over
+                         the 320 ps limit
+final                    setup WNS and TNS 0, hold -46.78 ps (FF)
+=======================  ====================================================
+
+``signoff run signoff/nce_top.toml -j 14 --record`` on all fifteen cores
+(56 minutes; drc 3,237 s) ended::
+
+    SIGNOFF FAIL nce_top (not signed off): 23 passed; failed: routing, ir, lvs;
+          open: slack, clocks, electrical; not applicable: frozen, antenna,
+          rebuilt, faults, record
+
+=============  ==========  =====================================================
+check          result      figure
+=============  ==========  =====================================================
+drc            pass        3 of 3 (3,237 s)
+levels         pass        the tile's run (0726e1dd-rebuild) says PASS
+gatesim,       pass        as in run top-guarded
+crossings,
+equiv, rtl,
+mutants,
+coverage,
+power and the
+rest
+lvs            fail        6 of 7: one short, VSS to ``u_chest_a/net20648``
+routing        fail        the same short on M6 (two markers) at
+                           (572.36, 219.79) um
+ir             fail        1 of 2: VSS 4.33% (30.3 mV) against 2.5% at
+                           ``u_chest_a/wire20664`` (484.87, 238.14) um, a
+                           BUFx12f of stage A in the channel between
+                           ``u_tile6`` and ``u_tile7``; VDD passes
+slack          open        31 of 36: setup +2.83 ps at SS, +126.3 ps at TT,
+                           +175.1 ps at FF (func); hold at FF -46.8 ps on 6 of
+                           7,922 endpoints (``spine_disp_valid[7]`` into
+                           ``u_tile7/disp_valid``, then ``g_tile_reset[7]``
+                           into ``u_tile7``'s reset -27.5 ps,
+                           ``u_chest_b/q[441]`` into ``q[180]`` -14.0 ps,
+                           ``u_axis_in/beat_index[2]`` into a counter of
+                           ``u_core_regs`` -12.6 ps, ``u_axis_out/count[1]``
+                           into ``count[2]`` -3.9 ps), at TT -13.9 ps; in
+                           shift ``scan_in[15]`` into ``u_tile7/scan_in[2]``
+                           -6.8 ps at SS and -19.7 ps at TT; hold at SS
+                           +16.0 ps (func)
+electrical     open        7 of 13: 23 slew misses at SS up to 0.4589 ns
+                           (``u_chest_a/place18513/A``), 15 at TT, 13 at FF
+clocks         open        15 of 16: port skew 46.4 ps against 45.2 ps at SS
+                           on 25 of 1,182 port registers
+                           (``u_chest_b/q[500]`` first); no clock slew miss
+record         n/a         16 figures written to ``runs/signoff.csv``
+=============  ==========  =====================================================
+
+Figures: power 190.86 mW, cell area 3,623.6 um2, wire 691,942 um, setup
+slack +2.83 ps, hold slack -46.78 ps, 17,118 timed endpoints.
+
+What the run shows:
+
+* the drain registers' paths into ``word_data`` no longer miss hold (they
+  made up to 14 of the 30 worst misses of run top-branches);
+* ``u_tile7``'s clock pin is the latest of the eight tiles: the project's
+  clock check (``make check-top-clocks``, which passes) reads the tiles'
+  clock pins from 338.0 to 440.6 ps at FF, ``u_tile7`` last, behind a
+  long-wire buffer of 99.4 ps (``wire20714``); the spine register that feeds
+  its ``disp_valid`` sits on the register tree at 426.1 ps, and the tile's
+  view asks 88.8 ps of hold at that pin. The pair shares only the clk port
+  and passes no clock gate, so global route gave it no extra margin;
+* the short came from the open M6 strip at the tile's east edge (the view
+  obstructs M6 only to 84.983 um of 85.968 um); the flow now obstructs M6
+  over the tiles before global route (commit 67392f6), not yet run to a
+  routed layout;
+* the VSS drop at ``u_chest_a/wire20664`` was not yet read further: it may
+  come from the channel's rails between the two tiles or from the short,
+  which joins a signal net to VSS in the layout that sign-off traces.
+
+On the same layout ``make check-top-outline`` passes (775.980 x 387.990 um,
+2.00:1, channels up to 9.024 um), ``make check-vt`` reads 13.7% SLVT at the
+top (3,560 of 26,024 cells), ``make check-chest`` passes (512 of 512 bits,
+after CKINVDC cells were counted as inverters; ``doc/verification.rst``),
+``make scan-top`` passes (17 chains: 0 to 14 of 3,092 or 3,095 flops, 15 of
+3,077, 16 of 184 pclk flops) and ``make check-top-clocks`` passes (clk at FF
+338.0 to 536.8 ps over 3,341 registers, skew 198.8 ps; pclk skew 14.0 ps).
+
+``make flat-timing`` on this layout, with the tile of run 0726e1dd-rebuild
+linked inside each of the eight instances (its netlist and SPEF per
+instance), fails three of its checks. Flat against the tile's timing view
+(ps):
+
+======  ======  =============  =============  ============  ============
+mode    corner  setup WNS      setup TNS      hold WNS      hold TNS
+======  ======  =============  =============  ============  ============
+func    SS      -10.3 / +2.8   -846.2 / 0     +8.7 / +16.0  0 / 0
+func    FF      +161.3/+176.2  0 / 0          -48.0 / -46.8 -563.1/-105.3
+shift   SS      +774.8/+774.8  0 / 0          +7.9 / -19.8  0 / -19.8
+shift   FF      +838.2/+838.2  0 / 0          -48.0 / -46.8 -591.5/-128.6
+======  ======  =============  =============  ============  ============
+
+The flat setup miss at SS is ``chest_in[364]`` into ``u_chest_a/q[364]``
+(-10.3 ps), which the view-based reading has met; the flat hold miss at FF
+is inside ``u_tile7`` (``disp_valid_q``, -48.0 ps), the same path as the
+view-based one at its pin, 1.2 ps worse. All 18 annotation checks pass
+(0 drivers without parasitics).
+
+.. figure:: top_route_ports.png
+
+   The routed top of run top-ports, metal layers M1 to M9 from
+   ``final.gds`` (``flow/scripts/layout_png.py``).

@@ -29,52 +29,41 @@ had failed only on a stale pending row. The project's own clock check
 a '/' in their synthesized names, so its SPEF reader leaves their drivers
 without parasitics (a listed miss below).
 
-The top is not signed off. Its last whole sign-off run is that of run
-top-guarded, on the views of tile run 0726e1dd (the earlier tile layout),
-which is routed (0 router violations) with an ECO of flavour swaps
-alone (`TOP_ECO_REPAIR=0`), and its whole `signoff run`
-(`runs/top_signoff.rst`) ends SIGNOFF OPEN: 25 checks pass (drc on 609
-windows, lvs, routing, ir, gatesim, crossings and rtl among them); levels is
-open because the tile's run is, and three checks are open in
-`signoff/pending`: slack (setup -9.3 ps at SS on one endpoint, hold
--13.6 ps at FF on 30 endpoints), electrical (19 slew misses at SS, up to
-0.4205 ns) and clocks (clock slew 110 ps at TT on two pins, port skew
-46.6 ps against 45.2 ps on one register). `runs/signoff.csv` holds the
-figures of tile run 0726e1dd-keepout and of run top-guarded. The flow has
-since changed at the tree (registers far from their leaf hang on a nearer
-one; clones of clock gates keep names that the SPEF reader finds; the SRAMs'
-clocks come from leaves of the register tree only, where run top-guarded
-had hung one on the tiles' tree, 390 ps early), at global route (a buffer
-halfway along a long net over the slew limit; extra hold margin where
-launch and capture clocks part above a clock gate, the class of all of run
-top-guarded's routed hold misses) and in the ECO's slew step (tile pins
-left out). Run top-branches, made with all of it from synthesis on the
-views of tile run 0726e1dd-keepout, meets setup (WNS and TNS 0) and hold
-(+9.0 ps) at global route with no overflow and no slew miss, and routes
-with 0 violations in 1 h 51 min; extracted, it misses setup by 82.3 ps on
-one bus path into stage B (two more under 8 ps) and hold by up to 18.0 ps
-at FF (a tile pin, the drain registers of `u_beam_select` again, `chest_in`
-inputs), with 25 slew misses (`runs/top_signoff.rst`); its ECO, final
-database and sign-off were not made in this session. Figures name the run that made them (`runs/runs.rst`).
+The top is not signed off. Its latest whole sign-off run is that of run
+top-ports, made from synthesis on the views of tile run 0726e1dd-rebuild
+(`runs/top_signoff.rst`): SIGNOFF FAIL, 23 checks pass (drc, levels,
+gatesim, crossings, equiv, rtl, mutants and coverage among them). Failed:
+lvs and routing, on one short on M6 of a net of `u_chest_a` to VSS at
+`u_tile7`'s east edge, where the tile's view leaves M6 open (the flow now
+obstructs M6 over the tiles before global route, not yet run to a routed
+layout), and ir (VSS 4.33% against 2.5% at a stage-A buffer between two
+tiles, cause not yet read). Open in `signoff/pending`: slack (setup met,
++2.83 ps; hold -46.8 ps at FF on 6 endpoints, led by `u_tile7`'s
+`disp_valid`, whose clock pin is the latest of the tiles by about 100 ps),
+electrical (23 slew misses at SS up to 0.4589 ns) and clocks (port skew
+46.4 ps against 45.2 ps on 25 registers of stage B). The drain registers'
+hold misses of runs top-guarded and top-branches are gone, since global
+route's hold margin now counts pairs whose clocks share only the clk port.
+Figures name the run that made them (`runs/runs.rst`).
 
 | target | specification | measured | from |
 |---|---|---|---|
-| core clock, setup at SS | 904 ps, met | tile met after a hold-checked ECO of 7 flavour swaps (sign-off +2.34 ps); top -9.3 ps in sign-off on one endpoint (a flip-flop of `u_axis_out` into the even output SRAM's `ce_in`) after an ECO of 28 flavour swaps (flow -9.3 ps; -32.2 ps before it) | tile 0726e1dd-rebuild sign-off run, top top-guarded sign-off run |
-| hold at SS, TT, FF | met | tile met at SS (+15.7 ps), TT (+12.2 ps) and FF (+8.24 ps) in sign-off; top met at SS and TT, -13.6 ps at FF on 30 endpoints in sign-off (`u_beam_select`'s drain registers, under a clone of their clock gate on the macros' branch) | tile 0726e1dd-rebuild sign-off run, top top-guarded sign-off run |
+| core clock, setup at SS | 904 ps, met | tile met after a hold-checked ECO of 7 flavour swaps (sign-off +2.34 ps); top met in sign-off (+2.83 ps) after an ECO of 22 setup swaps (-37.0 ps before it) | tile 0726e1dd-rebuild sign-off run, top top-ports sign-off run |
+| hold at SS, TT, FF | met | tile met at SS (+15.7 ps), TT (+12.2 ps) and FF (+8.24 ps) in sign-off; top met at SS (+16.0 ps), -13.9 ps at TT and -46.8 ps at FF on 6 endpoints in sign-off (`u_tile7`'s `disp_valid` first) | tile 0726e1dd-rebuild sign-off run, top top-ports sign-off run |
 | rate | one RB per 1,000 cycles | one RB per 768 cycles (set by the input stream) | top bench, run `test=workload` |
 | latency, last beat to last word | at most 4,800 cycles | 2,986 cycles (cap 5, threshold 0) | top bench, run `test=workload` |
 | cycles per rotation R | at most about 140 at B = 4 | 82 (three rotators) | top bench, run `test=workload` |
 | B | 4 to 6, nearest 28,000 cells a tile | 4 | doc/specification.rst, "Choice of B" |
 | tile cells | 28,000 estimate, 56,000 in the limits | 55,796 after synthesis (sign-off's size check passes) | tile 0726e1dd sign-off run |
 | top's own cells | 11,000 estimate, 22,000 in the limits | 12,270 after synthesis, 18,556 after placement | top top-hier |
-| SLVT share | at most 35% | tile 15.2% of 62,512 cells (final database), top 12.2% of 23,843 (final database) | tile 0726e1dd-rebuild, top top-guarded after its ECO (`make check-vt`) |
+| SLVT share | at most 35% | tile 15.2% of 62,512 cells (final database), top 13.7% of 26,024 (final database) | tile 0726e1dd-rebuild, top top-ports after its ECO (`make check-vt`) |
 | tile utilization, aspect | 58% after routing, 1:2 | 57.8% (8,110 um2 of cells in 14,029 um2 of core), die 85.968 x 169.560 um (1:1.97) | tile 0726e1dd-rebuild (`make check-tile-outline`) |
-| top outline, channels | about 2:1, at most 10 um | 775.98 x 387.99 um (2.00:1), 8.976 to 9.024 um | top top-guarded (`make check-top-outline`) |
-| routing layers | tile M1 to M6, top M7, M8/M9 power | tile routed on M2 to M6 with 0 router violations in 38 min on eight threads; sign-off routing, drc and lvs pass; top routed on M2 to M7 with 0 router violations in 2 h 03 min on eight threads; sign-off routing, drc (609 of 3,042 windows) and lvs pass | tile 0726e1dd-rebuild sign-off run, top top-guarded sign-off run |
-| static IR drop | tile 0.5%, top 2.5% | tile passes sign-off's ir check: 0.33% on VDD, 0.40% on VSS; top passes it: worst drop 1.15% on VDD (8.06 mV) and 1.09% on VSS (7.66 mV) | tile 0726e1dd-rebuild sign-off run, top top-guarded sign-off run (`ir/VDD.log`, `ir/VSS.log`) |
-| power | (for IR) | tile 16.2 mW in the workload (16.231 mW); top 188.0 mW in sign-off (187.99 mW; eight tiles at their own figure, SRAMs from Liberty) | tile 0726e1dd-rebuild sign-off run, top top-guarded sign-off run |
+| top outline, channels | about 2:1, at most 10 um | 775.98 x 387.99 um (2.00:1), channels up to 9.024 um | top top-ports (`make check-top-outline`) |
+| routing layers | tile M1 to M6, top M7, M8/M9 power | tile routed on M2 to M6 with 0 router violations in 38 min on eight threads; sign-off routing, drc and lvs pass; top routed on M2 to M7 in 48 min on eight threads with one short left (two markers); sign-off drc passes, routing and lvs fail on that short | tile 0726e1dd-rebuild sign-off run, top top-ports sign-off run |
+| static IR drop | tile 0.5%, top 2.5% | tile passes sign-off's ir check: 0.33% on VDD, 0.40% on VSS; top fails it: VSS 4.33% (30.3 mV) at a stage-A buffer between `u_tile6` and `u_tile7`, VDD passes (run top-guarded read 1.15% and 1.09%) | tile 0726e1dd-rebuild sign-off run, top top-ports sign-off run |
+| power | (for IR) | tile 16.2 mW in the workload (16.231 mW); top 190.9 mW in sign-off (190.86 mW; eight tiles at their own figure, SRAMs from Liberty) | tile 0726e1dd-rebuild sign-off run, top top-ports sign-off run |
 | coverage | 90% of lines and branches | tile 98.0% and 97.8%, top 98.6% and 98.2% | `signoff run --only coverage` |
-| sign-off | SIGNOFF PASS at both levels | tile (0726e1dd-rebuild): SIGNOFF PASS, 26 checks pass; top (top-guarded): SIGNOFF OPEN, 25 checks pass, slack, electrical and clocks open (`signoff/pending`) and levels open with the tile; lock, design, bench, mutants and coverage pass at both levels in `make ci` | tile 0726e1dd-rebuild whole sign-off run, top top-guarded sign-off run, `make ci` |
+| sign-off | SIGNOFF PASS at both levels | tile (0726e1dd-rebuild): SIGNOFF PASS, 26 checks pass; top (top-ports): SIGNOFF FAIL, 23 checks pass, routing, lvs and ir fail, slack, electrical and clocks open (`signoff/pending`); lock, design, bench, mutants and coverage pass at both levels in `make ci` | tile 0726e1dd-rebuild whole sign-off run, top top-ports sign-off run, `make ci` |
 
 The whitening matrix is scaled to the sample covariance (the accumulated
 matrix divided by the 24 REs), and every discarded RB leaves a placeholder
@@ -92,29 +81,21 @@ tile's assertions now check only once a reset has been seen (no logic
 changes; `doc/verification.rst`). Open, in `signoff/pending`, `runs/` and
 the flow pages:
 
-* the routed top of run top-guarded misses, in sign-off, hold at FF by
-  13.6 ps on 30 endpoints (`u_beam_select`'s drain registers, whose clock
-  gate's clone the tree builder hung under a leaf of the macros' branch,
-  89 ps ahead of the capturing leaf at FF in the flow's report), setup at SS
-  by 9.3 ps on one endpoint (into an output SRAM's `ce_in`), the slew limit
-  on 19 pins of stage A (up to 0.4205 ns) and the clock slew limit at TT on
-  two pins (`u_axis_out/count[1]`, 141 um from its balance buffer, 110 ps);
-  its ECO made flavour swaps only (`TOP_ECO_REPAIR=0`), since the repair
-  step's fresh route of every signal net would not have left time for the
-  sign-off run (`runs/top_eco.rst`,
-  `runs/top_signoff.rst`); the ECO's repair step with its fresh route has
-  not yet completed on any run (top-eco-repair stopped on DRT-1231,
-  top-eco-route was cut off);
-* the tree stage now hangs far registers on a nearer leaf, splits the
-  balance buffers of spread registers, renames cloned clock gates so that
-  the flow's SPEF reader finds them and feeds the SRAMs' clocks from
-  register-tree leaves only; global route splits long nets over the slew
-  limit and gives extra hold margin where clocks part above a clock gate;
-  the ECO's slew step leaves out the tiles' pins. Run top-branches, made
-  with all of it, meets setup and hold at global route, but its routed
-  wires miss setup by 82.3 ps on one bus path and hold by up to 18.0 ps at
-  FF, the drain-to-word_data class among them, so the extra hold margin at
-  global route is not enough for that class; its ECO was not run;
+* the routed top of run top-ports fails sign-off (`runs/top_signoff.rst`):
+  one M6 short at `u_tile7`'s east edge (routing, lvs), which the flow's M6
+  obstruction over the tiles is meant to prevent (committed, not yet run to
+  a routed layout); VSS drop 4.33% at a stage-A buffer between `u_tile6`
+  and `u_tile7` (ir, cause not read); hold at FF -46.8 ps into `u_tile7`,
+  whose clock pin is about 100 ps later than the other tiles' (338.0 to
+  440.6 ps at FF), a pair that the global-route hold margin leaves out since
+  it passes no clock gate; 23 slew misses on stage-A nets; port skew 1.2 ps
+  over its limit on 25 stage-B registers. The ECO made flavour swaps only
+  (`TOP_ECO_REPAIR=0`); its repair step with a fresh route of every signal
+  net has not yet completed on any run (top-eco-repair stopped on DRT-1231,
+  top-eco-route was cut off), and the swaps cannot add hold delay;
+* trial run top-ctsviews (scratch) showed the same tile-pin hold class
+  (-25.2 ps at `u_tile7`) and two M6 shorts at tile edges, and kept
+  `word_data` at +48.6 ps of hold once the port-only pairs got their margin;
 * the tile of run 0726e1dd-rebuild (SIGNOFF PASS) fails the project's
   clock check (`make check-tile-clocks`) on annotation alone: 13 drivers in
   `u_sweep/u_lane` drive nets whose synthesized names hold the path of the
@@ -126,15 +107,18 @@ the flow pages:
   did not converge on run 0726e1dd and is not in the flow;
 * the tile is about twice the 28,000-cell estimate, so the die is 776 x 388 um
   against the planned 570 x 285 um;
-* the scan shift simulation passes on the tile's final netlist (run
-  0726e1dd-keepout: four chains of 1,443, 1,443, 1,443 and 1,440 flops) and on the
-  routed top's of run top-guarded (17 chains: 0 to 15 of 3,077 to 3,095
-  flops, 16 of 184); `make check-chest` passes on that run's netlist (512
-  of 512 bits through exactly two registers); flat timing across the levels
-  and `make check-top-clocks` were not run on it; flat timing (`make flat-timing`, run
-  top-splice) shows the top's own misses (setup -3.9 ps at SS on the
-  `chest_in` inputs, hold -17.0 ps at FF) and a 2.6 ps hold miss at FF in
-  shift on a pclk chain hop (`runs/top_signoff.rst`).
+* the scan shift simulation passes on the final netlists of tile run
+  0726e1dd-rebuild (four chains of 1,443, 1,443, 1,443 and 1,440 flops) and
+  of top run top-ports (17 chains: 0 to 14 of 3,092 or 3,095 flops, 15 of
+  3,077, 16 of 184); `make check-chest` passes on run top-ports' netlist
+  (512 of 512 bits through exactly two registers) and `make
+  check-top-clocks` passes on it; flat timing across the levels (`make
+  flat-timing`, run top-ports with the tile of run 0726e1dd-rebuild) fails:
+  setup at SS -10.3 ps flat (TNS -846.2 ps, `chest_in[364]` into stage A)
+  against +2.8 ps with the tile's timing view, hold at FF -48.0 ps flat
+  (TNS -563.1 ps, into `u_tile7`'s `disp_valid_q`) against -46.8 ps, and
+  in shift at FF -48.0 ps; hold at SS passes flat (+8.7 ps func, +7.9 ps
+  shift; `runs/top_signoff.rst`).
 
 ## Tools
 
@@ -192,4 +176,4 @@ content of its inputs changed.
 ## State of the layouts (latest runs)
 
 - Tile, run 0726e1dd-rebuild: the committed tile flow run whole from an empty build folder (1 h 46 min to the views), routed with 0 violations, ECO of 7 flavour swaps, every figure equal to run 0726e1dd-inputs'. Whole sign-off (`signoff run signoff/nce_tile.toml -j 6 --record`): SIGNOFF PASS, 26 checks passed (setup +2.34 ps, hold +8.24 ps).
-- Top, run top-branches (on the views of tile run 0726e1dd-keepout, not yet on those of 0726e1dd-inputs): routed, ECO of 68 flavour swaps without the repair step, GDS made. The flow's final reading has setup WNS 0 and hold -18.0 ps at FF. Its whole sign-off was started and stopped for time; the last whole top sign-off is still run top-guarded (runs/top_signoff.rst). The top must be rebuilt from synthesis on the new tile views.
+- Top, run top-ports (on the views of tile run 0726e1dd-rebuild; flow at commit 1e8f0c8): synthesis to GDS in 1 h 45 min, ECO of 58 flavour swaps. Whole sign-off (`signoff run signoff/nce_top.toml -j 14 --record`, 56 minutes): SIGNOFF FAIL, 23 passed; failed routing, lvs (one M6 short at `u_tile7`) and ir (VSS 4.33%); open slack (hold -46.8 ps at FF), electrical and clocks. The rows for lvs, routing and ir were added to `signoff/pending` after this run, so its verdict stands as FAIL. The flow has changed since (M6 over the tiles obstructed, commit 67392f6), so `make top-gds` no longer makes this layout.
