@@ -434,9 +434,14 @@ What the run shows:
   obstructs M6 only to 84.983 um of 85.968 um); the flow now obstructs M6
   over the tiles before global route (commit 67392f6), not yet run to a
   routed layout;
-* the VSS drop at ``u_chest_a/wire20664`` was not yet read further: it may
-  come from the channel's rails between the two tiles or from the short,
-  which joins a signal net to VSS in the layout that sign-off traces.
+* the VSS drop: the worst points in sign-off's ``ir/VSS.voltage.csv`` are
+  four BUFx12f long-wire buffers of stage A (``wire20656``, ``wire20663``,
+  ``wire20664``, ``wire20666``) at x 484.9 um, y 237 to 238 um, in the
+  10 um channel between ``u_tile6`` and ``u_tile7``, whose rows end at the
+  tiles' halos about 9 um apart (30.2 to 30.3 mV, against 0.67 mV on
+  average); why the grid holds that spot so poorly was not read further,
+  nor whether the short, which joins a signal net to VSS in the layout that
+  sign-off traces, plays a part.
 
 On the same layout ``make check-top-outline`` passes (775.980 x 387.990 um,
 2.00:1, channels up to 9.024 um), ``make check-vt`` reads 13.7% SLVT at the
