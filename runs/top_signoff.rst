@@ -395,7 +395,8 @@ routing        fail        the same short on M6 (two markers) at
 ir             fail        1 of 2: VSS 4.33% (30.3 mV) against 2.5% at
                            ``u_chest_a/wire20664`` (484.87, 238.14) um, a
                            BUFx12f of stage A in the channel between
-                           ``u_tile6`` and ``u_tile7``; VDD passes
+                           ``u_tile6`` and ``u_tile7``; VDD passes (1.28%,
+                           8.97 mV at ``wire20714``)
 slack          open        31 of 36: setup +2.83 ps at SS, +126.3 ps at TT,
                            +175.1 ps at FF (func); hold at FF -46.8 ps on 6 of
                            7,922 endpoints (``spine_disp_valid[7]`` into

@@ -60,7 +60,7 @@ Figures name the run that made them (`runs/runs.rst`).
 | tile utilization, aspect | 58% after routing, 1:2 | 57.8% (8,110 um2 of cells in 14,029 um2 of core), die 85.968 x 169.560 um (1:1.97) | tile 0726e1dd-rebuild (`make check-tile-outline`) |
 | top outline, channels | about 2:1, at most 10 um | 775.98 x 387.99 um (2.00:1), channels up to 9.024 um | top top-ports (`make check-top-outline`) |
 | routing layers | tile M1 to M6, top M7, M8/M9 power | tile routed on M2 to M6 with 0 router violations in 38 min on eight threads; sign-off routing, drc and lvs pass; top routed on M2 to M7 in 48 min on eight threads with one short left (two markers); sign-off drc passes, routing and lvs fail on that short | tile 0726e1dd-rebuild sign-off run, top top-ports sign-off run |
-| static IR drop | tile 0.5%, top 2.5% | tile passes sign-off's ir check: 0.33% on VDD, 0.40% on VSS; top fails it: VSS 4.33% (30.3 mV) at a stage-A buffer between `u_tile6` and `u_tile7`, VDD passes (run top-guarded read 1.15% and 1.09%) | tile 0726e1dd-rebuild sign-off run, top top-ports sign-off run |
+| static IR drop | tile 0.5%, top 2.5% | tile passes sign-off's ir check: 0.33% on VDD, 0.40% on VSS; top fails it: VSS 4.33% (30.3 mV) at a stage-A buffer between `u_tile6` and `u_tile7`, VDD passes at 1.28% (run top-guarded read 1.15% and 1.09%) | tile 0726e1dd-rebuild sign-off run, top top-ports sign-off run |
 | power | (for IR) | tile 16.2 mW in the workload (16.231 mW); top 190.9 mW in sign-off (190.86 mW; eight tiles at their own figure, SRAMs from Liberty) | tile 0726e1dd-rebuild sign-off run, top top-ports sign-off run |
 | coverage | 90% of lines and branches | tile 98.0% and 97.8%, top 98.6% and 98.2% | `signoff run --only coverage` |
 | sign-off | SIGNOFF PASS at both levels | tile (0726e1dd-rebuild): SIGNOFF PASS, 26 checks pass; top (top-ports): SIGNOFF FAIL, 23 checks pass, routing, lvs and ir fail, slack, electrical and clocks open (`signoff/pending`); lock, design, bench, mutants and coverage pass at both levels in `make ci` | tile 0726e1dd-rebuild whole sign-off run, top top-ports sign-off run, `make ci` |
