@@ -383,7 +383,12 @@ before global route (``tile_m6_keepout.tcl``): the tile's view leaves about
 the router, sent into that strip, left shorts it could not clear on run
 top-ports (one net of ``u_chest_a`` to VSS at ``u_tile7``, which sign-off's
 routing and lvs checks failed) and on trial run top-ctsviews (two nets, at
-``u_tile6`` and ``u_tile7``). The tiles' signal pins are on M5. ``grt.tcl``, ``route.tcl`` and ``final.tcl`` follow the tile's stages.
+``u_tile6`` and ``u_tile7``). The tiles' signal pins are on M5. The
+global route stage with this obstruction, run in a scratch folder on run
+top-ports' clock-tree database, ended with no overflow, setup -3.69 ps on
+one endpoint, hold +11.52 ps and 1,641 hold buffers, against -3.76 ps,
++11.53 ps and 1,643 without it; that database has not been routed, so
+whether the short is gone is not known yet. ``grt.tcl``, ``route.tcl`` and ``final.tcl`` follow the tile's stages.
 Global routing is resistance-aware, the incremental routes after each repair
 too: the stage-A-to-stage-B nets cross about 800 um of die, and on M2 and M3
 (46 and 36 ohm/um) they missed setup by up to 179 ps, where on M4 and M6
