@@ -21,3 +21,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0               # scan shift at 100 MHz
 uncertainty_ns = [0.010, 0.027]
+
+# outline at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 14700                    # 58% utilization after routing: 85.968 x 169.560 um (14,577 um2) for 8,110 um2 of cells

@@ -83,6 +83,11 @@ name = "*"
 driver = "BUFx4_ASAP7_75t_L"            # LVT, the flavour every level uses
 load_ff = 4.0
 
+# outline at RTL freeze: two rows of tiles around the spine, 2:1
+[[goal]]
+figure = "die_area_um2"
+max = 305000                   # 775.98 x 387.99 um (301,073 um2); height = two tile heights + spine
+
 # throughput and latency from the workload run of the testbench
 [[goal]]
 figure = "bench_rb_interval_cycles"
