@@ -32,12 +32,19 @@ TILE_ORFS_NETLIST := $(TILE_BUILD)/orfs/results/asap7/nce_tile/base/1_2_yosys.v
 
 # OpenSTA's reader refuses "signed" on the ports of the kept modules, so it
 # is taken out of the declarations of the netlist that the flow reads.
+# Yosys names the nets of inlined functions after the RTL file's path
+# (pair_info$func$<path>/nce_lane.v:170$...) and writes the path into the
+# source attributes. The RTL folder is taken out of both, so that the netlist
+# is the same from any checkout path and no net name holds a '/', which a
+# SPEF reader takes for a hierarchy separator (tests/synth_paths.sh).
+TILE_RTL_ABS := $(abspath $(TILE_RTL_DIR))
 tile-synth:
 	@mkdir -p $(TILE_BUILD)
 	$(TILE_CHANGED) $(TILE_STAMPS)/synth.stamp $(TILE_BUILD)/synth.v -- \
 	  $(shell python3 $(TILE_ROOT)/flow/scripts/rtl_files.py $(TILE_RTL_DIR) nce_tile) $(TILE_FLOW)/config.mk -- \
 	  sh -c '$(TILE_ORFS) clean_synth $(TILE_ORFS_NETLIST) && \
-	    sed -E "s/^( *(input|output|inout|wire|reg)) signed /\\1 /" $(TILE_ORFS_NETLIST) > $(TILE_BUILD)/synth.v'
+	    sed -E -e "s/^( *(input|output|inout|wire|reg)) signed /\\1 /" -e "s#$(TILE_RTL_ABS)/##g" \
+	      $(TILE_ORFS_NETLIST) > $(TILE_BUILD)/synth.v'
 
 # Floorplan, grid, scan swap and placement in OpenROAD
 tile-floorplan: tile-synth
