@@ -10,6 +10,8 @@ import session
 
 VIEWS = {"SS": "nce_tile_slow.lib", "FF": "nce_tile_fast.lib"}
 CLOCKS = {"tile": ["clk"], "top": ["clk", "pclk"]}
+TILE_MASTER = "nce_tile"
+PORT_CLOCK = "clk"
 
 
 def main():
@@ -26,6 +28,10 @@ def main():
     parser.add_argument("--corners", nargs="+", default=["SS", "FF"], choices=sorted(VIEWS))
     parser.add_argument("--max-leaf", type=int, default=100,
                         help="most register clock pins on one net before the tree counts as missing")
+    parser.add_argument("--tile-spread", type=float, default=10.0,
+                        help="widest spread of the tile clock pins' arrivals at the top, in ps")
+    parser.add_argument("--port-skew", type=float, default=35.0,
+                        help="farthest a port register's clock arrival may lie from the mean over all registers, in ps")
     parser.add_argument("--out", default=os.path.join(session.ROOT, "build", "checks", "clock_tree"),
                         help="folder of the logs")
     args = parser.parse_args()
@@ -55,13 +61,18 @@ def main():
             continue
         sessions.append({"platform": platform, "corner": corner, "design": os.path.abspath(args.design),
                          "sdc": os.path.abspath(sdc), "spef": os.path.abspath(spef) if spef else "",
-                         "extra_libs": " ".join(extra), "max_leaf": args.max_leaf})
+                         "extra_libs": " ".join(extra), "max_leaf": args.max_leaf,
+                         "tile_master": TILE_MASTER if args.level == "top" else "",
+                         "port_clock": PORT_CLOCK if args.level == "top" else "",
+                         "tile_spread": args.tile_spread, "port_skew": args.port_skew})
 
     def run(variables):
         log = os.path.join(args.out, f"{args.level}_{variables['corner']}.log")
         status, lines = session.run("openroad", "clock_tree.tcl", variables, log)
         expected = [f"parasitics_{variables['corner']}"]
         expected += [f"clock_{clock}_{variables['corner']}" for clock in CLOCKS[args.level]]
+        if args.level == "top":
+            expected += [f"tile_clk_{variables['corner']}", f"port_skew_{PORT_CLOCK}_{variables['corner']}"]
         return status, lines, expected, log
 
     # One corner per session, two sessions of one thread each.
@@ -69,7 +80,7 @@ def main():
         for status, lines, expected, log in pool.map(run, sessions):
             failures += session.judge(status, lines, expected, log)
             for line in lines:
-                if line.startswith(("tree ", "macro ", "note:")):
+                if line.startswith(("tree ", "macro ", "tile ", "note:")):
                     print(line)
     print(f"clock_tree: {args.level} {'FAIL' if failures else 'PASS'}, {failures} failures in {args.design}")
     sys.exit(1 if failures else 0)

@@ -132,15 +132,25 @@ foreach clock [all_clocks] {
 }
 
 # Clock pins of the tiles and SRAMs, reported beside the registers.
+# A tile clock pin without an arrival is kept, empty, so that it fails below.
+set blocks {}
+set tile_pins {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
+  set master [[$inst getMaster] getName]
+  dict set blocks [$inst getName] $master
   foreach pin [get_pins -quiet -of_objects [get_cells [$inst getName]]] {
     if {[get_property $pin direction] eq "input" && [sta::is_clock $pin]} {
       set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+      set time ""
       if {$path ne "NULL"} {
-        dict lappend macro_pins [[$inst getMaster] getName] [picoseconds [$path arrival]]
+        set time [picoseconds [$path arrival]]
+        dict lappend macro_pins $master $time
+      }
+      if {$master eq $tile_master} {
+        dict set tile_pins [get_full_name $pin] $time
       }
     }
   }
@@ -149,5 +159,180 @@ if {[info exists macro_pins]} {
   dict for {master times} $macro_pins {
     puts [format "macro %s %d clock pins, insertion min %.1f max %.1f ps" $master [llength $times] \
       [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+  }
+}
+
+# Tile clock pins
+if {$tile_master ne ""} {
+  set times {}
+  set unreached {}
+  dict for {name time} $tile_pins {
+    if {$time eq ""} {
+      lappend unreached $name
+      puts "tile $name $corner no arrival"
+    } else {
+      lappend times $time
+      puts [format "tile %s %s %.1f ps" $name $corner $time]
+    }
+  }
+  if {[llength $times] == 0} {
+    verdict 0 tile_clk_$corner "no clock pin of $tile_master reached"
+  } else {
+    set spread [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]
+    verdict [expr {$spread <= $tile_spread && [llength $unreached] == 0}] tile_clk_$corner [format \
+      "%d pins of %s, arrival min %.1f max %.1f ps, spread %.1f ps (at most %g), %d without arrival" \
+      [llength $times] $tile_master [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] \
+      $spread $tile_spread [llength $unreached]]
+  }
+}
+
+# Port registers
+# A port register is a register of the clock (not a tile or SRAM) on a timed
+# path from or to a port whose budget has a clock, so false paths, constant
+# inputs and the resets (max delay only) drop out. Its late arrival is held
+# against the mean over all registers of the clock, because the port budgets
+# count from that mean.
+if {$port_clock ne ""} {
+  # Every search crossing clk and pclk warns that they share no period.
+  suppress_message STA 1010
+  set clock_pins {}
+  foreach pin [all_registers -clock [get_clocks $port_clock] -edge_triggered -clock_pins] {
+    set inst [get_full_name [$pin instance]]
+    if {![dict exists $blocks $inst]} {
+      dict set clock_pins $inst $pin
+    }
+  }
+  set inputs {}
+  foreach port [all_inputs] {
+    if {![sta::is_clock_src [sta::find_pin [get_full_name $port]]]} {
+      lappend inputs $port
+    }
+  }
+
+  # Inputs with a clocked budget
+  # The search from all inputs returns one path an endpoint, so an input that
+  # is never the worst one is searched again alone.
+  set clocked {}
+  set seen {}
+  foreach path [find_timing_paths -from $inputs -path_delay max -group_path_count 1000000 \
+                  -endpoint_path_count 1] {
+    set port [get_full_name [get_property $path startpoint]]
+    dict set seen $port 1
+    if {[get_property $path startpoint_clock] ni {"" NULL}} {
+      dict set clocked $port 1
+    }
+  }
+  foreach port $inputs {
+    if {[dict exists $seen [get_full_name $port]]} {
+      continue
+    }
+    foreach path [find_timing_paths -from $port -path_delay max -group_path_count 1 -endpoint_path_count 1] {
+      if {[get_property $path startpoint_clock] ni {"" NULL}} {
+        dict set clocked [get_full_name $port] 1
+      }
+    }
+  }
+
+  # Registers behind the inputs
+  set port_registers {}
+  set timed_inputs {}
+  foreach port $inputs {
+    if {[dict exists $clocked [get_full_name $port]]} {
+      lappend timed_inputs $port
+    }
+  }
+  if {[llength $timed_inputs]} {
+    foreach path [find_timing_paths -from $timed_inputs -path_delay max -group_path_count 1000000 \
+                    -endpoint_path_count 1] {
+      set inst [get_full_name [[get_property $path endpoint] instance]]
+      if {[dict exists $clock_pins $inst]} {
+        dict set port_registers $inst 1
+      }
+    }
+  }
+
+  # Registers ahead of the outputs
+  # Each output lists its paths up to the limit. An output that reaches it
+  # fails the check, since registers past the limit would go unread.
+  set limit 1000
+  set listed {}
+  foreach path [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 1000000 \
+                  -endpoint_path_count $limit -unique_paths_to_endpoint] {
+    set port [get_full_name [get_property $path endpoint]]
+    dict incr listed $port
+    if {[get_property $path endpoint_clock] in {"" NULL}} {
+      continue
+    }
+    dict set clocked $port 1
+    set inst [get_full_name [[get_property $path startpoint] instance]]
+    if {[dict exists $clock_pins $inst]} {
+      dict set port_registers $inst 1
+    }
+  }
+  set cut [dict keys [dict filter $listed value $limit]]
+
+  # Ports left out
+  set untimed {}
+  foreach port [concat $inputs [all_outputs]] {
+    set name [get_full_name $port]
+    if {![dict exists $clocked $name]} {
+      regsub {\[\d+\]$} $name {[*]} name
+      dict incr untimed $name
+    }
+  }
+  if {[dict size $untimed]} {
+    set names {}
+    dict for {name count} $untimed {
+      lappend names [expr {$count > 1 ? "$name ($count)" : $name}]
+    }
+    puts "note: $corner ports on no clocked path: [join $names {, }]"
+  }
+
+  # Arrivals
+  set edge [[get_clocks $port_clock] time rise]
+  set arrivals {}
+  set unreached 0
+  dict for {inst pin} $clock_pins {
+    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+    if {$path eq "NULL"} {
+      incr unreached
+    } else {
+      dict set arrivals $inst [picoseconds [expr {[$path arrival] - $edge}]]
+    }
+  }
+  set times {}
+  dict for {inst flag} $port_registers {
+    if {[dict exists $arrivals $inst]} {
+      dict set times $inst [dict get $arrivals $inst]
+    }
+  }
+
+  # Spread about the mean
+  set name port_skew_${port_clock}_$corner
+  if {[llength $cut]} {
+    verdict 0 $name "$limit paths listed to [lindex $cut 0] and [expr {[llength $cut] - 1}] more outputs, more not read"
+  } elseif {[dict size $times] == 0} {
+    verdict 0 $name "no port register reached"
+  } else {
+    set mean [expr "([join [dict values $arrivals] +]) / [dict size $arrivals]"]
+    set values [dict values $times]
+    set worst ""
+    set distance -1.0
+    set over 0
+    dict for {inst time} $times {
+      if {abs($time - $mean) > $distance} {
+        set distance [expr {abs($time - $mean)}]
+        set worst $inst
+      }
+      if {abs($time - $mean) > $port_skew} {
+        incr over
+      }
+    }
+    verdict [expr {$over == 0 && $unreached == 0}] $name [format \
+      "%d port registers, arrival min %.1f max %.1f mean %.1f ps against %.1f ps over all %d registers; worst %s at %.1f ps, %+.1f ps (at most %g); %d over, %d without arrival" \
+      [llength $values] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] \
+      [expr "([join $values +]) / [llength $values]"] $mean [dict size $arrivals] \
+      [get_full_name [dict get $clock_pins $worst]] [dict get $times $worst] \
+      [expr {[dict get $times $worst] - $mean}] $port_skew $over $unreached]
   }
 }
