@@ -21,6 +21,7 @@ help:
 	@echo "make tile-place   tile flow through placement (tile-synth, tile-floorplan, ...)"
 	@echo "make top-place    top flow through placement (top-synth, top-floorplan, ...)"
 	@echo "make early        sign-off constraint checks on the placed tile and the top's netlist"
+	@echo "make handoff      views of both levels for the SoC under build/handoff/ (HANDOFF_DIR)"
 	@echo "make ci           the landing checks (README)"
 
 # Reference model
@@ -103,6 +104,24 @@ scan-top:
 # build/signoff/NAME/, where the top's run finds the tile's verdict.
 signoff:
 	bash scripts/signoff.sh
+
+# Hand-off views of both levels from their final layouts. The input folders
+# can point at copies of a run. A % in a SPEF path stands for the corner (SS,
+# TT, FF), and the flow's one SPEF serves every corner.
+HANDOFF_DIR ?= build/handoff
+HANDOFF_CPUS ?= 0-1
+HANDOFF_TILE ?= build/nce_tile
+HANDOFF_TILE_SPEF ?= $(HANDOFF_TILE)/final.spef
+HANDOFF_TOP ?= build/nce_top
+HANDOFF_TOP_SPEF ?= $(HANDOFF_TOP)/final.spef
+HANDOFF_TILE_VIEWS ?= build/nce_tile
+
+.PHONY: handoff
+handoff:
+	HANDOFF_CPUS=$(HANDOFF_CPUS) bash flow/handoff/handoff.sh nce_tile $(HANDOFF_TILE) '$(HANDOFF_TILE_SPEF)' \
+	  $(HANDOFF_DIR)/nce_tile
+	HANDOFF_CPUS=$(HANDOFF_CPUS) bash flow/handoff/handoff.sh nce_top $(HANDOFF_TOP) '$(HANDOFF_TOP_SPEF)' \
+	  $(HANDOFF_DIR)/nce_top $(HANDOFF_TILE_VIEWS)
 
 # Landing checks, run by .ci/run
 ci:

@@ -14,11 +14,14 @@ step() {
   fi
 }
 
-# The top's run reads the tile's verdict from build/signoff/nce_tile.
+# Sign-off compares the committed hand-off views with those just built, so
+# the hand-off comes after both flows and before either sign-off. The top's
+# run reads the tile's verdict from build/signoff/nce_tile.
 step tile-flow make tile-abstract
-step tile-signoff signoff run signoff/nce_tile.toml -j "$cores"
 step top-flow make top-gds
 step top-power-sources make top-power-check
+step handoff make handoff
+step tile-signoff signoff run signoff/nce_tile.toml -j "$cores"
 step top-signoff signoff run signoff/nce_top.toml -j "$cores"
 for check in check-tile-outline check-top-outline check-tile-clocks check-top-clocks check-vt check-chest \
   flat-timing scan-tile scan-top; do

@@ -45,3 +45,12 @@ reason = "scan flip-flops are swapped in and stitched by location after placemen
 what = "unread_input"
 names = ["test_mode"]
 reason = "the tile has no logic that test mode changes: its clock gates open on scan_en and its resets are synchronous, and the port stays for the tile interface of the plan"
+
+# hand-off views, committed and rebuilt by make handoff
+[[rebuilt]]
+committed = "views/nce_tile.lef"
+built = "build/handoff/nce_tile/nce_tile.lef"
+
+[[rebuilt]]
+committed = "views/nce_tile_*.lib"
+built = "build/handoff/nce_tile/nce_tile_*.lib"

@@ -72,3 +72,12 @@ from = ["scan_in"]
 to = ["u_tile*.scan_in"]
 modes = ["func"]
 reason = "the chains' inputs reach the tiles' first scan flops directly; in function scan_en is 0, so no flop takes them, and the SDC has a false path from them"
+
+# hand-off views, committed and rebuilt by make handoff
+[[rebuilt]]
+committed = "views/nce_top.lef"
+built = "build/handoff/nce_top/nce_top.lef"
+
+[[rebuilt]]
+committed = "views/nce_top_*.lib"
+built = "build/handoff/nce_top/nce_top_*.lib"
