@@ -13,6 +13,24 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
+# M7 straps, a pair in every channel
+# The tiles' halo cuts M5 and M6 back to the channels between tiles, which
+# are about 9 um wide, so a channel's cells reach M7 only through a strap that
+# stands inside it. At a 10.8 um pitch the channel between u_tile6 and u_tile7
+# held a VDD strap only, and its VSS reached the grid down 25 um or more of
+# M5 from the spine: run top-ports dropped 4.33% there. An eighth of the tile
+# pitch puts the same VSS-VDD pair in the middle of every channel.
+set tile_left [[ord::get_db_block] findInst u_tile0]
+set tile_right [[ord::get_db_block] findInst u_tile1]
+set tile_pitch [ord::dbu_to_microns [expr {[[$tile_right getBBox] xMin] - [[$tile_left getBBox] xMin]}]]
+set channel_middle [ord::dbu_to_microns [expr {([[$tile_left getBBox] xMax] + [[$tile_right getBBox] xMin]) / 2}]]
+set m7_width 0.544
+set m7_pitch [expr {round($tile_pitch / 8 * 1000) / 1000.0}]
+set core_x [ord::dbu_to_microns [[[ord::get_db_block] getCoreArea] xMin]]
+set m7_first [expr {$channel_middle - $m7_pitch / 4 - $core_x}]
+set m7_offset [expr {round(fmod($m7_first, $m7_pitch) * 1000) / 1000.0}]
+puts "M7 straps: pitch $m7_pitch um, offset $m7_offset um, channel middle $channel_middle um"
+
 # core grid
 set top_width 1.6
 set top_pitch 8.0
@@ -21,7 +39,8 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing [expr {$m7_pitch / 2 - $m7_width}] \
+  -pitch $m7_pitch -offset $m7_offset
 add_pdn_stripe -grid core -layer M8 -width $top_width -spacing [expr {$top_pitch / 2 - $top_width}] \
   -pitch $top_pitch -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width $top_width -spacing [expr {$top_pitch / 2 - $top_width}] \

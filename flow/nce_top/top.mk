@@ -76,7 +76,7 @@ $(TOP_BUILD)/2_floorplan.odb: $(call stamp,$(SCRIPTS)/floorplan.tcl $(SCRIPTS)/s
 $(TOP_BUILD)/3_pdn.odb: $(call stamp,$(SCRIPTS)/pdn.tcl $(SCRIPTS)/setup.tcl $(TOP_BUILD)/2_floorplan.odb)
 	$(OPENROAD) $(SCRIPTS)/pdn.tcl > $(LOGS)/3_pdn.log 2>&1
 
-$(TOP_BUILD)/4_place.odb: $(call stamp,$(SCRIPTS)/place.tcl $(SCRIPTS)/setup.tcl \
+$(TOP_BUILD)/4_place.odb: $(call stamp,$(SCRIPTS)/place.tcl $(SCRIPTS)/bus_repeaters.tcl $(SCRIPTS)/setup.tcl \
   $(NCE_ROOT)/flow/scripts/scan.tcl $(TIMING) $(TOP_BUILD)/3_pdn.odb)
 	$(OPENROAD) $(SCRIPTS)/place.tcl > $(LOGS)/4_place.log 2>&1
 
@@ -84,7 +84,7 @@ $(TOP_BUILD)/4_place.odb: $(call stamp,$(SCRIPTS)/place.tcl $(SCRIPTS)/setup.tcl
 # The tree and repair read the tile's slow and fast views.
 CORNER_VIEWS := $(TILE_VIEWS)/nce_tile_slow.lib $(TILE_VIEWS)/nce_tile_fast.lib
 
-$(TOP_BUILD)/5_1_tree.odb: $(call stamp,$(SCRIPTS)/cts.tcl $(SCRIPTS)/balance.tcl $(SCRIPTS)/setup.tcl $(TIMING) $(TOP_BUILD)/4_place.odb)
+$(TOP_BUILD)/5_1_tree.odb: $(call stamp,$(SCRIPTS)/cts.tcl $(SCRIPTS)/balance.tcl $(SCRIPTS)/tile_tree.tcl $(SCRIPTS)/setup.tcl $(TIMING) $(TOP_BUILD)/4_place.odb)
 	$(OPENROAD) $(SCRIPTS)/cts.tcl > $(LOGS)/5_1_tree.log 2>&1
 
 $(TOP_BUILD)/5_cts.odb: $(call stamp,$(SCRIPTS)/cts_repair.tcl $(SCRIPTS)/hold_inputs.tcl $(SCRIPTS)/setup.tcl $(TIMING) $(CORNER_VIEWS) \
