@@ -75,6 +75,10 @@ foreach inst [$block getInsts] {
   }
 }
 
+# channel-estimate bus repeaters, fixed before the placer runs
+source $root/flow/nce_top/bus_repeaters.tcl
+bus_repeaters BUFx4f_ASAP7_75t_L 100.0 6.0 5 2.4
+
 # global placement, first without the chains
 global_placement -density 0.6
 
