@@ -126,8 +126,32 @@ failed.
 
 The budgets leave 904 - 495 - 27 = 382 ps from ``chest_in`` to stage A and
 904 - 450 - 27 = 427 ps from stage B to ``chest_out``, both a port buffer and
-a few microns of wire. Stage A to stage B is one full cycle across the die
-(805 um with the current tile), repeated in the columns and the spine.
+a few microns of wire. Stage A to stage B is one full cycle across the die,
+about 770 um between the two columns of flops, through the spine, the only
+way across the tile array.
+
+The repeaters between the stages are placed by ``bus_repeaters.tcl`` before
+global placement and kept fixed, and their nets are marked don't-touch, so
+the repair steps leave them alone. Each bit gets a BUFx4f beside its stage-A
+flop (6 um in) and one in each of seven columns spread evenly from there to
+stage B, so a hop is about 95 um. In the columns, bit i runs in lane i of
+512, in bit order across the spine with 2.2 um kept clear of the tiles' edges,
+so no two bits cross, and the three or four bits of one row are spread over
+five sub-columns 2.4 um apart, so their pins and vias don't stack. Each
+repeater stands at the free site nearest its point.
+
+The hop follows from the slew limit of 320 ps at SS, of which we use at most
+90% (288 ps). A hop of length L on M4 (20.3 ohm and 0.189 fF per um in the
+platform's RC) has a wire RC of 3.8e-3 L^2 fs, 35 ps at 95 um, and the
+BUFx4f's output resistance at SS adds its own term on the wire's 18 fF. With
+placement parasitics the flow reads 85 to 125 ps of slew at the repeaters'
+inputs and the stage-B flops (95 ps typical), so the routed wires, which may
+take M2 in places (46 ohm/um), keep a margin of more than two to one. Stage A
+to stage B then takes about 590 ps at SS with ideal clocks. Left to the
+placer's repair, the repeaters went wherever the pins' rows led, up to 30 um
+into the channels between tiles, where four BUFx12f drew the VSS drop of run
+top-ports, and sign-off read 23 slew misses, up to 458.9 ps, on nets of
+stage A that detoured between channels through the spine.
 
 Power grid
 ----------
@@ -142,13 +166,22 @@ M2     horizontal  0.018      0.54       rails of the rows, doubled
 M5     vertical    0.12       5.4        straps over the rows
 M5     vertical    0.12       2.7        straps over the SRAMs, onto their M4 pins
 M6     horizontal  0.288      5.4        straps over the rows
-M7     vertical    0.544      10.8       over everything, onto the tiles' M6 pins
+M7     vertical    0.544      11.874     over everything, onto the tiles' M6 pins
 M8     horizontal  1.6        8          over everything
 M9     vertical    1.6        8          over everything, under the bumps
 =====  ==========  =========  =========  ========================================
 
-A pitch is that of one net's straps, and VSS runs between the VDD straps. The
-vias from M6 to M7 use a cut pitch of 0.078 um and those from M8 to M9 of
+A pitch is that of one net's straps, and VSS runs between the VDD straps.
+The M7 pitch is an eighth of the tile pitch (94.992 um), with the offset
+chosen so that one VSS and one VDD strap stand in the middle of every channel
+between tiles. The tiles' 1 um halo cuts M5 and M6 back to the channels,
+which are about 9 um wide, so a channel's cells reach M7 only through straps
+inside it. At the earlier 10.8 um pitch the channel between ``u_tile6`` and
+``u_tile7`` held a VDD strap only (its VSS strap at 478.0 um lay on the tile's
+edge, 1 nm past the end of the channel's M6 pieces), and that channel's VSS
+reached the grid only through M5 from the spine: sign-off read 4.33% on VSS
+there on run top-ports, at four BUFx12f repeaters of stage A 24 um above the
+spine, against 1.28% on VDD. The vias from M6 to M7 use a cut pitch of 0.078 um and those from M8 to M9 of
 0.114 um, because pdngen's default arrays break the kit's V6 and V8 spacing.
 M8 and M9 have no resistance in the platform, so an IR analysis in OpenROAD
 needs ``set_layer_rc`` for them first (8.4e-3 and 8.9e-3 ohm/um).
@@ -231,31 +264,43 @@ Clock tree
 ----------
 
 The clk pin is at the middle of the north edge, above the channel between
-tiles 1 and 2. ``cts.tcl`` lets the tree builder make the whole tree from the
-pin, with a BUFx24 root and BUFx12f and BUFx16f buffers on M5 to M7. It
-balances the tiles' clock pins against their insertion delay from the tile's
-timing view, so that a tile's pin is clocked about one tile insertion ahead
-of the top's registers. A trunk of the project's own (a root under the pin, a buffer
-down the channel, a west and an east branch in the spine) was tried first
-and left the gated branches up to 760 ps late (``runs/top_clock_tree.rst``).
+``u_tile5`` and ``u_tile6``. The clock has two trees from that pin: the
+builder's tree to the registers and clock gates, and a tree of our own to the
+eight tile clock pins (``tile_tree.tcl``). The tiles' pins are taken off the
+clock net before the builder runs.
 
-The builder splits the tree at the pin into one tree for the registers and
-one for the tiles and the 41 clock gates, and adds delay buffers to balance
-the two. Its leaves still spread from about 680 to 790 ps at SS, the
-registers behind some gates and the tiles' pins (counted with their own
-insertion delay) being early. ``balance.tcl`` then delays every early leaf
-with BUFx4f cells in front of its driver, and each tile's pin by itself,
-towards the arrival below which 97% of the clock pins lie, counting each
-tile's insertion delay from its slow view (``max_clock_tree_path``). A leaf
-whose upstream leaf is being delayed waits for the next round. A leaf net
-that also clocks buffers, gates or tiles of other leaves is delayed at its
-registers instead, with BUFx12f cells between the net and them: delayed in
-front of its driver, such a net once took a later leaf 170 ps past the
-target (run top-balanced with the final views). Before the leaves, every
-clock gate whose leaves are all early is delayed in front of the gate by the
-least deficit of its leaves, outer gates first; delayed behind it, a gate
-was clocked 260 ps ahead of the registers that drive its enable and missed
-its check by 57 ps at SS (run top-sram).
+The tiles face the spine, so their pins stand in four pairs, one pair at each
+tile column, level across the spine (245.5, 340.5, 435.5 and 530.4 um). The
+tile tree is an H along the spine: a trunk of BUFx12f cells from the pin down
+the channel to the spine's middle (388.0 um), one BUFx12f there, one at the
+middle of each half (293.0 and 483.0 um), and one at each column, between its
+two pins. Every pin is four cells and the same length of wire from the
+trunk's end, about 95 + 47.5 + 20 um. The trunk sets the common delay: its
+number of cells is chosen so that a tile's pin plus the tile's own insertion
+delay (``max_clock_tree_path`` of the slow view, 235.2 ps) lands nearest the
+arrival to which the register tree was balanced. Each cell stands at the free
+site nearest its point, since the bus repeaters hold every row of the spine.
+Hung on the builder's tree with the registers, the tiles came on leaves of
+unequal depth: on run top-ports ``u_tile7``'s pin was about 100 ps later than
+the others (338.0 to 440.6 ps at FF) and hold into its ``disp_valid`` missed
+by 46.8 ps.
+
+The builder makes the register tree from the pin with a BUFx24 root and
+BUFx12f and BUFx16f buffers on M5 to M7. A trunk of our own above the
+builder's register tree was tried first and left the gated branches up to
+760 ps late (``runs/top_clock_tree.rst``), so the builder keeps the register
+tree whole. Its leaves still spread, the registers behind some gates being
+early. ``balance.tcl`` then delays every early leaf with BUFx4f cells in
+front of its driver towards the arrival below which 97% of the registers'
+clock pins lie. A leaf whose upstream leaf is being delayed waits for the
+next round. A leaf net that also clocks buffers or gates of other leaves is
+delayed at its registers instead, with BUFx12f cells between the net and
+them: delayed in front of its driver, such a net once took a later leaf
+170 ps past the target (run top-balanced with the final views). Before the
+leaves, every clock gate whose leaves are all early is delayed in front of
+the gate by the least deficit of its leaves, outer gates first; delayed
+behind it, a gate was clocked 260 ps ahead of the registers that drive its
+enable and missed its check by 57 ps at SS (run top-sram).
 
 The SRAMs' clock pins are taken off before the tree is built, because the
 builder would put them on its macro tree, apart from the registers that read

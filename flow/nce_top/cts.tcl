@@ -24,17 +24,23 @@ foreach inst [$block getInsts] {
   $pin disconnect
 }
 
-# Tree
-# The builder starts at the clk pin in the middle of the north edge and
-# balances the tiles' clock pins against their insertion delay from the
-# tile's timing view, so a tile's pin is clocked about one tile insertion
-# earlier than the top's registers. A trunk of our own (a root under the pin,
-# a buffer down the channel between tiles 1 and 2, a west and an east branch
-# in the spine, with the builder below them and below every clock gate)
-# clocked the registers behind clock gates up to 1,320 ps against 444 ps for
-# the free-running ones, and put the tiles' pins only 0 to 200 ps ahead of
-# the registers (runs/top_clock_tree.rst), so the builder makes the whole
-# tree.
+# Tile clock pins
+# The tiles get a tree of their own below (tile_tree.tcl), so the builder
+# makes the register tree alone.
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "nce_tile"} {
+    [$inst findITerm clk] disconnect
+  }
+}
+
+# Register tree
+# The builder starts at the clk pin in the middle of the north edge. With the
+# tiles on its tree, it hung them on leaves of unequal depth: on run
+# top-ports u_tile7's pin came about 100 ps after the other tiles' and missed
+# hold at FF by 46.8 ps. A trunk of our own above the builder's register tree
+# clocked registers behind clock gates up to 1,320 ps against 444 ps for the
+# free-running ones (runs/top_clock_tree.rst), so the builder keeps the
+# register tree whole.
 clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_L \
   -buf_list {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
   -sink_clustering_enable \
@@ -130,7 +136,13 @@ if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*valu
   error "no max_clock_tree_path in the tile's slow view"
 }
 puts "tile insertion delay from the slow view: $tile_insertion ps"
-balance_clock clk BUFx4f_ASAP7_75t_L 16.0 nce_tile $tile_insertion 0.97 8.0 6
+set register_target [balance_clock clk BUFx4f_ASAP7_75t_L 16.0 "" $tile_insertion 0.97 8.0 6]
+
+# Tile tree
+# The tiles' registers are clocked at the pin's arrival plus the tile's own
+# insertion delay, which the trunk sets level with the register tree's target.
+source $root/flow/nce_top/tile_tree.tcl
+tile_tree $register_target $tile_insertion BUFx12f_ASAP7_75t_L 8
 
 # SRAM clocks on the register tree
 # Each SRAM's clock pin gets a buffer of its own at the pin, driven from the
@@ -152,7 +164,7 @@ foreach name $rams {
     set output [$other findITerm Y]
     if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
     # Leaves of the register tree only: the builder's leaves of clk feed
-    # the tiles and clock gates, about 390 ps earlier at SS. On run
+    # the clock gates, earlier than the registers. On run
     # top-guarded the output buffer's even SRAM hung on clkbuf_leaf_3_clk,
     # 4.7 um away, and its clock came about 390 ps before that of the registers
     # that drive its inputs: setup into its ce_in missed by 9.3 ps at SS.
