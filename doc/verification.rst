@@ -169,6 +169,58 @@ added it passes 512 of 512 bits. On a copy of the same netlist with bit 7's
 stage-A register connected from Q instead of QN it fails that bit (odd
 number of inversions, 511 of 512).
 
+Clock targets
+-------------
+
+``flow/checks/clock_tree.py`` (``make check-tile-clocks`` and ``make
+check-top-clocks``) reads a routed level with its SPEF at SS and FF and fails
+when a driver is left without parasitics, when a register is clocked with no
+buffer in front of it, or, at the top, when the eight tile clock pins spread
+over more than 10 ps or a port register's late clock arrival lies more than
+35 ps from the mean over all registers of clk. Port registers are the
+registers on a timed path from or to a port whose budget has a clock (1,182
+on run top-ports, as sign-off counts), and the budgets count from that mean,
+so 35 ps keeps a margin under sign-off's 45.2 ps. The check prints one line
+per tile pin. On run top-ports it fails both targets: the tile pins spread
+100.1 ps at SS and 102.6 ps at FF (``u_tile7`` last), and the port registers
+reach -49.1 ps at SS (``u_chest_b/q[500]``).
+
+Flat timing
+-----------
+
+``flow/checks/flat_timing.py`` (``make flat-timing``) times the top in
+OpenSTA twice for every mode and corner, once flat with the tile's final
+netlist and SPEF linked into each of the eight instances, and once with the
+tile's Liberty view, and fails on negative slack or unannotated drivers in
+either. The port budgets count from the register nearest the mean clock
+arrival, and sign-off leaves the tiles and SRAMs out of that mean. Flat, the
+SDC's ``at_mean_arrival`` counted every register inside the tiles too, and on
+run top-ports picked a register in ``u_tile0`` whose arrival was 28.1 ps
+later at SS than sign-off's reference, so ``chest_in[364]``, a path that
+enters no tile, read -10.3 ps flat against +2.8 ps by view. The check now
+disables the top cell that drives each block's clock pin while the SDC is
+read, prints the reference register of each clock and fails when the two
+views differ there. It also reads the kit's sequential Liberty with the
+``when`` of the clock gates' open-gate fall arc removed: with the kit's file
+OpenSTA stops the rising clock at 48 clock gates of the top in shift, and
+the registers behind them went unchecked. On run top-ports both views then
+count from the same registers as sign-off and ``chest_in[364]`` reads
++17.8 ps at SS both ways; the check still fails on the hold miss at FF into
+``u_tile7`` (-48.0 ps flat, -46.8 ps by view). It was seen to fail without
+parasitics, with the clock drivers left enabled (reference check) and on a
+Liberty already edited (no arc found).
+
+Synthesis from two paths
+------------------------
+
+``tests/synth_paths.sh`` copies the RTL, constraints and flow into two
+folders of different path length, runs the tile's synthesis step in each
+and passes when the two netlists that the flow reads are equal and no
+escaped net name holds a '/'. It passes at commit f7452db. Run with
+``--raw`` on ORFS's netlists, from before the flow's renaming, it fails:
+11,680 lines differ and 13 names hold a '/'
+(``pair_info$func$<path>/nce_lane.v:170$...``).
+
 Not run yet
 -----------
 
