@@ -2,7 +2,7 @@ Top run top-tiletree
 ====================
 
 Run top-tiletree is the top made from synthesis with the flow at commit
-085c4e4, on the views of tile run 0726e1dd-names (the tile from its own
+085c4e4, on the views of tile run d842e82e (the tile from its own
 synthesis with the RTL folder taken out of the net names, which placed and
 routed to the same figures as run 0726e1dd-rebuild, and whose LEF and
 Liberty views equal that run's byte for byte). It was started from a fresh
@@ -76,3 +76,25 @@ Bus
 ``bus_repeaters.tcl`` placed 4,096 BUFx4f (a hop of 95.3 um over 762.1 um),
 132 rows of the spine holding the lanes. Global route left no slew or
 capacitance miss, and the repair there added 48 buffers elsewhere.
+
+Routing
+-------
+
+The router (eight threads, pinned) took 54 min, peak 23.3 GB, and ended with
+no violation and no antenna violation:
+
+::
+
+  [INFO DRT-0199]   Number of violations = 7085.
+  [INFO DRT-0199]   Number of violations = 793.
+  [INFO DRT-0199]   Number of violations = 500.
+  [INFO DRT-0199]   Number of violations = 12.
+  [INFO DRT-0199]   Number of violations = 2.
+  [INFO DRT-0199]   Number of violations = 2.
+  [INFO DRT-0199]   Number of violations = 0.
+  [INFO ANT-0002] Found 0 net violations.
+
+Run top-ports had left two markers of one M6 short at ``u_tile7``'s east
+edge after twelve passes (8,285 violations in the first); with M6 obstructed
+over the tiles before global route, no net was routed into the open M6 strip
+beside a tile's VSS pin.

@@ -1,6 +1,6 @@
 # Picture of a GDS with the kit's layer colours
 #
-#   klayout -zz -rd gds=FILE -rd png=FILE -rd width=PIXELS -r layout_png.py
+#   klayout -zz -rd gds=FILE -rd png=FILE -rd width=PIXELS [-rd top=LEVEL] -r layout_png.py
 #
 # Runs inside KLayout, which sets gds, png and width.
 import os
@@ -15,7 +15,9 @@ view.max_hier()
 
 # Metal drawing layers only; the wells and implants would cover the picture.
 # Layer names read "19   / 0     M1 drawing".
-metals = {"M%d" % level for level in range(1, 10)}
+# -rd top=7 leaves out the grid's M8 and M9, which cover a top level.
+highest = int(globals().get("top", 9))
+metals = {"M%d" % level for level in range(1, highest + 1)}
 layer = view.begin_layers()
 while not layer.at_end():
     properties = layer.current()
