@@ -496,3 +496,34 @@ its own, passes its parasitics check on this layout.
 
    The routed tile of run 0726e1dd-rebuild, metal layers M1 to M9 from
    ``final.gds`` (``flow/scripts/layout_png.py``).
+
+Run d842e82e
+------------
+
+Run d842e82e is the tile from its own synthesis with the RTL folder taken out
+of the netlist's names (commit f7452db): the 13 nets of the lane that were
+named after the RTL file's path (``pair_info$func$/work/main/rtl/nce_lane.v:170$...``)
+are now ``pair_info$func$nce_lane.v:170$...``, and the source attributes name
+the file alone. ``tests/synth_paths.sh`` gives the same netlist from two
+checkout paths. Only names changed, so the flow's stages repeated run
+0726e1dd-rebuild's figures line by line (global route: WNS -13.59 ps, TNS
+-45.75 ps, hold +14.75 ps; the router's violation counts per pass), and the
+abstract, the three timing views, the scan chain list and the hand-off's LEF
+and Liberty files are byte for byte those of run 0726e1dd-rebuild. The first
+attempt at routing was killed by the kernel for memory (16.5 GB at 70% of
+the first pass, with other runs beside it) and was started again from the
+global route.
+
+Whole sign-off (``signoff run signoff/nce_tile.toml -j 6 --record``):
+SIGNOFF PASS, 28 checks passed (rebuilt is new), with setup +2.34 ps at SS,
+hold +8.24 ps at FF and 16.231 mW, as on run 0726e1dd-rebuild:
+
+::
+
+  figures: synth_cells=55796 die_area_um2=14577 core_area_um2=14029 cell_area_um2=8046.8 wire_length_um=3.0524e+05 power_mw=16.231 period_ns=0.904 setup_slack_ns=0.00234 hold_slack_ns=0.008239 timed_endpoints=23294 exceptions=4 excepted_endpoints=0
+  SIGNOFF PASS nce_tile: 28 passed; not applicable: frozen, macros, antenna, levels, faults, record
+
+``make check-tile-clocks`` now passes, with every driver annotated at SS and
+FF (insertion 231.3 to 271.6 ps at SS, 141.7 to 173.1 ps at FF). ``make
+scan-tile`` and ``make check-tile-outline`` pass as before (57.8%,
+85.968 x 169.560 um).
