@@ -497,17 +497,24 @@ memory with a CI trial beside it; without them the router peaked at about
 out; the stage then ends after the swaps and reports what still misses.
 
 ``eco_route.tcl`` starts from ``5_eco_placed.odb``. Where no net lost its
-wires it passes the database on. Otherwise it takes every signal net's wires
-off and runs the router afresh on the guides, as long as the first route.
-Routing only the stripped nets did not serve: on run top-eco-repair (the
-second step on run top-splice, ``runs/top_eco.rst``) the router's first pass
-visited the whole die and took 41 minutes, as long as a full route's, and
-its third pass stopped on a scan input of an unchanged flip-flop that had no
-access point (DRT-1231). The stage ends by checking that every net with a
-driver and a load has wires (``check_bare_nets`` in
-``flow/scripts/bare_nets.tcl``); run alone, that check passes on the routed
-database of run top-splice and fails on its placed one (20,234 nets without
-wires). The GDS takes the tile's own GDS, and the SRAM cells stay empty because the
+wires it passes the database on. Otherwise it runs the router on the
+database as it is: OpenROAD keeps the wires that a net starts with, so the
+first pass routes only the bare nets and later passes rip up what the checks
+flag around them (on ORFS's gcd with seven nets stripped, the router changed
+those seven and the two clock nets of 431). The first pass still visits and
+checks the whole die, so it takes about 20 GB and most of the time. The
+stage stops with an error on any routing violation left (the database is
+kept as ``5_eco_violations.odb``, which no later stage reads), then checks
+that every net with a driver and a load has wires (``check_bare_nets`` in
+``flow/scripts/bare_nets.tcl``; on the routed database of run top-splice that
+check passes and on its placed one it fails, with 20,234 nets without
+wires), and ends with its own extraction and timing report. ``eco.tcl``
+writes what it changed to ``reports/5_eco_changes.txt``. Run with one pass on
+gcd's routed database with seven nets stripped, the stage stopped on four
+violations, as it should. Earlier, routing every signal net afresh
+(``runs/top_eco.rst``) took as long as the first route and stopped on a scan
+input of an unchanged flip-flop that had no access point (DRT-1231).
+The GDS takes the tile's own GDS, and the SRAM cells stay empty because the
 kit has no layout for them (``GDS_ALLOW_EMPTY``).
 
 Constraints

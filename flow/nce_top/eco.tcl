@@ -3,32 +3,19 @@
 # The routed top can miss by a few ps where global-route parasitics were
 # optimistic, and a net can break the slew limit once its wires are real (run
 # top-resist: setup -10.3 ps, hold -20.7 ps at FF, slews up to 758 ps on the
-# bus into stage B). This stage reads the routed wires' parasitics
-# (eco_extract.tcl, a session of its own) into a fresh read of the routed
-# database and works in two steps, each only when something misses:
+# bus into stage B). We read the routed wires' parasitics (eco_extract.tcl,
+# a session of its own) into a fresh read of the routed database. With
+# TOP_ECO_REPAIR=0 only flavour swaps are made, which keep every wire. By
+# default the resizer repairs setup, hold and slew instead, the changed cells
+# alone are legalized, and the nets whose pins changed lose their wires and
+# get new guides; eco_route.tcl then routes those nets and keeps the rest.
 #
-#  1. Flavour swaps, which keep each cell's footprint, pins and wires: LVT
-#     to SLVT on the worst setup paths, and SLVT back to LVT on the worst
-#     hold paths. A swap is kept only if it improves its own check (TNS for
-#     setup, worst slack for hold) and leaves the other check at its target
-#     or no worse than before; otherwise it is undone.
-#  2. If setup, hold, slew or capacitance still miss: registers far from
-#     the leaf buffer of their clock net are moved next to it (a wire of
-#     113 um gave a clock slew of 77 ps at TT in run top-splice), then the
-#     resizer's repair (slew and capacitance with a margin, setup without
-#     taking buffers off, hold) in incremental global routing, legalization
-#     of the new, resized and moved cells alone (every other cell is
-#     locked), and the nets whose pins changed or moved lose their wires
-#     and get new guides. With this step to follow, step 1 is left out,
-#     since the resizer swaps flavours too. A session that had made the
-#     swaps (each reads both corners' SPEF again) stood at 36 GB 15 minutes
-#     into the router, when the machine ran out of memory with a CI trial
-#     beside it; without them the router peaked at about 25 GB (run top-eco,
-#     on top-splice).
+# A session that made the swaps before the repair (each reads both corners'
+# SPEF again) stood at 36 GB 15 minutes into the router of run
+# top-eco-repair, so the swaps are left out when the repair follows.
 #
 # The database is written as 5_eco_placed.odb, without extraction, which
-# would drop the router's patches; eco_route.tcl routes it where nets lost
-# their wires, and final.tcl extracts and reports the result.
+# would drop the router's patches.
 
 source [file join [file dirname [info script]] setup.tcl]
 # TOP_ECO_FROM names the routed database and its SPEF (default 5_route),
@@ -335,43 +322,67 @@ foreach swap $swaps {
 }
 close $log
 
-# Step 2: repair and route again, unless TOP_ECO_REPAIR is 0
+# Step 2: repair on the routed wires, unless TOP_ECO_REPAIR is 0
+# Every net keeps its wires unless its pins changed: the router that follows
+# (eco_route.tcl) routes only the nets left without wires and keeps the rest.
+
+# instance -> {location master}, and net -> the pins it connects
+proc eco_cells {} {
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set cells [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  }
+  return $cells
+}
+proc eco_net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+proc eco_connections {} {
+  set connections {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    dict set connections [$net getName] [eco_net_pins $net]
+  }
+  return $connections
+}
+
 if {[eco_needed] && !$repair} {
   puts "eco: setup, hold, slew or capacitance still miss; TOP_ECO_REPAIR is 0, so the second step is left out"
 } elseif {[eco_needed]} {
+  set step_start [clock seconds]
   set block [ord::get_db_block]
-  set before {}
-  foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-  }
+  set cells_before [eco_cells]
+  set connections_before [eco_connections]
 
   global_route -start_incremental -resistance_aware
 
-  # 1. registers far from their leaf clock buffer move next to it
-  # (near_leaf.tcl)
+  # far flip-flops next to their leaf buffer
   source $root/flow/nce_top/near_leaf.tcl
   move_near_leaf 60.0
 
-  # 2. repair
+  # repair
   repair_design -slew_margin 10 -cap_margin 10
   repair_timing -setup -setup_margin $setup_repair_margin -repair_tns 100 -skip_buffer_removal
   repair_timing -hold -hold_margin $hold_repair_margin -max_buffer_percent 10
   repair_design -slew_margin 10 -cap_margin 10
   eco_status repaired
 
-  # 3. legalize the new, resized and moved cells only
+  # legalize the new, resized and moved cells alone
   set locked {}
-  set changed {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name]
-        && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
-      if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-      }
-    } else {
-      lappend changed $inst
+    if {[dict exists $cells_before $name]
+        && [dict get $cells_before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
     }
   }
   detailed_placement
@@ -379,29 +390,89 @@ if {[eco_needed] && !$repair} {
     $inst setPlacementStatus PLACED
   }
   check_placement -verbose
-  puts "eco: [llength $changed] cells new, resized or moved by the repair"
 
-  # 4. route again what changed
-  set touched {}
+  # what changed
+  # The nets of a resized cell lose their wires even after a flavour swap,
+  # which keeps the pins: the incremental global route takes them off anyway.
+  set changes [open $reports/${to}_changes.txt w]
+  set dirty {}
+  set counts [dict create added 0 resized 0 moved 0 removed 0]
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name]
-        && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
+    set master [$inst getMaster]
+    lassign [$inst getLocation] x y
+    set at [format "(%.3f, %.3f)" [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    if {![dict exists $cells_before $name]} {
+      puts $changes "added $name [$master getName] at $at"
+      dict incr counts added
+      set pins_moved 1
+    } else {
+      lassign [dict get $cells_before $name] location old_master
+      set pins_moved 0
+      if {$location ne [$inst getLocation]} {
+        lassign $location old_x old_y
+        puts $changes [format "moved %s by %.3f um to %s" $name \
+          [ord::dbu_to_microns [expr {abs($x - $old_x) + abs($y - $old_y)}]] $at]
+        dict incr counts moved
+        set pins_moved 1
+      }
+      if {$old_master ne [$master getName]} {
+        puts $changes "resized $name $old_master -> [$master getName]"
+        dict incr counts resized
+        set pins_moved 1
+      }
+    }
+    if {!$pins_moved} continue
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set touched [$net getName] $net
+        dict set dirty [$net getName] 1
       }
     }
   }
-  foreach net [dict values $touched] {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+  dict for {name cell} $cells_before {
+    if {[$block findInst $name] eq "NULL"} {
+      puts $changes "removed $name [lindex $cell 1]"
+      dict incr counts removed
     }
   }
-  puts "eco: [dict size $touched] nets to route again"
+
+  # A net whose pins changed (new nets, nets with a new, lost or swapped
+  # pin) loses its wires as well, even where none of its cells moved.
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {![dict exists $connections_before $name]
+        || [dict get $connections_before $name] ne [eco_net_pins $net]} {
+      dict set dirty $name 1
+    }
+  }
+  set stripped 0
+  foreach name [lsort [dict keys $dirty]] {
+    set net [$block findNet $name]
+    puts $changes "net $name routed again"
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr stripped
+    }
+  }
+  close $changes
+  puts [format "eco: %d cells added, %d resized, %d moved, %d removed" \
+    [dict get $counts added] [dict get $counts resized] [dict get $counts moved] \
+    [dict get $counts removed]]
+  puts "eco: [dict size $dirty] nets to route again ($stripped had wires), listed in ${to}_changes.txt"
+
   global_route -end_incremental -resistance_aware
   global_connect
+  set bare 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL"
+        && [llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+      incr bare
+    }
+  }
+  puts "eco: $bare nets left without wires for eco_route.tcl"
+  puts "eco: repair step took [expr {[clock seconds] - $step_start}] s"
 } else {
   puts "eco: nothing misses, the routed database is kept as it is"
 }

@@ -99,13 +99,13 @@ $(TOP_BUILD)/5_route.odb: $(call stamp,$(SCRIPTS)/route.tcl $(SCRIPTS)/setup.tcl
 	$(OPENROAD_ROUTE) $(SCRIPTS)/route.tcl > $(LOGS)/5_route.log 2>&1
 
 # The timing and slew ECO extracts the routed wires in a session of its own,
-# then swaps flavours (eco.tcl). TOP_ECO_REPAIR=1 adds the second step where
-# the swaps are not enough: repair, legalization and incremental global
-# routing. eco_route.tcl then routes every signal net afresh where the repair
-# took wires off (about as long as the first route), and otherwise keeps the
-# database as it is. The setting is kept in a file of its own, as
-# settings.txt is for synthesis. Both sessions run on the router's eight
-# threads, as in run top-eco-route, which was made with TOP_ECO_REPAIR=1.
+# then repairs on them (eco.tcl): the resizer's repair, legalization of the
+# changed cells alone and incremental global routing of the nets whose pins
+# changed, which lose their wires. eco_route.tcl routes those nets, keeps
+# every other net's wires, stops on any violation left, and reports timing
+# on its own extraction. TOP_ECO_REPAIR=0 makes flavour swaps alone, which
+# keep every wire. The setting is kept in a file of its own, as settings.txt
+# is for synthesis.
 TOP_ECO_REPAIR ?= 1
 $(TOP_BUILD)/eco_settings.txt: FORCE
 	@mkdir -p $(@D)
@@ -115,11 +115,12 @@ $(TOP_BUILD)/5_eco_placed.odb: $(call stamp,$(SCRIPTS)/eco_extract.tcl $(SCRIPTS
   $(SCRIPTS)/near_leaf.tcl $(SCRIPTS)/setup.tcl $(TIMING) \
   $(CORNER_VIEWS) $(TOP_BUILD)/5_route.odb $(TOP_BUILD)/eco_settings.txt)
 	$(OPENROAD) $(SCRIPTS)/eco_extract.tcl > $(LOGS)/5_eco_extract.log 2>&1
-	TOP_ECO_REPAIR=$(TOP_ECO_REPAIR) $(OPENROAD_ROUTE) $(SCRIPTS)/eco.tcl > $(LOGS)/5_eco.log 2>&1
+	TOP_ECO_REPAIR=$(TOP_ECO_REPAIR) $(OPENROAD) $(SCRIPTS)/eco.tcl > $(LOGS)/5_eco.log 2>&1
 
+# The router runs on the eight pinned threads of route.tcl.
 $(TOP_BUILD)/5_eco.odb: $(call stamp,$(SCRIPTS)/eco_route.tcl $(NCE_ROOT)/flow/scripts/bare_nets.tcl \
-  $(SCRIPTS)/setup.tcl $(TOP_BUILD)/5_eco_placed.odb)
-	$(OPENROAD_ROUTE) $(SCRIPTS)/eco_route.tcl > $(LOGS)/5_eco_route.log 2>&1
+  $(SCRIPTS)/setup.tcl $(TIMING) $(CORNER_VIEWS) $(TOP_BUILD)/5_eco_placed.odb)
+	TOP_ECO_THREADS=8 $(OPENROAD_ROUTE) $(SCRIPTS)/eco_route.tcl > $(LOGS)/5_eco_route.log 2>&1
 
 $(TOP_BUILD)/final.odb: $(call stamp,$(SCRIPTS)/final.tcl $(SCRIPTS)/setup.tcl $(TIMING) $(CORNER_VIEWS) \
   $(TOP_BUILD)/5_eco.odb)
