@@ -65,8 +65,10 @@ tile_and_top_flow() {
 
 start model make model
 start xprop make xprop
+# The top's mutants are the longest job (about 19 minutes on three cores), so
+# the top's function checks get six of the machine's 15 cores.
 start function_tile signoff_job "$logs/function_tile.out" signoff/nce_tile.toml --only lock,design,bench,mutants,coverage -j 3 --out build/ci/so_function_tile
-start function_top signoff_job "$logs/function_top.out" signoff/nce_top.toml --only lock,design,bench,mutants,coverage -j 3 --out build/ci/so_function_top
+start function_top signoff_job "$logs/function_top.out" signoff/nce_top.toml --only lock,design,bench,mutants,coverage -j 6 --out build/ci/so_function_top
 start flow tile_and_top_flow
 
 passed=0
