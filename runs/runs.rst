@@ -177,4 +177,15 @@ top-ports         top    sign-off FAIL    grt -3.76,       grt -3.76,    grt +11
                                           eco +2.83,                     (FF)                         markers),
                                           sign-off +2.83                                              sign-off drc
                                                                                                       passes
+
+d842e82e          tile   sign-off PASS    grt -13.59,      grt -45.75,   grt +14.75,      0           0, sign-off   figures of        :doc:`tile_route`
+                         (28 passed)      sign-off +2.34   sign-off 0    sign-off +8.24               drc passes    run 0726e1dd-
+                                                                                                                    rebuild, names
+                                                                                                                    without
+                                                                                                                    the RTL path
+
+top-tiletree      top    sign-off FAIL    grt 0,           grt 0,        grt +12.1,       0           0, sign-off   power 186.58 mW,  :doc:`top_tiletree`
+                         (29 passed,      routed -20.4,    routed        sign-off +2.10               drc passes    4 slew misses
+                         electrical)      sign-off +4.99   -49.2,        (FF, shift)                                at 321.3 ps
+                                                           sign-off 0
 ================  =====  ===============  ===============  ============  ===============  ==========  ============  ================  ======

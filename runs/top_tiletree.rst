@@ -98,3 +98,108 @@ Run top-ports had left two markers of one M6 short at ``u_tile7``'s east
 edge after twelve passes (8,285 violations in the first); with M6 obstructed
 over the tiles before global route, no net was routed into the open M6 strip
 beside a tile's VSS pin.
+
+ECO and sign-off
+----------------
+
+The ECO ran as committed at 085c4e4 with ``TOP_ECO_REPAIR=0``: on the
+extracted routed wires the flow read setup -20.43 ps (TNS -49.16 ps, on bus
+bits into stage B) and hold +2.10 ps; 18 flavour swaps on the stage-B flops
+and the last repeaters took setup to +4.99 ps, and 8 slew swaps mended all
+but four pins. The flow's final report: setup met, hold +2.86 ps.
+
+The hand-off (``make handoff``) gave the same abstract LEF as run top-ports
+and new Liberty views, which are committed. Whole sign-off (``signoff run
+signoff/nce_top.toml -j 14 --record``, 62 min): SIGNOFF FAIL, 29 checks
+passed, electrical failed. The pending rows of run top-ports had been taken
+out before the run; the row for the electrical miss was added after it, so
+the recorded verdict is FAIL.
+
+::
+
+  figures: ... synth_cells=13376 die_area_um2=3.0107e+05 core_area_um2=2.9856e+05 cell_area_um2=3434.1 wire_length_um=6.8097e+05 power_mw=186.58 period_ns=0.904 setup_slack_ns=0.00499 hold_slack_ns=0.002103 timed_endpoints=17118 exceptions=12 excepted_endpoints=1290 max_delays_ns=0.904
+  SIGNOFF FAIL nce_top (not signed off): 29 passed; failed: electrical; not applicable: frozen, antenna, faults, record
+
+====================================  ===========================  ===========================
+check                                 top-ports                    top-tiletree
+====================================  ===========================  ===========================
+setup, worst (SS, func)               +2.83 ps                     +4.99 ps
+hold, worst                           -46.8 ps (FF, func)          +2.10 ps (FF, shift,
+                                                                   ``scan_in[16]``)
+hold at FF, func                      -46.8 ps, 6 endpoints        +3.69 ps
+hold at TT, func                      -13.9 ps                     +13.5 ps
+hold in shift at SS and TT            -6.8 and -19.7 ps            +18.4 and +8.9 ps
+port skew, clk (SS, TT, FF)           46.4 ps at SS, fails         38.4, 25.2, 19.1 ps (45.2)
+clock slew at TT                      passes                       32.9 ps (60 ps)
+slew                                  23 pins up to 458.9 ps       4 pins at 321.3 ps (SS)
+routing                               2 markers of one M6 short    0 violations, 0 opens
+lvs                                   fails on that short          passes
+drc                                   passes                       passes (258 rules)
+ir, VDD / VSS (2.5%)                  1.28% / 4.33%                1.00% / 1.04%
+power                                 190.86 mW                    186.58 mW
+====================================  ===========================  ===========================
+
+The IR figures' worst points now sit at the input SRAMs (6.98 mV on VDD at
+``u_in_buffer/u_sram_even``, 7.26 mV on VSS at ``u_in_buffer/u_sram_odd``),
+no longer in a channel. The four slew misses are the D pins of
+``u_dispatch/g_tile[2,5,6,7].seq[9]``, all on one net of nine loads that
+``u_in_buffer/_2180_`` drives (AO33x2_ASAP7_75t_SL, the largest AO33): 195 ps
+at its output and 93 ps of wire to the far flops at SS. Swapping its two
+slowest input drivers (``place10056``, ``place10963``) to SLVT brings the
+pins to 320.7 ps only, read with sign-off's SPEF, so the net needs a buffer,
+which only an ECO with routing can add. The miss stands in
+``signoff/pending`` (``nce_top:electrical``).
+
+The project's checks on this layout
+------------------------------------
+
+``make check-top-outline`` passes (775.98 x 387.99 um, 2.00:1, channels up
+to 9.024 um), ``make check-vt`` gives 9.9% SLVT of 24,312 top cells, ``make
+scan-top`` passes all 17 chains, ``make check-chest`` passes 512 of 512 bits,
+and ``make top-power-check`` finds the committed feed points unchanged.
+
+``make check-top-clocks`` fails two of its own targets. The tile pins, which
+spread 100.1 ps at SS on run top-ports, now spread 15.3 ps at SS and 13.3 ps
+at FF against 10 ps:
+
+=======  ================  ================  ================  ================
+corner   ``u_tile0``/4     ``u_tile1``/5     ``u_tile2``/6     ``u_tile3``/7
+=======  ================  ================  ================  ================
+SS       326.8 / 326.7 ps  326.4 / 326.4 ps  316.2 / 316.1 ps  311.5 / 311.5 ps
+FF       200.3 / 200.2 ps  199.9 / 199.9 ps  191.3 / 191.2 ps  187.0 / 187.0 ps
+=======  ================  ================  ================  ================
+
+The two tiles of a column agree within 0.3 ps, so the column cells and their
+two equal wires work. The west half is about 10 ps later than the east: the
+west branch's net carries 20.5 fF against the east's 18.8 fF in sign-off's
+SPEF at SS, although its cell stands 1.4 um nearer the middle (93.9 against
+95.3 um), so the router took a longer way on the west through the spine,
+which the bus fills; within the east half, column 3 is 4.7 ps ahead of
+column 2. The placement estimate had the pins within 1.3 ps. Routing the
+tree's nets before the signal nets, or with a wider rule on M7, is the next
+step. Port registers lie up to -39.2 ps from the mean of all clk registers
+at SS (late arrivals; ``u_chest_b/q[1]``) against the project's 35 ps, and
+-19.3 ps at FF; sign-off, which takes the middle of early and late, reads
+38.4 ps at SS against its 45.2 ps and passes.
+
+Second ECO step, trial
+----------------------
+
+The incremental ECO of commit bb0902f (``TOP_ECO_REPAIR=1``) was run in a
+scratch folder on this run's routed database, eight threads: the repair took
+35 s and read setup +10.26 ps, hold +8.61 ps and no slew miss before routing,
+with 6 cells added, 28 resized and 2 moved, and 65 nets left without wires.
+The router kept the wires of the other 25,528 nets, went from 1,195
+violations after its first pass (which covers the whole die, about 20 GB)
+to 315 after its second, and stopped in the third on a pin it found no
+access point for:
+
+::
+
+  [ERROR DRT-1231] Pin u_beam_select/drain\[111\]$_DFF_P_/D does not have access point
+
+That flop (at 12.8, 139.3 um) was not among the changed cells, as on run
+top-eco-repair, where the same error stopped a fresh route. Why the router
+loses an access point of an unchanged pin in a later pass is not yet found,
+so the ECO stage has still not completed on the top, and this layout keeps
+the swaps-only ECO.
