@@ -12,7 +12,12 @@ registers themselves are described in *Interface*.
 Figures of the top come from run top-ports, made on the views of tile run
 0726e1dd-rebuild, and figures of the tile from run 0726e1dd-rebuild. Each
 table names its run, so that a new top run only has to replace the rows it
-changes. Run top-ports is not signed off (see "Open items" below).
+changes. Run top-ports is not signed off (see "Open items" below). The views
+committed in ``views/`` are now those of top run top-tiletree (tile run
+d842e82e, whose views equal those of 0726e1dd-rebuild), whose clock tree,
+grid and bus repeaters differ from run top-ports; its sign-off figures are in
+``runs/top_tiletree.rst``, and the top's tables below have not been
+measured again on it.
 
 Views
 -----

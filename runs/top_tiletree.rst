@@ -157,6 +157,11 @@ The project's checks on this layout
 to 9.024 um), ``make check-vt`` gives 9.9% SLVT of 24,312 top cells, ``make
 scan-top`` passes all 17 chains, ``make check-chest`` passes 512 of 512 bits,
 and ``make top-power-check`` finds the committed feed points unchanged.
+Flat timing (``flow/checks/flat_timing.py --jobs 4``, sign-off's netlists and
+SPEF of both levels) passes at SS and FF in both modes, flat and by view
+counting from the same reference registers: setup +2.3 ps flat at SS in func
+(inside a tile, as the tile's own sign-off reads it), +231.5 ps in shift;
+hold flat +26.0 and +3.7 ps in func at SS and FF, +18.4 and +2.1 ps in shift.
 
 ``make check-top-clocks`` fails two of its own targets. The tile pins, which
 spread 100.1 ps at SS on run top-ports, now spread 15.3 ps at SS and 13.3 ps

@@ -15,48 +15,54 @@ stream interfaces, the APB registers, the dispatcher and collector, four
 and the 512-bit channel-estimate bus, which passes through in exactly two
 cycles.
 
-![Routed top, run top-ports](runs/top_route_ports.png)
+![Routed top, run top-tiletree](runs/top_route_tiletree.png)
 
-The routed top of run top-ports, metal layers M1 to M9 from its GDS. The
+The routed top of run top-tiletree, metal layers M1 to M7 from its GDS. The
 tiles stand in two rows of four around a west-to-east spine, which holds the
-dispatcher, the collector's link and the bus repeaters. The input SRAMs are
-in the west column and the output SRAMs in the east column.
+dispatcher, the collector's link, the bus repeaters and the tiles' clock
+tree. The input SRAMs are in the west column and the output SRAMs in the
+east column.
 
 ## Results
 
 The tile is signed off. The top is not: its last whole sign-off run ended
-SIGNOFF FAIL. Every figure below is as recorded at commit fafb4e3. The tile
-figures come from run 0726e1dd-rebuild, which the tile flow of that commit
-makes. The top figures come from run top-ports, made on the views of tile
-run 0726e1dd-rebuild with the top flow at commit 1e8f0c8. The top flow has
-changed since, so `make top-gds` no longer makes that layout. Each row names
-the run that gave its figure, and `runs/runs.rst` lists every run.
+SIGNOFF FAIL on one check, electrical, with four pins 1.3 ps over the slew
+limit. The figures below come from the flow at commit 085c4e4 (the top's
+ECO with `TOP_ECO_REPAIR=0`) and the sign-off runs recorded at commit
+d803f67. The tile figures come from run d842e82e, the top figures from run
+top-tiletree, made on that tile's views. Each row names the run that gave
+its figure, and `runs/runs.rst` lists every run.
 
 | target | specification | level | measured | run |
 |---|---|---|---|---|
-| setup at SS | 904 ps, met | tile | +2.34 ps after an ECO of 7 flavour swaps | 0726e1dd-rebuild, sign-off |
-| hold at SS, TT, FF | met | tile | +15.7, +12.2 and +8.24 ps | 0726e1dd-rebuild, sign-off |
-| cells | 28,000 estimate, 56,000 in the limits | tile | 55,796 after synthesis (sign-off's size check passes) | 0726e1dd, sign-off |
-| SLVT share | at most 35% | tile | 15.2% of 62,512 cells | 0726e1dd-rebuild, `make check-vt` |
-| utilization, aspect | 58% after routing, 1:2 | tile | 57.8% (8,110 um2 of cells in 14,029 um2 of core), die 85.968 x 169.560 um (1:1.97) | 0726e1dd-rebuild, `make check-tile-outline` |
-| routing layers | M1 to M6 | tile | M2 to M6, 0 router violations (38 min on eight threads), sign-off's routing, drc and lvs pass | 0726e1dd-rebuild, sign-off |
-| static IR drop | 0.5% | tile | 0.33% on VDD, 0.40% on VSS | 0726e1dd-rebuild, sign-off |
-| power | for IR | tile | 16.231 mW in the workload | 0726e1dd-rebuild, sign-off |
-| scan shift | every chain | tile | four chains (1,443, 1,443, 1,443 and 1,440 flops) pass | 0726e1dd-rebuild, `make scan-tile` |
+| setup at SS | 904 ps, met | tile | +2.34 ps after an ECO of 7 flavour swaps | d842e82e, sign-off |
+| hold at SS, TT, FF | met | tile | +15.7, +12.2 and +8.24 ps | d842e82e, sign-off |
+| cells | 28,000 estimate, 56,000 in the limits | tile | 55,796 after synthesis (sign-off's size check passes) | d842e82e, sign-off |
+| SLVT share | at most 35% | tile | 15.2% of 62,512 cells | d842e82e, `make check-vt` |
+| utilization, aspect | 58% after routing, 1:2 | tile | 57.8% (8,110 um2 of cells in 14,029 um2 of core), die 85.968 x 169.560 um (1:1.97) | d842e82e, `make check-tile-outline` |
+| routing layers | M1 to M6 | tile | M2 to M6, 0 router violations, sign-off's routing, drc and lvs pass | d842e82e, sign-off |
+| static IR drop | 0.5% | tile | 0.33% on VDD, 0.40% on VSS | d842e82e, sign-off |
+| power | for IR | tile | 16.231 mW in the workload | d842e82e, sign-off |
+| clocks | every driver annotated | tile | insertion 231.3 to 271.6 ps at SS, 141.7 to 173.1 ps at FF, all drivers annotated | d842e82e, `make check-tile-clocks` |
+| scan shift | every chain | tile | four chains (1,443, 1,443, 1,443 and 1,440 flops) pass | d842e82e, `make scan-tile` |
 | coverage | 90% of lines and branches | tile | 98.0% and 97.8% | `signoff run --only coverage` |
-| sign-off | SIGNOFF PASS | tile | SIGNOFF PASS, 26 checks passed | 0726e1dd-rebuild, whole sign-off |
-| setup at SS | 904 ps, met | top | +2.83 ps after an ECO of 22 setup swaps (-37.0 ps before it) | top-ports, sign-off |
-| hold at SS, TT, FF | met | top | +16.0 ps at SS, -13.9 ps at TT, -46.8 ps at FF on 6 endpoints (`u_tile7`'s `disp_valid` first) | top-ports, sign-off |
-| top's own cells | 11,000 estimate, 22,000 in the limits | top | 12,270 after synthesis, 18,556 after placement | top-hier |
-| SLVT share | at most 35% | top | 13.7% of 26,024 cells | top-ports after its ECO, `make check-vt` |
-| outline, channels | about 2:1, at most 10 um | top | 775.98 x 387.99 um (2.00:1), channels up to 9.024 um | top-ports, `make check-top-outline` |
-| routing layers | to M7, M8 and M9 for power | top | M2 to M7 in 48 min on eight threads with one M6 short left (two markers), sign-off's drc passes, routing and lvs fail | top-ports, sign-off |
-| static IR drop | 2.5% | top | VSS 4.33% (30.3 mV) fails, VDD 1.28% passes | top-ports, sign-off |
-| power | for IR | top | 190.86 mW (tiles at their own figure, SRAMs from Liberty) | top-ports, sign-off |
-| channel-estimate bus | exactly two cycles | top | 512 of 512 bits through two registers | top-ports, `make check-chest` |
-| scan shift | every chain | top | 17 chains pass (0 to 14 of 3,092 or 3,095 flops, 15 of 3,077, 16 of 184) | top-ports, `make scan-top` |
+| sign-off | SIGNOFF PASS | tile | SIGNOFF PASS, 28 checks passed | d842e82e, whole sign-off |
+| setup at SS | 904 ps, met | top | +4.99 ps after an ECO of 18 setup swaps (-20.4 ps before it) | top-tiletree, sign-off |
+| hold at SS, TT, FF | met | top | worst +2.10 ps (FF, shift); func +26.0, +13.5 and +3.69 ps | top-tiletree, sign-off |
+| slew | 320 ps | top | 4 pins at 321.3 ps at SS (one net of `u_in_buffer`), fails | top-tiletree, sign-off |
+| port skew | 45.2 ps | top | 38.4, 25.2 and 19.1 ps at SS, TT and FF | top-tiletree, sign-off |
+| tile clock pins | within 10 ps (project target) | top | 15.3 ps at SS, 13.3 ps at FF (100.1 ps on top-ports) | top-tiletree, `make check-top-clocks` |
+| top's own cells | 11,000 estimate, 22,000 in the limits | top | 13,376 after synthesis, 24,312 in the final database | top-tiletree |
+| SLVT share | at most 35% | top | 9.9% of 24,312 cells | top-tiletree, `make check-vt` |
+| outline, channels | about 2:1, at most 10 um | top | 775.98 x 387.99 um (2.00:1), channels up to 9.024 um | top-tiletree, `make check-top-outline` |
+| routing layers | to M7, M8 and M9 for power | top | M2 to M7 in 54 min on eight threads, 0 router violations; sign-off's routing, drc and lvs pass | top-tiletree, sign-off |
+| static IR drop | 2.5% | top | 1.00% on VDD, 1.04% on VSS | top-tiletree, sign-off |
+| power | for IR | top | 186.58 mW (tiles at their own figure, SRAMs from Liberty) | top-tiletree, sign-off |
+| channel-estimate bus | exactly two cycles | top | 512 of 512 bits through two registers | top-tiletree, `make check-chest` |
+| scan shift | every chain | top | 17 chains pass (0 to 14 of 3,092 or 3,095 flops, 15 of 3,077, 16 of 184) | top-tiletree, `make scan-top` |
+| flat timing | met at SS and FF, both modes | top with tile netlists | setup +2.3 ps (SS), hold +2.1 ps (FF, shift), flat and by view from the same references | top-tiletree, `make flat-timing` |
 | coverage | 90% of lines and branches | top | 98.6% and 98.2% | `signoff run --only coverage` |
-| sign-off | SIGNOFF PASS | top | SIGNOFF FAIL, 23 checks passed; routing, lvs and ir fail, slack, electrical and clocks open | top-ports, whole sign-off |
+| sign-off | SIGNOFF PASS | top | SIGNOFF FAIL, 29 checks passed, electrical fails (listed in `signoff/pending` after the run) | top-tiletree, whole sign-off |
 | rate | one RB per 1,000 cycles | top RTL | one RB per 768 cycles, set by the input stream | top testbench, `+test=workload` |
 | latency, last beat to last word | at most 4,800 cycles | top RTL | 2,986 cycles (cap 5, threshold 0) | top testbench, `+test=workload` |
 | cycles per rotation R | at most about 140 at B = 4 | top RTL | 82 (three rotators) | top testbench, `+test=workload` |
@@ -71,31 +77,29 @@ report, a review or a failing test. Each miss of sign-off stands in
 `signoff/pending` with its figure, and `runs/history.rst` tells each one at
 length. In short:
 
-* The routed top of run top-ports fails routing and lvs on one M6 short at
-  `u_tile7`'s east edge. The flow now obstructs M6 over the tiles before
-  global route (commit 67392f6).
-* It fails ir with 4.33% on VSS at stage-A buffers between `u_tile6` and
-  `u_tile7`. The M7 straps now stand at an eighth of the tile pitch, so that
-  every channel holds a VSS strap (commit 5868083).
-* Hold misses by 46.8 ps at FF into `u_tile7`, whose clock pin came about
-  100 ps after the other tiles'. The tile clock pins now get a tree of the
-  top's own (commit 085c4e4).
-* Slew misses on 23 stage-A pins stay open. The bus now gets fixed
-  repeaters before global placement (commit 6b65e8c).
-* Port skew is 1.2 ps over its limit on 25 stage-B registers.
-* Flat timing across the levels fails on run top-ports (setup -10.3 ps at SS,
-  hold -48.0 ps at FF), and `make check-top-clocks`, which has held the top
-  to its own clock targets since commit 6ca18b2, fails on it as well.
-* The ECO's repair step, with a fresh route of every signal net, has not
-  completed on any run, and flavour swaps alone cannot add hold delay.
-* On the signed-off tile `make check-tile-clocks` fails, because 13 net
-  names hold the RTL's path and the check's SPEF reader leaves their drivers
-  without parasitics. Synthesis takes the path out since commit f7452db,
-  but no tile layout has been made with it.
+* The routed top of run top-tiletree fails sign-off's electrical check
+  alone: four D pins of `u_dispatch/g_tile[2,5,6,7].seq[9]` see 321.3 ps of
+  slew at SS against 320 ps, on one net of nine loads driven by the largest
+  AO33 cell. Only a buffer, which needs an ECO with routing, mends it.
+* The ECO's second step now routes only the nets whose pins changed and
+  keeps every other wire (commit bb0902f). Its trial on run top-tiletree
+  stopped in the router's third pass on a pin of an unchanged flop without an
+  access point (DRT-1231), so the layout keeps the swaps-only ECO.
+* The tiles' clock pins, 100 ps apart on run top-ports, now lie within
+  15.3 ps at SS and 13.3 ps at FF on a tree of the top's own, against the
+  project's target of 10 ps: the routed west branch is about 10 ps slower
+  than the east. Port registers lie up to 39.2 ps from the mean of all
+  registers in the project's reading (late arrivals) against its 35 ps
+  target, while sign-off reads 38.4 ps against 45.2 ps and passes.
 * The tile is about twice the 28,000-cell estimate, so the die is
   776 x 388 um against the planned 570 x 285 um.
 
-None of the changes named above has reached a routed layout yet.
+The M6 short, the VSS drop and the hold and slew misses of run top-ports
+are gone at their causes (the M6 obstruction over the tiles, M7 straps in
+every channel, the tile clock tree and the fixed bus repeaters;
+`runs/top_tiletree.rst`). Flat timing now counts the port budgets from the
+same register as sign-off (commit af94f08), and the tile's net names no
+longer hold the RTL's path, so `make check-tile-clocks` passes.
 
 ## Checks
 
