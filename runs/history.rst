@@ -1,10 +1,9 @@
 Layouts and sign-off runs
 =========================
 
-The tile is signed off on run 0726e1dd-rebuild, as it was earlier on run
-0f2e8094 before the RTL's assertion guards. The top has not been signed off.
-Its latest layout is run top-ports, built on the views of tile run
-0726e1dd-rebuild. The figures here come from the records named in
+The tile is signed off on run d842e82e, as it was earlier on runs
+0726e1dd-rebuild and 0f2e8094. The top has not been signed off. Its latest
+layout is run top-tiletree, built on the views of tile run d842e82e. The figures here come from the records named in
 :doc:`runs`, unless a commit is named.
 
 Whole sign-off runs
@@ -31,6 +30,9 @@ top-branches        top    none, stopped for time                          :doc:
 0726e1dd-rebuild    tile   SIGNOFF PASS (26 passed)                        :doc:`tile_route`
 top-ports           top    SIGNOFF FAIL (23 passed), routing, lvs and ir   :doc:`top_signoff`
                            fail, slack, clocks and electrical open
+d842e82e            tile   SIGNOFF PASS (28 passed)                        :doc:`tile_route`
+top-tiletree        top    SIGNOFF FAIL (29 passed), electrical fails      :doc:`top_tiletree`
+                           (4 pins 1.3 ps over the slew limit)
 ==================  =====  ==============================================  =======================
 
 Tile
