@@ -149,7 +149,9 @@ the model's self-checks, the four-state check, `signoff run --only
 lock,design,bench,mutants,coverage` at both levels, the tile's flow through
 global placement with `signoff run --early` and the floorplan checks on it,
 and the top's synthesis with `signoff run --early` on its netlist. It ends
-with a line `N passed, M failed`.
+with a line `N passed, M failed`. A fresh clone at commit 6a8acf4, run with
+an empty home folder and pinned to eight of the machine's 15 cores, passed
+all five jobs in 17.0 minutes (1,021 s).
 
 | target | result |
 |---|---|
