@@ -208,3 +208,15 @@ top-eco-repair, where the same error stopped a fresh route. Why the router
 loses an access point of an unchanged pin in a later pass is not yet found,
 so the ECO stage has still not completed on the top, and this layout keeps
 the swaps-only ECO.
+
+Notes on the run
+----------------
+
+OpenROAD reads a stage's Tcl script as it runs it: a placement run in a
+scratch folder stopped on ``invalid command name "tailed_placement"`` after
+``place.tcl`` was edited beside it. The top run was therefore made from a
+clean clone of commit 085c4e4 whose ``build/`` is the same folder, so that
+no later edit reached its stages. Two routers side by side (the tile's and
+an ECO trial, about 20 GB each) ran the 47 GB machine out of memory once, and
+the kernel killed the tile's router, which was then started again from its
+global route. The top's own ECO trial waited for sign-off's LVS to end.
