@@ -39,16 +39,21 @@ global_route -congestion_iterations 50 -resistance_aware \
 # put nets of the bus back on M2 and took setup from +4.9 to -118 ps (run
 # top-resist).
 estimate_parasitics -global_routing
-# Slew and capacitance are repaired with a 10% margin, as in the ECO: on run
-# top-splice this stage left no slew miss and the routed wires then gave 30,
-# up to 428 ps against 320 ps, on nets of stage A and the core registers.
-repair_design -slew_margin 10 -cap_margin 10
+# Slew is repaired with a 25% margin (240 ps against the 320 ps limit),
+# capacitance with 10%. On run top-tiletree the routed wires, read with
+# sign-off's SPEF at SS, gave the 82 pins of the top's own cells that this
+# stage put above 250 ps from 1.10 (median) to 1.36 (95th percentile) and
+# 1.57 (largest) times this stage's slew; with the 10% margin of earlier runs
+# head_desc[9] stood at 286.9 ps here and at 321.3 ps routed, the run's one
+# sign-off miss. A 25% margin leaves the 95th percentile under the limit.
+set grt_slew_margin 25
+repair_design -slew_margin $grt_slew_margin -cap_margin 10
 # Buffer removal is left out: in run top-resist-incr it took 373 buffers
 # off, among them those on bus nets into stage B, whose last legs then had
 # slews of up to 894 ps against the 320 ps limit (5_grt_electrical.txt).
 # A second repair_design catches what sizing changed.
 repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin $grt_slew_margin -cap_margin 10
 # A long net that repair_design leaves over the slew limit gets a buffer
 # halfway along (slew_split.tcl).
 source $root/flow/nce_top/slew_split.tcl
@@ -107,6 +112,10 @@ report_wns > $reports/5_grt_wns.txt
 report_worst_slack -min > $reports/5_grt_hold.txt
 report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -digits 1 > $reports/5_grt_setup.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/5_grt_electrical.txt
+# pins above the repair's slew target, which the routed wires may take over
+# the limit
+set_max_transition [expr {320.0 * (100 - $grt_slew_margin) / 100}] [current_design]
+report_check_types -max_slew -violators > $reports/5_grt_slew_margin.txt
 foreach report {tns wns hold} {
   puts [string trim [exec cat $reports/5_grt_$report.txt]]
 }

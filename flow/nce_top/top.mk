@@ -103,10 +103,11 @@ $(TOP_BUILD)/5_route.odb: $(call stamp,$(SCRIPTS)/route.tcl $(SCRIPTS)/setup.tcl
 # changed cells alone and incremental global routing of the nets whose pins
 # changed, which lose their wires. eco_route.tcl routes those nets, keeps
 # every other net's wires, stops on any violation left, and reports timing
-# on its own extraction. TOP_ECO_REPAIR=0 makes flavour swaps alone, which
-# keep every wire. The setting is kept in a file of its own, as settings.txt
-# is for synthesis.
-TOP_ECO_REPAIR ?= 1
+# on its own extraction. TOP_ECO_REPAIR=0, the default, makes flavour swaps
+# alone, which keep every wire: the second step's router has not completed on
+# any run yet (DRT-1231 on run top-tiletree). TOP_ECO_REPAIR=1 runs it. The
+# setting is kept in a file of its own, as settings.txt is for synthesis.
+TOP_ECO_REPAIR ?= 0
 $(TOP_BUILD)/eco_settings.txt: FORCE
 	@mkdir -p $(@D)
 	@echo 'TOP_ECO_REPAIR=$(TOP_ECO_REPAIR)' | cmp -s - $@ || echo 'TOP_ECO_REPAIR=$(TOP_ECO_REPAIR)' > $@
