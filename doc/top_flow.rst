@@ -440,9 +440,16 @@ too: the stage-A-to-stage-B nets cross about 800 um of die, and on M2 and M3
 they meet it (``runs/top_clock_tree.rst``). Setup repair at global route
 takes no buffers off (``-skip_buffer_removal``): in run top-resist-incr it
 took 373 off, and the bus nets into stage B were left with slews of up to
-894 ps against the 320 ps limit. Slew and capacitance are repaired there
-with a 10% margin, as in the ECO: run top-splice left global route with no
-slew miss and its routed wires gave 30, up to 428 ps. A net that
+894 ps against the 320 ps limit. Slew is repaired there with a 25% margin
+(to 240 ps), capacitance with 10%. With 10%, run top-splice left global
+route with no slew miss and its routed wires gave 30, up to 428 ps, and run
+top-tiletree left ``head_desc[9]`` at 286.9 ps at global route and 321.3 ps
+routed (sign-off's one miss on that run). Read with sign-off's SPEF at SS,
+the 82 pins of the top's own cells that run top-tiletree's global route put
+above 250 ps came out at 1.10 (median), 1.36 (95th percentile) and 1.57
+(largest) times their global-route slew; the 25% margin keeps the 95th
+percentile under the limit. The stage lists the pins still above 240 ps in
+``reports/5_grt_slew_margin.txt``. A net that
 ``repair_design`` leaves over the limit gets one buffer (BUFx4f) halfway from
 its driver to the loads over the limit, or further towards them until outside
 the tiles and SRAMs (``slew_split.tcl``): run top-guarded's global route left
@@ -454,8 +461,16 @@ threads, with at most 12 passes.
 The timing ECO (``top-eco``) works on the routed database. ``eco_extract.tcl``
 extracts the routed wires in a session of its own, since a database that has
 been through extraction loses the router's patches. ``eco.tcl`` reads that
-SPEF into a fresh read of the routed database and first swaps flavours, which
-keeps every wire: LVT to SLVT on the worst setup paths, SLVT to LVT on the
+SPEF into a fresh read of the routed database. It first trims the tile clock
+pins (``tile_trim.tcl``): the branch and column cells of the tile tree swap
+flavour (BUFx12f in LVT or SLVT, one footprint, so every wire stays), one
+cell at a time, while the larger of the SS and FF spreads of the eight pins'
+late arrivals falls by at least 0.1 ps, at most four swaps. The router does
+not keep the tree's equal wires: on run top-tiletree the west branch's net
+came out at 20.5 fF against the east's 18.8 fF and the pins spread 15.3 ps at
+SS and 13.3 ps at FF. On that run's routed database (in a scratch folder)
+the west branch's cell in SLVT took the spreads to 5.9 and 10.3 ps. It
+then swaps flavours on the data paths, which keeps every wire: LVT to SLVT on the worst setup paths, SLVT to LVT on the
 worst hold paths, each swap kept only if it improves its own check and keeps
 the other at its target (setup 2 ps, hold 5 ps). Above 0 ps a swap gains a
 fraction of a ps: a trial with a 10 ps target went from +0.1 to +3.1 ps in
@@ -493,8 +508,11 @@ swaps flavours too. ``eco.tcl`` ends by writing ``5_eco_placed.odb``. A
 first trial that had made the swaps (each reads both corners' SPEF again)
 stood at 36 GB 15 minutes into the router, when the machine ran out of
 memory with a CI trial beside it; without them the router peaked at about
-25 GB. ``TOP_ECO_REPAIR=0`` on make's command line leaves the second step
-out; the stage then ends after the swaps and reports what still misses.
+25 GB. The second step runs only with ``TOP_ECO_REPAIR=1`` on make's
+command line. The default, 0, leaves it out, since its router has not
+completed on any run yet (DRT-1231 on run top-tiletree,
+``runs/top_tiletree.rst``); the stage then ends after the swaps and reports
+what still misses.
 
 ``eco_route.tcl`` starts from ``5_eco_placed.odb``. Where no net lost its
 wires it passes the database on. Otherwise it runs the router on the

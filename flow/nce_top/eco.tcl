@@ -84,6 +84,13 @@ foreach name [array names ::clock_arrival::chosen] {
 eco_status routed
 report_check_types -max_slew -max_capacitance -violators > $reports/${to}_electrical_before.txt
 
+# Step 0: the tile clock pins, trimmed by flavour swaps of the tile tree's
+# branch and column cells (tile_trim.tcl), ahead of the timing swaps, which
+# then see the clocks as they will be.
+source $root/flow/nce_top/tile_trim.tcl
+set swaps [tile_trim eco_annotate $reports/${to}_tile_trim.txt]
+eco_status "tile trim"
+
 # Step 1: flavour swaps
 proc eco_wns {} { return [expr {[sta::worst_slack_cmd max] * 1e12}] }
 proc eco_tns {} { return [expr {[sta::total_negative_slack_cmd max] * 1e12}] }
@@ -124,7 +131,6 @@ proc eco_candidates {side margin suffix} {
   return [lsort -integer -decreasing -index 1 $ranked]
 }
 
-set swaps {}
 set rejected {}
 proc eco_swap_pass {side} {
   global setup_margin hold_floor swaps rejected

@@ -113,7 +113,7 @@ $(TOP_BUILD)/eco_settings.txt: FORCE
 	@echo 'TOP_ECO_REPAIR=$(TOP_ECO_REPAIR)' | cmp -s - $@ || echo 'TOP_ECO_REPAIR=$(TOP_ECO_REPAIR)' > $@
 
 $(TOP_BUILD)/5_eco_placed.odb: $(call stamp,$(SCRIPTS)/eco_extract.tcl $(SCRIPTS)/eco.tcl \
-  $(SCRIPTS)/near_leaf.tcl $(SCRIPTS)/setup.tcl $(TIMING) \
+  $(SCRIPTS)/near_leaf.tcl $(SCRIPTS)/tile_trim.tcl $(SCRIPTS)/setup.tcl $(TIMING) \
   $(CORNER_VIEWS) $(TOP_BUILD)/5_route.odb $(TOP_BUILD)/eco_settings.txt)
 	$(OPENROAD) $(SCRIPTS)/eco_extract.tcl > $(LOGS)/5_eco_extract.log 2>&1
 	TOP_ECO_REPAIR=$(TOP_ECO_REPAIR) $(OPENROAD) $(SCRIPTS)/eco.tcl > $(LOGS)/5_eco.log 2>&1
