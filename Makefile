@@ -116,10 +116,14 @@ HANDOFF_TOP ?= build/nce_top
 HANDOFF_TOP_SPEF ?= $(HANDOFF_TOP)/final.spef
 HANDOFF_TILE_VIEWS ?= build/nce_tile
 
-.PHONY: handoff
-handoff:
+.PHONY: handoff handoff-tile handoff-top
+handoff: handoff-tile handoff-top
+
+handoff-tile:
 	HANDOFF_CPUS=$(HANDOFF_CPUS) bash flow/handoff/handoff.sh nce_tile $(HANDOFF_TILE) '$(HANDOFF_TILE_SPEF)' \
 	  $(HANDOFF_DIR)/nce_tile
+
+handoff-top:
 	HANDOFF_CPUS=$(HANDOFF_CPUS) bash flow/handoff/handoff.sh nce_top $(HANDOFF_TOP) '$(HANDOFF_TOP_SPEF)' \
 	  $(HANDOFF_DIR)/nce_top $(HANDOFF_TILE_VIEWS)
 

@@ -158,12 +158,12 @@ all five jobs in 17.0 minutes (1,021 s).
 | `make ci` | the landing checks above |
 | `make model`, `make bench`, `make mutants`, `make xprop` | the function checks one at a time |
 | `make tile-place`, `make top-place` | a level's flow through placement |
-| `make tile-gds`, `make top-gds` | a level's flow through routing, the timing ECO, extraction and GDS (`TOP_ECO_REPAIR=0` keeps the top's ECO to flavour swaps) |
+| `make tile-gds`, `make top-gds` | a level's flow through routing, the timing ECO, extraction and GDS (the top's ECO makes flavour swaps; `TOP_ECO_REPAIR=1` adds its repair and routing step) |
 | `make tile-abstract` | the tile's LEF and timing views, which the top reads |
 | `make early` | sign-off's constraint checks on the placed tile and the top's netlist |
 | `make checks` | the project's checks of the final layouts (use `make -k`) |
-| `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF and SDC of both levels under `build/handoff/` |
-| `make signoff` | both levels from committed files to GDS, the hand-off, `signoff run` at both levels and the project's checks (hours, outside CI) |
+| `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF and SDC of both levels under `build/handoff/` (`make handoff-tile`, `make handoff-top` for one level) |
+| `make signoff` | both levels from committed files to GDS, the hand-off, `signoff run --record` at both levels and the project's checks, the tile's beside the top's flow (hours, outside CI; a log a step in `build/signoff_steps/`) |
 
 A level's flow also stops at any stage named after it (`make tile-cts`,
 `make top-grt` and so on). `build/` is made from committed files only, and
