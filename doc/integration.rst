@@ -4,20 +4,17 @@ Integration notes
 The block (``nce_top``) is a hard macro of 775.98 x 387.99 um in ASAP7. It
 holds eight hardened tiles (``nce_tile``, 85.968 x 169.560 um each) in two
 rows of four around a west-to-east spine, four ``fakeram_256x64`` SRAMs and
-about 26,000 cells of its own. It runs on two clocks, clk at 1.10592 GHz and
+about 24,400 cells of its own. It runs on two clocks, clk at 1.10592 GHz and
 pclk (APB) at 100 MHz, from one supply, which is fed from bumps on M9. These
 notes are for the engineer who places the block in the SoC. The ports and
 registers themselves are described in *Interface*.
 
-Figures of the top come from run top-ports, made on the views of tile run
-0726e1dd-rebuild, and figures of the tile from run 0726e1dd-rebuild. Each
-table names its run, so that a new top run only has to replace the rows it
-changes. Run top-ports is not signed off (see "Open items" below). The views
-committed in ``views/`` are now those of top run top-tiletree (tile run
-d842e82e, whose views equal those of 0726e1dd-rebuild), whose clock tree,
-grid and bus repeaters differ from run top-ports; its sign-off figures are in
-``runs/top_tiletree.rst``, and the top's tables below have not been
-measured again on it.
+Figures of the top come from run top-trim, made on the views of tile run
+d842e82e, and figures of the tile from run d842e82e (whose views equal those
+of run 0726e1dd-rebuild byte for byte). Each table names its run, so that a
+new run only has to replace the rows it changes. The views committed in
+``views/`` are those of these two runs. ``flow/handoff/notes_figures.py``
+prints most of the figures below from a run's folders.
 
 Views
 -----
@@ -35,18 +32,19 @@ rules. Sign-off's extraction (``build/signoff/LEVEL/parasitics/%.spef``) can
 be named instead once sign-off has run.
 
 These are the files of the top. The tile's folder holds the same set under
-the name ``nce_tile``. On copies of the two runs, ``make handoff`` took 23
-minutes for both levels on two cores.
+the name ``nce_tile``. On copies of two earlier runs, ``make handoff`` took 23
+minutes for both levels on two cores, and ``make handoff-top`` took 2 minutes
+on four cores for run top-trim.
 
 ========================  ============================================================  ================
-file                      content                                                       size (top-ports)
+file                      content                                                       size (top-trim)
 ========================  ============================================================  ================
-``nce_top.gds``           layout with filler, decap and tap cells and the tiles' GDS    190 MB
+``nce_top.gds``           layout with filler, decap and tap cells and the tiles' GDS    188 MB
 ``nce_top.lef``           abstract: pins, supply pins on M9, obstructions               215 kB
 ``nce_top_SS.lib``        timing view at SS (also ``_TT``, ``_FF``), mode func          1.0 MB each
 ``nce_top.v``             final netlist without the physical-only cells                 3.7 MB
 ``nce_top_physical.v``    final netlist with taps, fillers, decaps and supply pins      43 MB
-``nce_top_SS.spef``       parasitics at SS (also ``_TT``, ``_FF``)                      49 MB each
+``nce_top_SS.spef``       parasitics at SS (also ``_TT``, ``_FF``)                      47 MB each
 ``nce_top_func.sdc``      constraints of mode func, standalone                          7 kB
 ``nce_top_shift.sdc``     constraints of mode shift, standalone                         7 kB
 ``nce_top_pins.txt``      every signal pin with its layer, centre and edge              78 kB
@@ -54,8 +52,8 @@ file                      content                                               
 ========================  ============================================================  ================
 
 The SPEF files of corners that share one input are hard links to one copy.
-The tile's files on run 0726e1dd-rebuild are 84 MB (GDS), 27 kB (LEF),
-123 kB for each Liberty file and 97 MB for each SPEF.
+The tile's files on run d842e82e are 84 MB (GDS), 27 kB (LEF), 123 kB for
+each Liberty file and 97 MB for each SPEF.
 
 Each timing view is written by ``write_timing_model`` in an OpenROAD session
 of its own, with that corner's libraries and SPEF loaded alone, from the
@@ -74,8 +72,8 @@ comment that gives its reason. The files must be read with propagated
 clocks, as the layout has its clock tree. Before the target accepts a file,
 it reads it back into a fresh session and compares worst slack and total
 negative slack, setup and hold, at SS, TT and FF, with those of the
-committed constraints. On run top-ports and run 0726e1dd-rebuild all four
-files agreed to 0.001 ps in every figure.
+committed constraints. On runs top-ports, top-trim and 0726e1dd-rebuild
+every file agreed to 0.001 ps in every figure.
 
 The LEF obstructs every layer that the level uses over its whole outline.
 ``write_abstract_lef`` alone obstructs each layer only as far as its shapes
@@ -96,7 +94,7 @@ Pins
 
 Every signal pin of the top lies on the west, east or north edge. Positions
 are pin centres in um from the lower left corner of the block, taken from
-``nce_top_pins.txt`` of run top-ports.
+``nce_top_pins.txt`` of run top-trim (the same as on run top-ports).
 
 =====  ===========================================  =======  ===========  =======================
 edge   ports                                        layer    pitch (um)   position (um)
@@ -152,28 +150,28 @@ arrival. In other words, the SoC treats each clock pin as a sink whose
 insertion delay is the mean below and reaches the pin that much earlier
 than its own registers. For example, at SS an SoC register beside the
 ``s_axis`` pins that is clocked 1,200 ps after the SoC's clock root needs the
-block's clk pin reached at about 1,200 - 713 = 487 ps.
+block's clk pin reached at about 1,200 - 487 = 713 ps.
 
 The table gives the clock arrival at the registers in mode func, with a
 BUFx4_ASAP7_75t_L driving the clock pin as the SDC assumes. Each arrival is
 taken midway between the early and the late one, as sign-off's
 ``at_mean_arrival`` takes it. The figures are those of the comments in the
-hand-off SDC (run top-ports and run 0726e1dd-rebuild), and the means equal
-sign-off's ``clock_arrival`` figures of run top-ports. The tile is given for
-reference. A stronger driver in the SoC gives a sharper edge at the pin and
-smaller figures. Without any driver the mean of clk at SS was 675.6 ps
-instead of 712.8 ps, read in OpenSTA on the same layout with the hand-off's
-constraints of mode func without drivers.
+hand-off SDC (runs top-trim and d842e82e). The tile is given for reference.
+A stronger driver in the SoC gives a sharper edge at the pin and smaller
+figures. On run top-ports, without any driver, the mean of clk at SS was
+675.6 ps instead of 712.8 ps, read in OpenSTA with the hand-off's
+constraints of mode func without drivers; that reading was not repeated on
+run top-trim.
 
 ==========  ==========  ======  ==========  =================  ==============================
 clock       registers   corner  mean (ps)   range (ps)         Liberty min / max (ps)
 ==========  ==========  ======  ==========  =================  ==============================
-top clk     3,329       SS      712.8       666.4 to 768.2     528.3 / 569.6
-top clk                 TT      552.1       515.1 to 600.2     416.3 / 466.1
-top clk                 FF      461.6       429.6 to 503.8     352.8 / 405.9
-top pclk    184         SS      144.8       130.8 to 151.7     106.6 / 133.4
-top pclk                TT      108.7       98.4 to 113.9      82.4 / 102.5
-top pclk                FF      88.4        80.1 to 92.8       68.9 / 85.2
+top clk     3,329       SS      486.5       448.9 to 532.1     387.8 / 514.0
+top clk                 TT      381.1       356.3 to 413.0     309.2 / 403.4
+top clk                 FF      321.9       303.2 to 345.1     264.5 / 339.5
+top pclk    184         SS      148.8       134.5 to 154.7     108.1 / 134.2
+top pclk                TT      111.4       100.5 to 115.7     83.5 / 103.1
+top pclk                FF      90.4        81.4 to 93.8       69.6 / 85.7
 tile clk    5,769       SS      236.7       214.0 to 251.7     185.2 / 235.2
 tile clk                TT      180.4       161.1 to 192.4     142.9 / 183.9
 tile clk                FF      148.9       131.6 to 160.3     119.4 / 156.0
@@ -182,12 +180,12 @@ tile clk                FF      148.9       131.6 to 160.3     119.4 / 156.0
 The last column is the rising edge of ``min_clock_tree_path`` and
 ``max_clock_tree_path`` in the hand-off's timing views. Note that the top's
 views carry what OpenSTA reports as the clock latency of the block, and
-OpenSTA takes that from the clock pins of the SRAMs and the tiles alone (at
-SS the even output SRAM's at 528.3 ps and ``u_tile7``'s at 569.6 ps, without a
-driver). The registers are clocked about 100 to 200 ps later. An SoC tree
-that balances against ``max_clock_tree_path`` of the top would therefore
-clock the block's registers late against its own. Until the views carry the
-registers' arrival, the SoC must balance to the means above.
+OpenSTA takes that from the clock pins of the SRAMs and the tiles alone, not
+from the registers. On run top-ports the registers were clocked 100 to
+200 ps after those pins. On run top-tiletree the SS view gave a rising
+``max_clock_tree_path`` (278.8 ps) below its ``min_clock_tree_path``
+(388.3 ps), which run top-trim's views do not show. The SoC must balance to
+the means above, not to the views' figures.
 
 Resets
 ------
@@ -269,7 +267,7 @@ reset and passes unchanged through a core reset. Each stage A flop sits in
 the row of its pin, 2.16 um inside the core, so the 382 ps that the block
 keeps from ``chest_in`` are spent on a port buffer and a few microns of
 wire. ``make check-chest`` traces every bit through exactly two registers on
-the final netlist (512 of 512 on run top-ports).
+the final netlist (512 of 512 on run top-trim).
 
 Power and supply
 ----------------
@@ -280,22 +278,23 @@ The block has one supply, VDD with VSS, at 0.63 V (SS), 0.7 V (TT) and
 ===========  ======  ==========  =========  ===========  ============  ==========
 mode         corner  total (mW)  top cells  eight tiles  SRAMs         source
 ===========  ======  ==========  =========  ===========  ============  ==========
-func         SS      172.5       23.60      8 x 14.56    12.42 + 20    measured
-func         TT      190.86      28.58      8 x 16.23    12.42 + 20    sign-off
-func         FF      241.5       37.76      8 x 21.42    12.42 + 20    measured
+func         SS      169.0       20.13      8 x 14.56    12.42 + 20    measured
+func         TT      186.58      24.30      8 x 16.23    12.42 + 20    sign-off
+func         FF      235.5       31.67      8 x 21.42    12.42 + 20    measured
 ===========  ======  ==========  =========  ===========  ============  ==========
 
-The TT row is sign-off's power check of run top-ports: the final netlist
+The TT row is sign-off's power check of run top-trim: the final netlist
 with its parasitics, on the activity of the bench's workload run (48 RBs at
 full rate, sweep cap 5, threshold 0) at the signed-off periods. Each tile
-counts with its own sign-off run (run 0726e1dd-rebuild, on the activity of
-the tile bench's cases run), and each SRAM with its typical Liberty
-(3.1 mW) plus the 5 mW that the configuration assumes for it. We measured
-SS and FF in the same way with ``flow/handoff/power.tcl``, on the same
-layouts, SPEF and activity files, one corner a session. Read at TT, the
-script gives the top's cells 28.573 mW against sign-off's 28.58 mW. The
-tiles' share at SS and FF comes from the same script on the tile. Shift has
-no workload, so its power was not measured. For example, the top at FF was
+counts with its own sign-off run (run d842e82e, on the activity of the tile
+bench's cases run), and each SRAM with its typical Liberty (3.1 mW) plus the
+5 mW that the configuration assumes for it. We measured SS and FF for the
+top's cells in the same way with ``flow/handoff/power.tcl``, on the same
+layout, SPEF and activity files, one corner a session. Read at TT, the
+script gives the top's cells 24.300 mW, as sign-off does. The tiles' share
+at SS and FF comes from the same script on the tile of run 0726e1dd-rebuild,
+whose layout and TT figure equal run d842e82e's. Shift has no workload, so
+its power was not measured. For example, the top at FF was
 read with::
 
     FLOW_HOME=/opt/orfs/flow HANDOFF_LEVEL=nce_top HANDOFF_CORNER=FF \
@@ -320,8 +319,8 @@ the top, with each SRAM counted at 5 mW. Sign-off measured:
 =====  ========  ============================  ============================
 level  limit     VDD                           VSS
 =====  ========  ============================  ============================
-tile   0.5%      0.33% (0726e1dd-rebuild)      0.40% (0726e1dd-rebuild)
-top    2.5%      1.28%, 8.97 mV (top-ports)    4.33%, 30.3 mV (top-ports)
+tile   0.5%      0.33% (d842e82e)              0.40% (d842e82e)
+top    2.5%      1.00%, 6.98 mV (top-trim)     1.04%, 7.26 mV (top-trim)
 =====  ========  ============================  ============================
 
 The SoC's own drop up to the bumps is not part of these shares.
@@ -336,8 +335,8 @@ tile          M2 to M6 (clock tree M5, M6)    M1, M2 rails, M5 and M6 straps
 top           M2 to M7 (clock tree M5 to M7)  M1, M2, M5 to M9, bumps on M9
 ============  ==============================  ===================================
 
-The top's routed wire on run top-ports was 271,086 um on M2, 61,994 um on
-M3, 132,982 um on M4, 18,282 um on M5, 180,282 um on M6 and 27,315 um on M7,
+The top's routed wire on run top-trim was 325,876 um on M2, 66,537 um on
+M3, 136,706 um on M4, 13,939 um on M5, 119,535 um on M6 and 18,466 um on M7,
 with none on M1, M8 or M9. The abstract obstructs M1 to M9 over the whole
 outline, so no SoC wire may cross the block. The SoC reaches the pins from
 outside on their own layers, and only its bumps lie above the block.
@@ -349,7 +348,7 @@ The block has 17 chains. In shift scan_en and test_mode are 1, and both
 clocks run at 100 MHz. In function both are 0.
 
 =======  =====  ==============================  ==================
-chains   clock  content                         flops (top-ports)
+chains   clock  content                         flops (top-trim)
 =======  =====  ==============================  ==================
 0 to 14  clk    two tile chains and a share     3,092 or 3,095
                 of the top's own flops
@@ -361,7 +360,7 @@ Chain 2t enters tile t at its ``scan_in[0]`` and chain 2t + 1 at its
 ``scan_in[2]``, for t = 0 to 7. Every scan cell has only QN, so a chain
 inverts once per flop, and the chain list ``build/nce_top/scan_chains.txt``
 gives each chain's inversions. ``make scan-top`` shifted a pattern through
-every chain of run top-ports' final netlist and saw every flop. The shift
+every chain of run top-trim's final netlist and saw every flop. The shift
 simulation has no delays, so hold on the shift paths rests on sign-off's
 timing of mode shift alone.
 
@@ -388,19 +387,18 @@ the SoC sees:
 
 The bench's workload run gave one RB per 768 cycles (set by the input
 stream) and 2,986 cycles from the last beat of an RB to the last word of its
-record, against the specification's 1,000 and 4,800 (run top-ports
+record, against the specification's 1,000 and 4,800 (run top-trim
 sign-off). Another B means new RTL, a new tile and a new top.
 
 Open items
 ----------
 
-* Run top-ports is not signed off (SIGNOFF FAIL). One short on M6 at
-  ``u_tile7``'s east edge fails routing and lvs, and the VSS drop of 4.33% at
-  a stage-A buffer between ``u_tile6`` and ``u_tile7`` fails ir. Hold misses
-  at FF by up to 46.8 ps on 6 endpoints (``u_tile7``'s ``disp_valid``
-  first), 23 pins are over the slew limit and the port skew at SS is 1.2 ps
-  over its limit. The top flow now obstructs M6 over the tiles, which has not
-  been run to a routed layout.
+* Both levels are signed off by runs made stage by stage (tile run d842e82e,
+  top run top-trim). Release 1.0, one ``make signoff`` from a clean checkout,
+  has not been run.
+* The port registers of clk lie up to 38.4 ps before the mean of all
+  registers at SS in the project's clock check, against its own target of
+  35 ps. Sign-off reads 37.6 ps against 45.2 ps and passes.
 * The top's timing views carry the insertion delay of the SRAM and tile
   clock pins, not of the registers (see "Clocks" above).
 * The timing views are of mode func only. Shift is timed with the netlist,
@@ -411,8 +409,3 @@ Open items
 * The hand-off's SPEF is the flow's extraction. Sign-off extracts its own,
   with the via resistances of its rules, and the views made from either were
   not compared.
-* 13 nets in ``u_sweep/u_lane`` of the tile of run 0726e1dd-rebuild carry a
-  '/' in their names, which a SPEF reader may take for a hierarchy divider.
-  The project's clock check leaves their drivers without parasitics for that
-  reason. Renaming them means a new tile layout and a new top, which have
-  not been made.

@@ -2,8 +2,8 @@ Layouts and sign-off runs
 =========================
 
 The tile is signed off on run d842e82e, as it was earlier on runs
-0726e1dd-rebuild and 0f2e8094. The top has not been signed off. Its latest
-layout is run top-tiletree, built on the views of tile run d842e82e. The figures here come from the records named in
+0726e1dd-rebuild and 0f2e8094. The top is signed off on run top-trim,
+built on the views of tile run d842e82e. The figures here come from the records named in
 :doc:`runs`, unless a commit is named.
 
 Whole sign-off runs
@@ -33,6 +33,7 @@ top-ports           top    SIGNOFF FAIL (23 passed), routing, lvs and ir   :doc:
 d842e82e            tile   SIGNOFF PASS (28 passed)                        :doc:`tile_route`
 top-tiletree        top    SIGNOFF FAIL (29 passed), electrical fails      :doc:`top_tiletree`
                            (4 pins 1.3 ps over the slew limit)
+top-trim            top    SIGNOFF PASS (30 passed)                        :doc:`top_trim`
 ==================  =====  ==============================================  =======================
 
 Tile
@@ -133,8 +134,10 @@ hold, SS         +8.7 ps (func), +7.9 ps (shift)     +16.0 ps (func),
 Changes since run top-ports
 ---------------------------
 
-These flow changes came after run top-ports, and none of them has reached a
-routed layout yet.
+These flow changes came after run top-ports. The first seven reached a
+routed layout in run top-tiletree, which missed sign-off on slew alone
+(:doc:`top_tiletree`), and the last two in run top-trim, which passed
+(:doc:`top_trim`).
 
 =======  ==================================================================
 commit   change
@@ -162,4 +165,8 @@ f7452db  Tile synthesis takes the RTL folder out of net names and source
          placement.
 085c4e4  The eight tile clock pins get a tree of the top's own, an H along
          the spine below a trunk.
+28a176b  Global route repairs slew to 240 ps, a 25% margin, and the ECO
+         defaults to flavour swaps alone.
+23a9a80  The ECO first trims the tile clock pins by flavour swaps of the
+         tile tree's branch and column cells.
 =======  ==================================================================

@@ -188,4 +188,9 @@ top-tiletree      top    sign-off FAIL    grt 0,           grt 0,        grt +12
                          (29 passed,      routed -20.4,    routed        sign-off +2.10               drc passes    4 slew misses
                          electrical)      sign-off +4.99   -49.2,        (FF, shift)                                at 321.3 ps
                                                            sign-off 0
+
+top-trim          top    sign-off PASS    grt 0,           grt 0,        grt +12.1,       0           0, sign-off   power 186.58 mW,  :doc:`top_trim`
+                         (30 passed)      routed -12.69,   routed        sign-off +2.26               drc passes    no slew miss,
+                                          sign-off +2.71   -32.0,        (FF)                                       tile pins within
+                                                           sign-off 0                                               5.5 ps (SS)
 ================  =====  ===============  ===============  ============  ===============  ==========  ============  ================  ======

@@ -15,9 +15,9 @@ stream interfaces, the APB registers, the dispatcher and collector, four
 and the 512-bit channel-estimate bus, which passes through in exactly two
 cycles.
 
-![Routed top, run top-tiletree](runs/top_route_tiletree.png)
+![Routed top, run top-trim](runs/top_route_trim.png)
 
-The routed top of run top-tiletree, metal layers M1 to M7 from its GDS. The
+The routed top of run top-trim, metal layers M1 to M7 from its GDS. The
 tiles stand in two rows of four around a west-to-east spine, which holds the
 dispatcher, the collector's link, the bus repeaters and the tiles' clock
 tree. The input SRAMs are in the west column and the output SRAMs in the
@@ -25,13 +25,12 @@ east column.
 
 ## Results
 
-The tile is signed off. The top is not: its last whole sign-off run ended
-SIGNOFF FAIL on one check, electrical, with four pins 1.3 ps over the slew
-limit. The figures below come from the flow at commit 085c4e4 (the top's
-ECO with `TOP_ECO_REPAIR=0`) and the sign-off runs recorded at commit
-d803f67. The tile figures come from run d842e82e, the top figures from run
-top-tiletree, made on that tile's views. Each row names the run that gave
-its figure, and `runs/runs.rst` lists every run.
+Both levels are signed off, each by a whole `signoff run` with SIGNOFF PASS:
+the tile by run d842e82e and the top by run top-trim, made on that tile's
+views with the flow at commit 23a9a80 and recorded at commit d127062. The
+two runs were made stage by stage, not yet by one `make signoff` from a clean
+checkout (see Status). Each row names the run that gave its figure, and
+`runs/runs.rst` lists every run.
 
 | target | specification | level | measured | run |
 |---|---|---|---|---|
@@ -47,22 +46,22 @@ its figure, and `runs/runs.rst` lists every run.
 | scan shift | every chain | tile | four chains (1,443, 1,443, 1,443 and 1,440 flops) pass | d842e82e, `make scan-tile` |
 | coverage | 90% of lines and branches | tile | 98.0% and 97.8% | `signoff run --only coverage` |
 | sign-off | SIGNOFF PASS | tile | SIGNOFF PASS, 28 checks passed | d842e82e, whole sign-off |
-| setup at SS | 904 ps, met | top | +4.99 ps after an ECO of 18 setup swaps (-20.4 ps before it) | top-tiletree, sign-off |
-| hold at SS, TT, FF | met | top | worst +2.10 ps (FF, shift); func +26.0, +13.5 and +3.69 ps | top-tiletree, sign-off |
-| slew | 320 ps | top | 4 pins at 321.3 ps at SS (one net of `u_in_buffer`), fails | top-tiletree, sign-off |
-| port skew | 45.2 ps | top | 38.4, 25.2 and 19.1 ps at SS, TT and FF | top-tiletree, sign-off |
-| tile clock pins | within 10 ps (project target) | top | 15.3 ps at SS, 13.3 ps at FF (100.1 ps on top-ports) | top-tiletree, `make check-top-clocks` |
-| top's own cells | 11,000 estimate, 22,000 in the limits | top | 13,376 after synthesis, 24,312 in the final database | top-tiletree |
-| SLVT share | at most 35% | top | 9.9% of 24,312 cells | top-tiletree, `make check-vt` |
-| outline, channels | about 2:1, at most 10 um | top | 775.98 x 387.99 um (2.00:1), channels up to 9.024 um | top-tiletree, `make check-top-outline` |
-| routing layers | to M7, M8 and M9 for power | top | M2 to M7 in 54 min on eight threads, 0 router violations; sign-off's routing, drc and lvs pass | top-tiletree, sign-off |
-| static IR drop | 2.5% | top | 1.00% on VDD, 1.04% on VSS | top-tiletree, sign-off |
-| power | for IR | top | 186.58 mW (tiles at their own figure, SRAMs from Liberty) | top-tiletree, sign-off |
-| channel-estimate bus | exactly two cycles | top | 512 of 512 bits through two registers | top-tiletree, `make check-chest` |
-| scan shift | every chain | top | 17 chains pass (0 to 14 of 3,092 or 3,095 flops, 15 of 3,077, 16 of 184) | top-tiletree, `make scan-top` |
-| flat timing | met at SS and FF, both modes | top with tile netlists | setup +2.3 ps (SS), hold +2.1 ps (FF, shift), flat and by view from the same references | top-tiletree, `make flat-timing` |
+| setup at SS | 904 ps, met | top | +2.71 ps after an ECO of 9 setup swaps (-12.69 ps before it) | top-trim, sign-off |
+| hold at SS, TT, FF | met | top | func +26.2, +13.8 and +2.26 ps; shift +18.8, +9.2 and +2.26 ps | top-trim, sign-off |
+| slew | 320 ps | top | no pin over the limit (global route repairs to 240 ps) | top-trim, sign-off |
+| port skew | 45.2 ps | top | 37.6, 24.8 and 18.7 ps at SS, TT and FF | top-trim, sign-off |
+| tile clock pins | within 10 ps (project target) | top | 5.5 ps at SS, 8.2 ps at FF after the ECO's trim (15.6 and 13.5 ps routed) | top-trim, `make check-top-clocks` |
+| top's own cells | 11,000 estimate, 22,000 in the limits | top | 13,376 after synthesis, 24,411 in the final database | top-trim, sign-off |
+| SLVT share | at most 35% | top | 9.8% of 24,411 cells | top-trim, `make check-vt` |
+| outline, channels | about 2:1, at most 10 um | top | 775.98 x 387.99 um (2.00:1), channels up to 9.024 um | top-trim, `make check-top-outline` |
+| routing layers | to M7, M8 and M9 for power | top | M2 to M7 in 53 min on eight threads, 0 router violations; sign-off's routing, drc and lvs pass | top-trim, sign-off |
+| static IR drop | 2.5% | top | 1.00% on VDD, 1.04% on VSS | top-trim, sign-off |
+| power | for IR | top | 186.58 mW (tiles at their own figure, SRAMs from Liberty) | top-trim, sign-off |
+| channel-estimate bus | exactly two cycles | top | 512 of 512 bits through two registers | top-trim, `make check-chest` |
+| scan shift | every chain | top | 17 chains pass (0 to 14 of 3,092 or 3,095 flops, 15 of 3,077, 16 of 184) | top-trim, `make scan-top` |
+| flat timing | met at SS and FF, both modes | top with tile netlists | setup +2.3 ps (SS, inside a tile), hold +2.3 ps (FF), flat and by view from the same references | top-trim, `make flat-timing` |
 | coverage | 90% of lines and branches | top | 98.6% and 98.2% | `signoff run --only coverage` |
-| sign-off | SIGNOFF PASS | top | SIGNOFF FAIL, 29 checks passed, electrical fails (listed in `signoff/pending` after the run) | top-tiletree, whole sign-off |
+| sign-off | SIGNOFF PASS | top | SIGNOFF PASS, 30 checks passed | top-trim, whole sign-off |
 | rate | one RB per 1,000 cycles | top RTL | one RB per 768 cycles, set by the input stream | top testbench, `+test=workload` |
 | latency, last beat to last word | at most 4,800 cycles | top RTL | 2,986 cycles (cap 5, threshold 0) | top testbench, `+test=workload` |
 | cycles per rotation R | at most about 140 at B = 4 | top RTL | 82 (three rotators) | top testbench, `+test=workload` |
@@ -73,33 +72,37 @@ its figure, and `runs/runs.rst` lists every run.
 The RTL of both levels is complete at B = 4 and matches the reference model
 bit for bit on every case of both testbenches. It is frozen at commit
 0566c24, the last change to `rtl/`, and a change now needs a reason from a
-report, a review or a failing test. Each miss of sign-off stands in
-`signoff/pending` with its figure, and `runs/history.rst` tells each one at
-length. In short:
+report, a review or a failing test. `signoff/pending` holds one row, the
+project's own, for the tile's size against the 28,000-cell estimate, and
+`runs/history.rst` follows every layout and its sign-off. In short:
 
-* The routed top of run top-tiletree fails sign-off's electrical check
-  alone: four D pins of `u_dispatch/g_tile[2,5,6,7].seq[9]` see 321.3 ps of
-  slew at SS against 320 ps, on one net of nine loads driven by the largest
-  AO33 cell. Only a buffer, which needs an ECO with routing, mends it.
-* The ECO's second step now routes only the nets whose pins changed and
-  keeps every other wire (commit bb0902f). Its trial on run top-tiletree
-  stopped in the router's third pass on a pin of an unchanged flop without an
-  access point (DRT-1231), so the layout keeps the swaps-only ECO.
-* The tiles' clock pins, 100 ps apart on run top-ports, now lie within
-  15.3 ps at SS and 13.3 ps at FF on a tree of the top's own, against the
-  project's target of 10 ps: the routed west branch is about 10 ps slower
-  than the east. Port registers lie up to 39.2 ps from the mean of all
-  registers in the project's reading (late arrivals) against its 35 ps
-  target, while sign-off reads 38.4 ps against 45.2 ps and passes.
+* Both levels pass sign-off, but from runs made stage by stage. Release
+  1.0, one `make signoff` from a clean checkout followed by `signoff run
+  --release`, has not been run. `make signoff` now runs the tile's sign-off
+  beside the top's flow, and the whole sequence is estimated at about
+  six hours from the stage times of runs d842e82e and top-trim.
+* `make check-top-clocks` fails one of its own targets on run top-trim. The
+  port registers of clk lie up to 38.4 ps before the mean of all registers at
+  SS (late arrivals, `u_chest_b/q[1]`) against the project's 35 ps, and
+  134 of 1,182 are over it. Sign-off, which takes the middle of early and
+  late, reads 37.6 ps against its 45.2 ps and passes. The tile pins, 15.6 ps
+  apart as routed, lie within 5.5 ps at SS and 8.2 ps at FF after the ECO's
+  trim.
+* The ECO's second step (`TOP_ECO_REPAIR=1`) has never completed. On run
+  top-tiletree its router stopped on a pin of an unchanged flop without an
+  access point (DRT-1231), and on run top-trim its repair stopped with
+  RSZ-0074 on an incremental global route in `u_axis_out`. The signed-off
+  layouts use flavour swaps alone, which keep every wire.
 * The tile is about twice the 28,000-cell estimate, so the die is
   776 x 388 um against the planned 570 x 285 um.
 
-The M6 short, the VSS drop and the hold and slew misses of run top-ports
-are gone at their causes (the M6 obstruction over the tiles, M7 straps in
-every channel, the tile clock tree and the fixed bus repeaters;
-`runs/top_tiletree.rst`). Flat timing now counts the port budgets from the
-same register as sign-off (commit af94f08), and the tile's net names no
-longer hold the RTL's path, so `make check-tile-clocks` passes.
+The sign-off misses of earlier top runs are gone at their causes: the M6
+short, the VSS drop and the hold misses of run top-ports (the M6 obstruction
+over the tiles, M7 straps in every channel, the tile clock tree and the fixed
+bus repeaters, `runs/top_tiletree.rst`), and the slew miss of run
+top-tiletree (the 25% slew margin at global route, `runs/top_trim.rst`).
+Flat timing counts the port budgets from the same register as sign-off, and
+the tile's net names no longer hold the RTL's path.
 
 ## Checks
 
@@ -151,7 +154,9 @@ global placement with `signoff run --early` and the floorplan checks on it,
 and the top's synthesis with `signoff run --early` on its netlist. It ends
 with a line `N passed, M failed`. A fresh clone at commit 6a8acf4, run with
 an empty home folder and pinned to eight of the machine's 15 cores, passed
-all five jobs in 17.0 minutes (1,021 s).
+all five jobs in 17.0 minutes (1,021 s). A fresh clone at commit 3d60847,
+pinned to seven cores while a router held the other eight, passed in 21
+minutes.
 
 | target | result |
 |---|---|
