@@ -432,8 +432,8 @@ routing and lvs checks failed) and on trial run top-ctsviews (two nets, at
 global route stage with this obstruction, run in a scratch folder on run
 top-ports' clock-tree database, ended with no overflow, setup -3.69 ps on
 one endpoint, hold +11.52 ps and 1,641 hold buffers, against -3.76 ps,
-+11.53 ps and 1,643 without it; that database has not been routed, so
-whether the short is gone is not known yet. ``grt.tcl``, ``route.tcl`` and ``final.tcl`` follow the tile's stages.
++11.53 ps and 1,643 without it. Runs top-tiletree and top-trim, routed with
+it, had no short, and sign-off's routing and lvs checks passed. ``grt.tcl``, ``route.tcl`` and ``final.tcl`` follow the tile's stages.
 Global routing is resistance-aware, the incremental routes after each repair
 too: the stage-A-to-stage-B nets cross about 800 um of die, and on M2 and M3
 (46 and 36 ohm/um) they missed setup by up to 179 ps, where on M4 and M6
@@ -468,9 +468,10 @@ cell at a time, while the larger of the SS and FF spreads of the eight pins'
 late arrivals falls by at least 0.1 ps, at most four swaps. The router does
 not keep the tree's equal wires: on run top-tiletree the west branch's net
 came out at 20.5 fF against the east's 18.8 fF and the pins spread 15.3 ps at
-SS and 13.3 ps at FF. On that run's routed database (in a scratch folder)
-the west branch's cell in SLVT took the spreads to 5.9 and 10.3 ps. It
-then swaps flavours on the data paths, which keeps every wire: LVT to SLVT on the worst setup paths, SLVT to LVT on the
+SS and 13.3 ps at FF. On run top-trim the trim swapped the west branch's
+cell and both west column cells to SLVT and took the spreads from 15.6 and
+13.5 ps to 5.5 and 8.2 ps, which ``make check-top-clocks`` read the same.
+It then swaps flavours on the data paths, which keeps every wire: LVT to SLVT on the worst setup paths, SLVT to LVT on the
 worst hold paths, each swap kept only if it improves its own check and keeps
 the other at its target (setup 2 ps, hold 5 ps). Above 0 ps a swap gains a
 fraction of a ps: a trial with a 10 ps target went from +0.1 to +3.1 ps in
@@ -509,9 +510,10 @@ first trial that had made the swaps (each reads both corners' SPEF again)
 stood at 36 GB 15 minutes into the router, when the machine ran out of
 memory with a CI trial beside it; without them the router peaked at about
 25 GB. The second step runs only with ``TOP_ECO_REPAIR=1`` on make's
-command line. The default, 0, leaves it out, since its router has not
-completed on any run yet (DRT-1231 on run top-tiletree,
-``runs/top_tiletree.rst``); the stage then ends after the swaps and reports
+command line. The default, 0, leaves it out, since the step has not
+completed on any run yet: its router stopped with DRT-1231 on run
+top-tiletree (``runs/top_tiletree.rst``), and its repair with RSZ-0074 on
+run top-trim (``runs/top_trim.rst``). The stage then ends after the swaps and reports
 what still misses.
 
 ``eco_route.tcl`` starts from ``5_eco_placed.odb``. Where no net lost its

@@ -181,9 +181,11 @@ over more than 10 ps or a port register's late clock arrival lies more than
 registers on a timed path from or to a port whose budget has a clock (1,182
 on run top-ports, as sign-off counts), and the budgets count from that mean,
 so 35 ps keeps a margin under sign-off's 45.2 ps. The check prints one line
-per tile pin. On run top-ports it fails both targets: the tile pins spread
+per tile pin. On run top-ports it failed both targets: the tile pins spread
 100.1 ps at SS and 102.6 ps at FF (``u_tile7`` last), and the port registers
-reach -49.1 ps at SS (``u_chest_b/q[500]``).
+reached -49.1 ps at SS (``u_chest_b/q[500]``). On run top-trim the tile pins
+pass (5.5 ps at SS, 8.2 ps at FF) and the port registers still fail at SS
+(-38.4 ps, ``u_chest_b/q[1]``, 134 of 1,182 over).
 
 Flat timing
 -----------
