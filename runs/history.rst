@@ -34,7 +34,18 @@ d842e82e            tile   SIGNOFF PASS (28 passed)                        :doc:
 top-tiletree        top    SIGNOFF FAIL (29 passed), electrical fails      :doc:`top_tiletree`
                            (4 pins 1.3 ps over the slew limit)
 top-trim            top    SIGNOFF PASS (30 passed)                        :doc:`top_trim`
+d842e82e            tile   SIGNOFF PASS with ``--release`` (29 passed)     below
+top-trim            top    SIGNOFF PASS with ``--release`` (31 passed)     below
 ==================  =====  ==============================================  =======================
+
+The two ``--release`` runs were made on the signed-off layouts, as they
+stood in ``build/``, to see the release bars before a release: ``signoff run
+signoff/nce_tile.toml --release -j 6`` took 16 minutes and ``signoff run
+signoff/nce_top.toml --release -j 8`` 82 minutes (drc ended last, at 4,942 s,
+beside a CI run), each in its own output folder. Both passed, and their
+record checks found every figure within the bounds of ``runs/signoff.csv``.
+They are not release 1.0, which needs one ``make signoff`` from a clean
+checkout first.
 
 Tile
 ----

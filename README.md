@@ -76,9 +76,10 @@ report, a review or a failing test. `signoff/pending` holds one row, the
 project's own, for the tile's size against the 28,000-cell estimate, and
 `runs/history.rst` follows every layout and its sign-off. In short:
 
-* Both levels pass sign-off, but from runs made stage by stage. Release
-  1.0, one `make signoff` from a clean checkout followed by `signoff run
-  --release`, has not been run. `make signoff` now runs the tile's sign-off
+* Both levels pass sign-off, but from runs made stage by stage. `signoff
+  run --release` on those layouts passed too (29 checks at the tile, 31 at
+  the top). Release 1.0, one `make signoff` from a clean checkout followed
+  by `signoff run --release`, has not been run. `make signoff` now runs the tile's sign-off
   beside the top's flow, and the whole sequence is estimated at about
   six hours from the stage times of runs d842e82e and top-trim.
 * `make check-top-clocks` fails one of its own targets on run top-trim. The
@@ -154,9 +155,9 @@ global placement with `signoff run --early` and the floorplan checks on it,
 and the top's synthesis with `signoff run --early` on its netlist. It ends
 with a line `N passed, M failed`. A fresh clone at commit 6a8acf4, run with
 an empty home folder and pinned to eight of the machine's 15 cores, passed
-all five jobs in 17.0 minutes (1,021 s). A fresh clone at commit 3d60847,
-pinned to seven cores while a router held the other eight, passed in 21
-minutes.
+all five jobs in 17.0 minutes (1,021 s). Fresh clones at commits 3d60847
+and caf22d5, each pinned to seven cores while a router or a sign-off run held
+the others, passed in 21 and 22 minutes.
 
 | target | result |
 |---|---|
