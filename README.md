@@ -80,8 +80,10 @@ project's own, for the tile's size against the 28,000-cell estimate, and
   run --release` on those layouts passed too (29 checks at the tile, 31 at
   the top). Release 1.0, one `make signoff` from a clean checkout followed
   by `signoff run --release`, has not been run. `make signoff` now runs the tile's sign-off
-  beside the top's flow, and the whole sequence is estimated at about
-  six hours from the stage times of runs d842e82e and top-trim.
+  beside the top's flow. From the stage times of runs d842e82e and top-trim
+  (tile flow about 2 h 20 min, top flow about 1 h 50 min, top sign-off
+  47 min on 14 jobs) the whole sequence should take about 5.5 hours; it has
+  not been timed.
 * `make check-top-clocks` fails one of its own targets on run top-trim. The
   port registers of clk lie up to 38.4 ps before the mean of all registers at
   SS (late arrivals, `u_chest_b/q[1]`) against the project's 35 ps, and
