@@ -171,7 +171,12 @@ put in 5 hold buffers (hold +8.65 ps), and the slew repair after it stopped:
   [ERROR RSZ-0074] Failed to build tree from global routes for pin 'u_axis_out/place9847/Y' and net 'u_axis_out/net9829' at grid (457995, 178695): found route to 1 pins, expected 2
 
 A second try that legalized the new cells before that repair stopped on the
-same net. The step's router, which stopped with DRT-1231 on run
+same net. A third session, stopped just before that repair, showed that the
+ECO had not touched the net: its three pins (``place9847/Y``, ``_1831_/B``,
+``_1826_/A1``) and their cells stood as routed, and it kept its wires and
+five guides from global route. The five hold buffers lay elsewhere. The stop
+therefore comes from the global route that the incremental mode holds for an
+unchanged net, not from the ECO's own changes. The step's router, which stopped with DRT-1231 on run
 top-tiletree, was therefore not reached. A retry that strips the wires of
 the net named by DRT-1231 and routes again was written but not run, and is
 not part of the flow.
