@@ -14,12 +14,13 @@ of a record is in :doc:`arithmetic`.
 Ports
 -----
 
-=====================  =====  ======  =====  ==========================================
+=====================  =====  ======  =====  =============================================================
 port                   dir    width   clock  use
-=====================  =====  ======  =====  ==========================================
+=====================  =====  ======  =====  =============================================================
 clk                    in     1              core clock, 1.10592 GHz
 rst_n                  in     1              core reset, asynchronous, active low
-pclk                   in     1              APB clock, 100 MHz, asynchronous to clk
+pclk                   in     1              APB clock, 100 MHz, asynchronous to clk; may stop between APB
+                                             transfers while rst_n is high
 presetn                in     1              APB reset, asynchronous, active low
 s_axis_tdata           in     64      clk    residual beat, two sc16 samples
 s_axis_tvalid          in     1       clk
@@ -43,7 +44,7 @@ scan_en                in     1              scan shift enable, 0 in function
 test_mode              in     1              test mode, 0 in function
 scan_in                in     17             scan chain inputs
 scan_out               out    17             scan chain outputs
-=====================  =====  ======  =====  ==========================================
+=====================  =====  ======  =====  =============================================================
 
 Both streams follow AXI4-Stream: a transfer takes place on a rising edge of
 clk at which tvalid and tready are both 1. A sample is sc16, with I in bits
@@ -95,7 +96,8 @@ record.
 Flow control. s_axis_tready comes from a flop and is 0 while the core is in
 reset. Once the first beat of an RB has been accepted, s_axis_tready stays 1
 until the RB ends, so an RB is never stalled in the middle. Between RBs
-s_axis_tready is 0 in the cycle after any cycle in which one of these holds:
+s_axis_tready is 1, except in the cycle after any cycle in which one of these
+holds:
 
 * the live ENABLE is 0, where an apply that fires in that cycle already
   counts with its new ENABLE;
@@ -171,11 +173,10 @@ APB
 The APB slave follows AMBA APB with PREADY and PSLVERR. Registers of the APB
 domain (ID, CTRL, the STATUS bits CORE_RESET and CORE_IN_RESET, THRESHOLD,
 SWEEP_CAP, BEAM) answer in the first access cycle. An access to a core
-register (the counters) crosses into the core domain: PREADY stays 0 until
-the core's acknowledge has returned, which takes about 4 pclk cycles plus 4
-clk cycles. A read of STATUS crosses in the same way for its core fields,
-except while the core is in reset, when it answers at once with those fields
-0. A write of STATUS is served in the APB domain.
+register (the counters) crosses into the core domain: PREADY stays 0 for
+four pclk cycles of the access phase. A read of STATUS crosses in the same
+way for its core fields, except while the core is in reset, when it answers
+at once with those fields 0. A write of STATUS is served in the APB domain.
 
 An access ends with PSLVERR = 1 (and read data 0) when:
 
@@ -208,19 +209,20 @@ offset  register       access  content
 
 Unlisted bits read 0 and ignore writes.
 
-========  ===============  ======  =======  ========================================
+========  ===============  ======  =======  =======================================================
 bits      field            access  default  meaning
-========  ===============  ======  =======  ========================================
+========  ===============  ======  =======  =======================================================
 CTRL 0    ENABLE           RW      0        shadow of the stream enable
 CTRL 1    APPLY            W1S     0        request to apply the shadows
 CTRL 2    CLEAR_COUNTERS   RW      0        clear the counters at the next apply
 ST 0      CORE_RESET       W1C     0        core reset seen (below)
 ST 1      CORE_IN_RESET    RO      -        the core is in reset now
-ST 2      IDLE             RO      -        no RB in the block (core field)
+ST 2      IDLE             RO      -        no RB between its first accepted beat and the last word
+                                            of its record (core field)
 ST 15:8   TILES_BUSY       RO      -        one bit per tile (core field)
 ST 20:16  IN_SLOTS         RO      -        input slots in use (core field)
 ST 28:24  OUT_RECORDS      RO      -        records in the output ring (core field)
-========  ===============  ======  =======  ========================================
+========  ===============  ======  =======  =======================================================
 
 STATUS.CORE_RESET is set in every pclk cycle in which the APB domain is out
 of reset and the core is in reset. After both resets together it therefore
@@ -231,7 +233,7 @@ write of 1 to bit 0 clears it once the core reset has ended.
 The shadow defaults after presetn are ENABLE 0, THRESHOLD 0x0100, SWEEP_CAP
 5 and BEAM[i] = i. The live set after rst_n is the same with ENABLE 0.
 CTRL.CLEAR_COUNTERS reads back its shadow, which the acknowledge of the apply
-clears.
+clears. An APPLY withdrawn by a core reset leaves it as written.
 
 SWEEP_CAP accepts 1 to 5. A write of 0 stores 1, and a write of 6 or 7 stores
 5, and the register reads back what it stored.
@@ -251,7 +253,9 @@ Each reset pin is asynchronous and active low. rst_n must stay low for at
 least six pclk cycles (60 ns at 100 MHz), and presetn for at least two pclk
 cycles. Each pin is synchronized in its own domain, and the reset inside is
 released only after the pin has been seen high for 32 clk cycles (rst_n) or
-16 pclk cycles (presetn).
+16 pclk cycles (presetn). Each reset acts at the third rising edge of its
+clock after its pin falls (at most the fourth), and transfers until then take
+place normally.
 
 With rst_n low for the minimum, the core stays in reset for about 90 ns. The
 APB domain sees the reset about two pclk cycles after it begins, records it
@@ -274,14 +278,16 @@ rst_n alone        Every RB in flight is dropped, and a record being output is
                    counters clear. s_axis_tready and m_axis_tvalid are 0. The
                    APB domain keeps its shadows, sets STATUS.CORE_RESET and
                    shows CORE_IN_RESET. Counter accesses end at once with
-                   PSLVERR and read data 0, and a pending APPLY is withdrawn
-                   before the core leaves reset and is never applied (APPLY
-                   reads 0). Software restores the stream by writing APPLY
-                   with ENABLE 1. The APB side of this row needs rst_n low for
-                   six pclk cycles or more.
+                   PSLVERR and read data 0, and a pending APPLY, or one written
+                   while CORE_IN_RESET reads 1, is withdrawn before the core
+                   leaves reset and is never applied (APPLY reads 0).
+                   Software restores the stream by writing APPLY with ENABLE
+                   1. The APB side of this row needs rst_n low for six pclk
+                   cycles or more.
 presetn alone      The core keeps running with its live set. The shadows and
                    STATUS.CORE_RESET return to their defaults, and apb_pready
-                   is 0 while the APB domain is in reset. A request in
+                   is 0 while the APB domain is in reset, and an access begun
+                   then is served once the domain leaves reset. A request in
                    progress either completes with the holding set or the held
                    access that software wrote, or not at all.
 both               as both rows
@@ -305,7 +311,9 @@ Requests that meet
   cycle: they go to different slots and both are taken.
 * APPLY while an APPLY is pending: the write ends with PSLVERR and changes
   nothing.
-* A counter written and incremented in one cycle: the written value wins.
+* A counter written, cleared by an apply and incremented in one cycle: the
+  write wins over the clear, and both over the event. A counter write and an
+  APPLY with CLEAR_COUNTERS cross separately, so either may act first.
 * An APB access during a reset and in the first cycle after it: as in the
   reset table above.
 

@@ -67,8 +67,8 @@ module nce_top_tb;
   localparam logic [31:0] STATUS_CORE = 32'h1F1F_FF04;
 
   // The core reset checks start RESET_MARGIN cycles after rst_n falls, to leave
-  // room for the synchronizer. CROSSING_WAITS bounds a counter access, whose
-  // acknowledge takes about 4 pclk cycles plus 4 clk cycles.
+  // room for the synchronizer. CROSSING_WAITS bounds a counter access, which
+  // holds PREADY 0 for four pclk cycles of its access phase.
   localparam int RESET_MARGIN = 6;
   localparam int CROSSING_WAITS = 12;
   localparam int APB_TIMEOUT = 64;
