@@ -393,19 +393,22 @@ sign-off). Another B means new RTL, a new tile and a new top.
 Open items
 ----------
 
-* Both levels are signed off by runs made stage by stage (tile run d842e82e,
-  top run top-trim). Release 1.0, one ``make signoff`` from a clean checkout,
-  has not been run.
+* Each level passed ``signoff run`` in runs made stage by stage (tile run
+  d842e82e, top run top-trim). The design is not yet signed off: release
+  1.0, one ``make signoff`` from a clean checkout, has not been run, and the
+  project's clock check fails (next item).
 * The port registers of clk lie up to 38.4 ps before the mean of all
   registers at SS in the project's clock check, against its own target of
-  35 ps. Sign-off reads 37.6 ps against 45.2 ps and passes.
+  35 ps (``signoff/pending``, row ``top_port_skew``). Sign-off reads 37.6 ps
+  against 45.2 ps and passes.
 * The top's timing views carry the insertion delay of the SRAM and tile
   clock pins, not of the registers (see "Clocks" above).
 * The timing views are of mode func only. Shift is timed with the netlist,
   the SPEF and ``nce_top_shift.sdc``.
 * Power in mode shift has not been measured. The SS and FF figures come
   from the project's own script, not from sign-off.
-* The SRAM figures are estimates (see "SRAM model" above).
+* The SRAM figures are estimates (see "SRAM model" above). Re-timing with
+  the real macros' SS, TT and FF views is open.
 * The hand-off's SPEF is the flow's extraction. Sign-off extracts its own,
   with the via resistances of its rules, and the views made from either were
   not compared.

@@ -25,12 +25,19 @@ east column.
 
 ## Results
 
-Both levels are signed off, each by a whole `signoff run` with SIGNOFF PASS:
-the tile by run d842e82e and the top by run top-trim, made on that tile's
-views with the flow at commit 23a9a80 and recorded at commit d127062. The
-two runs were made stage by stage, not yet by one `make signoff` from a clean
-checkout (see Status). Each row names the run that gave its figure, and
+Each level passed a whole `signoff run` with SIGNOFF PASS in runs made stage
+by stage: the tile in run d842e82e, and the top in run top-trim, made on that
+tile's views with the flow at commit 23a9a80 and recorded at commit d127062.
+The design is not yet signed off: no `make signoff` run from a clean checkout
+has been made, and one of the project's own checks, `make check-top-clocks`,
+fails (see Status). Each row names the run that gave its figure, and
 `runs/runs.rst` lists every run.
+
+The top's rows marked *estimate* rest on the kit's SRAM model: every corner
+reads the single typical `fakeram_256x64` view (0.7 V, 25 C), with a 10%
+derate in the SDC in place of SS and FF views, so they say nothing certain
+about the paths and the power of the real macros (integration notes, "SRAM
+model").
 
 | target | specification | level | measured | run |
 |---|---|---|---|---|
@@ -46,8 +53,8 @@ checkout (see Status). Each row names the run that gave its figure, and
 | scan shift | every chain | tile | four chains (1,443, 1,443, 1,443 and 1,440 flops) pass | d842e82e, `make scan-tile` |
 | coverage | 90% of lines and branches | tile | 98.0% and 97.8% | `signoff run --only coverage` |
 | sign-off | SIGNOFF PASS | tile | SIGNOFF PASS, 28 checks passed | d842e82e, whole sign-off |
-| setup at SS | 904 ps, met | top | +2.71 ps after an ECO of 9 setup swaps (-12.69 ps before it) | top-trim, sign-off |
-| hold at SS, TT, FF | met | top | func +26.2, +13.8 and +2.26 ps; shift +18.8, +9.2 and +2.26 ps | top-trim, sign-off |
+| setup at SS | 904 ps, met | top | *estimate*: +2.71 ps after an ECO of 9 setup swaps (-12.69 ps before it) | top-trim, sign-off |
+| hold at SS, TT, FF | met | top | *estimate*: func +26.2, +13.8 and +2.26 ps; shift +18.8, +9.2 and +2.26 ps | top-trim, sign-off |
 | slew | 320 ps | top | no pin over the limit (global route repairs to 240 ps) | top-trim, sign-off |
 | port skew | 45.2 ps | top | 37.6, 24.8 and 18.7 ps at SS, TT and FF | top-trim, sign-off |
 | tile clock pins | within 10 ps (project target) | top | 5.5 ps at SS, 8.2 ps at FF after the ECO's trim (15.6 and 13.5 ps routed) | top-trim, `make check-top-clocks` |
@@ -55,11 +62,11 @@ checkout (see Status). Each row names the run that gave its figure, and
 | SLVT share | at most 35% | top | 9.8% of 24,411 cells | top-trim, `make check-vt` |
 | outline, channels | about 2:1, at most 10 um | top | 775.98 x 387.99 um (2.00:1), channels up to 9.024 um | top-trim, `make check-top-outline` |
 | routing layers | to M7, M8 and M9 for power | top | M2 to M7 in 53 min on eight threads, 0 router violations; sign-off's routing, drc and lvs pass | top-trim, sign-off |
-| static IR drop | 2.5% | top | 1.00% on VDD, 1.04% on VSS | top-trim, sign-off |
-| power | for IR | top | 186.58 mW (tiles at their own figure, SRAMs from Liberty) | top-trim, sign-off |
+| static IR drop | 2.5% | top | *estimate*: 1.00% on VDD, 1.04% on VSS | top-trim, sign-off |
+| power | for IR | top | *estimate*: 186.58 mW (tiles at their own figure, SRAMs from Liberty) | top-trim, sign-off |
 | channel-estimate bus | exactly two cycles | top | 512 of 512 bits through two registers | top-trim, `make check-chest` |
 | scan shift | every chain | top | 17 chains pass (0 to 14 of 3,092 or 3,095 flops, 15 of 3,077, 16 of 184) | top-trim, `make scan-top` |
-| flat timing | met at SS and FF, both modes | top with tile netlists | setup +2.3 ps (SS, inside a tile), hold +2.3 ps (FF), flat and by view from the same references | top-trim, `make flat-timing` |
+| flat timing | met at SS and FF, both modes | top with tile netlists | *estimate*: setup +2.3 ps (SS, inside a tile), hold +2.3 ps (FF), flat and by view from the same references | top-trim, `make flat-timing` |
 | coverage | 90% of lines and branches | top | 98.6% and 98.2% | `signoff run --only coverage` |
 | sign-off | SIGNOFF PASS | top | SIGNOFF PASS, 30 checks passed | top-trim, whole sign-off |
 | rate | one RB per 1,000 cycles | top RTL | one RB per 768 cycles, set by the input stream | top testbench, `+test=workload` |
@@ -72,30 +79,35 @@ checkout (see Status). Each row names the run that gave its figure, and
 The RTL of both levels is complete at B = 4 and matches the reference model
 bit for bit on every case of both testbenches. It is frozen at commit
 0566c24, the last change to `rtl/`, and a change now needs a reason from a
-report, a review or a failing test. `signoff/pending` holds one row, the
-project's own, for the tile's size against the 28,000-cell estimate, and
-`runs/history.rst` follows every layout and its sign-off. In short:
+report, a review or a failing test. `signoff/pending` holds two rows, both
+the project's own: the tile's size against the 28,000-cell estimate
+(`tile_size`) and the port registers' skew in `make check-top-clocks`
+(`top_port_skew`). `runs/history.rst` follows every layout and its
+sign-off. In short:
 
-* Both levels pass sign-off, but from runs made stage by stage. `signoff
+* Each level passed `signoff run` in runs made stage by stage. `signoff
   run --release` on those layouts passed too (29 checks at the tile, 31 at
   the top). Release 1.0, one `make signoff` from a clean checkout followed
-  by `signoff run --release`, has not been run. `make signoff` now runs the tile's sign-off
-  beside the top's flow. From the stage times of runs d842e82e and top-trim
-  (tile flow about 2 h 20 min, top flow about 1 h 50 min, top sign-off
-  47 min on 14 jobs) the whole sequence should take about 5.5 hours; it has
-  not been timed.
-* `make check-top-clocks` fails one of its own targets on run top-trim. The
-  port registers of clk lie up to 38.4 ps before the mean of all registers at
-  SS (late arrivals, `u_chest_b/q[1]`) against the project's 35 ps, and
-  134 of 1,182 are over it. Sign-off, which takes the middle of early and
-  late, reads 37.6 ps against its 45.2 ps and passes. The tile pins, 15.6 ps
-  apart as routed, lie within 5.5 ps at SS and 8.2 ps at FF after the ECO's
-  trim.
+  by `signoff run --release`, has not been run. `make signoff` runs the
+  tile's sign-off beside the top's flow. From the stage times of runs
+  d842e82e and top-trim (tile flow about 2 h 20 min, top flow about
+  1 h 50 min, top sign-off 47 min on 14 jobs) the whole sequence should take
+  about 5.5 hours; it has not been timed.
+* `make check-top-clocks` fails one of its own targets on run top-trim
+  (row `top_port_skew`). The port registers of clk lie up to 38.4 ps before
+  the mean of all registers at SS (late arrivals, `u_chest_b/q[1]`) against
+  the project's 35 ps, and 134 of 1,182 are over it. Meeting it needs a
+  change at the clock-tree stage, a layout run and sign-off again. Sign-off,
+  which takes the middle of early and late, reads 37.6 ps against its
+  45.2 ps and passes. The tile pins, 15.6 ps apart as routed, lie within
+  5.5 ps at SS and 8.2 ps at FF after the ECO's trim.
 * The ECO's second step (`TOP_ECO_REPAIR=1`) has never completed. On run
   top-tiletree its router stopped on a pin of an unchanged flop without an
   access point (DRT-1231), and on run top-trim its repair stopped with
-  RSZ-0074 on an incremental global route in `u_axis_out`. The signed-off
-  layouts use flavour swaps alone, which keep every wire.
+  RSZ-0074 on an incremental global route in `u_axis_out`. The layouts
+  that passed sign-off use flavour swaps alone, which keep every wire.
+* Re-timing the top with the real SRAM macros' SS, TT and FF views is open.
+  Until then its setup, hold, flat timing, static IR and power are estimates.
 * The tile is about twice the 28,000-cell estimate, so the die is
   776 x 388 um against the planned 570 x 285 um.
 
